@@ -1,0 +1,431 @@
+Milkwort-FECRX design specification
+===================================
+
+Milkwort-FECRX is the receive-side FEC front end of one 800G switch port. It takes the four PAM4 lanes of the port from their DSPs on the south edge, undoes the 1/(1+D) mod 4 precoding, realigns each lane to RS(544,514) codewords of 10-bit symbols and grades each RS symbol. Each codeword then goes to its decoder on the north edge with its erasure flags and chase list. The block also carries the crossbar's 528-bit transmit bus from north to south and one stage of the configuration ring from west to east. It is built in ASAP7 for a 1.125 GHz core clock. Timing closes at SS (0.63 V, 100 C) with 5% OCV, and hold closes at FF as well.
+
+The design has two levels. The lane partition ``fecrx_lane`` (about 24,000 cells, estimated) is hardened once and placed four times as ``u_lane0`` to ``u_lane3``. The top ``fecrx`` (about 17,000 cells of its own, estimated) holds the four partitions, eight SRAMs, the link outputs, the transmit pipe and the ring stage.
+
+You will find all ports, the bit order of the data, and the outcome wherever two events meet on one resource in the Interface specification. That document is normative. This one describes how the design meets it and derives its sizes and margins.
+
+Rates and throughput
+--------------------
+
+Every rising edge of ``laneN_fclk`` delivers one lane word of 128 PAM4 symbols. A codeword is 544 RS symbols of 5 PAM4 symbols each, so it spans 2720 PAM4 symbols, which is 21.25 lane words (21.25 x 128 = 2720). On the core side a word holds 20 RS symbols (100 PAM4 symbols), and a codeword takes 28 words. Words 0 to 26 are full and word 27 holds the last 4 RS symbols.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - lane clock at +100 ppm
+     - 830.08 MHz x 1.0001
+     - 830.16 MHz, period 1.2045 ns (rounded down)
+   * - lane bit rate
+     - 256 bits x 830.08 MHz
+     - 212.5 Gb/s
+   * - input symbols per core cycle
+     - 128 x 830.16 / 1125
+     - 94.45
+   * - input codeword rate
+     - 830.16 MHz x 128 / 2720
+     - 39.07 M/s
+   * - core cycles per input codeword
+     - 2720 / 94.45
+     - 28.80
+   * - link capacity
+     - 1125 MHz / 28
+     - 40.18 M/s
+   * - headroom of the link
+     - 40.18 / 39.07 - 1
+     - 2.8%
+
+A backlogged link is therefore about 97% busy at the fastest input. The workload run measures the mean number of core cycles between codewords on a backlogged link, and the limit is 28.
+
+Inside the partition, words may be followed by empty cycles. A codeword that starts at offset 96 of a lane word brings only 32 symbols in its first lane word, and it could leave its 28 core words back to back only 3.46 core cycles after that word arrived. Sending every codeword without gaps would need about three lane words of extra storage, so the partition does not do it. Each unit in it advances on valid words only, and the slot buffer at the top makes the decoder link gapless.
+
+Lane partition
+--------------
+
+Data flows from south to north through the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``lane_capture``
+     - ``lane_fclk``
+     - 392-bit capture register (256 decision bits, 128 flags, 8 start bits) in a band along the south edge
+   * - ``lane_fifo``
+     - ``lane_fclk`` to ``core_clk``
+     - four entries of 392 bits with Gray-coded pointers, each entry written through a ``clock_gate``
+   * - ``lane_deprecode``
+     - ``core_clk``
+     - Gray decode of each decision, ``(y[n] + y[n-1]) mod 4`` with symbol 127 and its flag carried to the next word, Gray demap and suspect marking
+   * - ``lane_gearbox``
+     - ``core_clk``
+     - realigns the de-precoded 128-symbol words to 100-symbol words, with each codeword starting a word, and counts 2720 symbols a codeword once locked
+   * - ``lane_classify``
+     - ``core_clk``
+     - suspect count and class of each RS symbol, the codeword's counts of class 1 or more, 2 or more and 3, and the erasure threshold at its end
+   * - ``lane_chase``
+     - ``core_clk``
+     - the K least reliable positions of each word in a pipeline, then a one-cycle merge into the codeword's sorted list
+   * - output registers
+     - ``core_clk``
+     - all outputs of the partition, along its north edge, together with the abort and realign logic
+   * - ``lane_reset``
+     - all
+     - reset synchronizers and the reset bridge between ``lane_fclk`` and ``core_clk``
+
+The FIFO needs no full flag, because the core side does not hold back a word. A word is read at most 4 core cycles (3.6 ns) after it was written, counting the cycle in which its pointer is sampled, two synchronizer stages and the read. Its entry is written again 4 lane cycles (4.8 ns) later, which leaves more than one core cycle of margin.
+
+De-precoding runs ahead of the gearbox on the continuous lane stream. The symbol before the first symbol of a codeword is therefore always the one received before it, also at lock and relock. Placing it after the gearbox would carry a padding slot of word 27 into the next codeword.
+
+The chase key is the 3-bit suspect count. Because a list entry beats a newer candidate of equal count, the merge compares keys alone and needs no position compare. The merge of each word needs the result for the previous word, so it is fixed at one core cycle. ``CHASE_DEPTH`` (K) is 4 and may be set from 3 to 5 after trial synthesis. It changes the partition's area but not its throughput, and the decoder link carries 40 chase bits at any depth.
+
+The output registers and the abort logic are cleared by ``core_rst`` alone. A lane reset therefore cannot clear the ``abort_all`` pulse that it causes.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``lane_buffer`` (four)
+     - two ``sram_64x256`` wrappers of fakeram7_64x256 on one address, with the write side and the read side
+   * - link output (four)
+     - registered ``decN_*`` outputs with a skid register, the erase flags, the chase entries by beat, and the ``decN_drop`` and ``decN_realign`` pulses
+   * - ``tx_pipe``
+     - ``txb_in`` to ``txb_out`` through two ``core_clk`` register stages with no reset
+   * - ``ring_stage``
+     - one ``ring_clk`` register stage from ``ring_in`` to ``ring_out``, cleared by ``ring_rst_n``
+
+Row r of a codeword slot holds core word 2r in SRAM A and word 2r+1 in SRAM B, 240 of the 256 bits (200 data and 40 class bits). A codeword uses 14 rows, and four slots of 16 rows fill the 64 rows of the macro.
+
+The write side holds each even word and writes the 480-bit pair with the odd word that follows. A slot is taken at the first word of a codeword. When no slot is free at that point, the whole codeword is dropped. ``abort_current`` frees the slot being written, and ``abort_all`` also frees each slot that waits for metadata.
+
+A slot becomes readable once its last row and its metadata are in. Writes win the SRAM port, and reads take the other cycles into a two-row read queue. Since a row holds two words, writes come at most in alternate cycles, and a backlogged link needs one row in two cycles. At the fastest input the writes take 14 cycles in 28.8 and the reads 14 in 28, so the SRAMs are busy in 98.6% of cycles. The queue covers the cycles in which a write displaces a read.
+
+The link output computes ``decN_erase`` from the class and the stored threshold, and it sends chase entries 4b to 4b+3 on beat b with 1023 where the list has none. At depth 4 the whole list goes out on beat 0.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period in ``func``
+     - period in ``shift``
+     - setup / hold uncertainty
+   * - ``core_clk``
+     - switch core PLL, north edge at the centre
+     - 0.8889 ns
+     - 10 ns
+     - 25 / 10 ps
+   * - ``lane0_fclk`` to ``lane3_fclk``
+     - each lane's DSP, south edge under its partition
+     - 1.2045 ns
+     - not defined
+     - 30 / 10 ps
+   * - ``ring_clk``
+     - configuration ring, west edge
+     - 5.0 ns
+     - not defined
+     - 25 / 10 ps
+
+The lane clocks are asynchronous to ``core_clk``, to ``ring_clk`` and to each other. Their period is taken at +100 ppm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks in the SDC
+   * - ``func``
+     - 0 by case analysis
+     - 0 by case analysis
+     - all six
+   * - ``shift``
+     - 1 by case analysis
+     - timed as a port
+     - ``core_clk`` alone
+
+A ``clock_mux`` wrapper in each partition and one at the ring stage put all registers on ``core_clk`` when ``test_mode`` is 1. That is why the shift SDC defines ``core_clk`` alone.
+
+The clock crossings are the lane FIFO pointers and data, the reset synchronizers and the reset bridge. Each is constrained by ``set_max_delay -ignore_clock_latency`` at one core period (0.8889 ns) together with ``set_false_path -hold``. A FIFO entry is read at least two core cycles after it was written, so the bound on its data is loose.
+
+Resets
+------
+
+All flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one. Each reset port is asynchronous and enters each domain that it clears through a two-stage synchronizer. The behaviour at the ports is defined in the Interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - longest chain that it must clear
+     - chain length
+     - minimum length
+   * - ``core_rst_n``
+     - core synchronizer (3 core cycles), bridge into ``lane_fclk`` and FIFO write side (4 lane cycles), bridge back, FIFO read side and pipeline (4 core cycles)
+     - 11.0 ns
+     - 40 ns (32 cycles of ``laneN_fclk``)
+   * - ``laneN_rst_n``
+     - lane synchronizer and FIFO write side (4 lane cycles), bridge into ``core_clk``, FIFO read side and ``abort_all`` (4 core cycles)
+     - 8.4 ns
+     - 40 ns (32 cycles of ``laneN_fclk``)
+   * - ``ring_rst_n``
+     - ring synchronizer and the stage (4 ring cycles)
+     - 20 ns
+     - 160 ns (32 cycles of ``ring_clk``)
+
+Each chain counts one extra cycle for the asynchronous edge at each synchronizer. The minimum is 32 cycles of the slowest clock that the reset clears, which is more than three times the longest chain. At -100 ppm, 32 lane cycles are 38.6 ns, so 40 ns covers the whole tolerance. Each clock that a reset clears must run while the reset is asserted.
+
+A lane FIFO is held in reset on both sides until both ``laneN_rst_n`` and ``core_rst_n`` are released and synchronized, so its pointers cannot disagree.
+
+Floorplan
+---------
+
+The partitions stand in a row along the south edge, lane 0 at the west, each under its DSP, 2 um above the die edge and in R0. All four placements are therefore the same layout at the same height, and only the top's wiring to the lane pins differs between lanes.
+
+The sizes follow from the partition's cell area. The 3,800 um2 below is an estimate made before synthesis, and you should replace it, and the sizes derived from it, by the area measured after the first placement. The die width and height are therefore estimates too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - derivation
+     - value
+   * - partition area
+     - 3,800 um2 / 0.54
+     - 7,037 um2
+   * - partition width and height
+     - 3:2 rectangle, sqrt(7,037 x 1.5) and width / 1.5
+     - 102.7 x 68.5 um
+   * - SRAM macro
+     - fakeram7_64x256
+     - 33.25 x 46.8 um
+   * - smallest SRAM slice
+     - 2 x 33.25 um + a 30 um column
+     - 96.5 um
+   * - lane pitch
+     - the larger of the partition width plus a 4 to 12 um channel, and the slice
+     - 106.7 um with a 4 um channel
+   * - staging column
+     - pitch - 2 x 33.25 um
+     - 40.2 um
+   * - die width
+     - 4 x pitch
+     - 427 um (459 um with 12 um channels)
+   * - die height
+     - sum of the bands below
+     - 165 um
+
+At the estimate the partition sets the pitch, and the slice only takes over if the partition falls below 92.5 um wide. The channel between partitions is at most 12 um wide, and half a channel is left at the west and east ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, from the south
+     - height
+     - contents
+   * - edge gap
+     - 2 um
+     - lane pins
+   * - partitions
+     - 68.5 um
+     - capture band and forwarded-clock tree along the south edge, FIFO above it, core pipeline, output registers along the north edge
+   * - transmit row
+     - 12 um
+     - second ``tx_pipe`` register row
+   * - SRAM band
+     - 46.8 um
+     - SRAM A at the west of each slice, mirrored so that its pins face east, SRAM B at the east in R0 with its pins facing west, and the staging column between them
+   * - link band
+     - 35 um
+     - each lane's link registers over its slice, the ``core_clk`` root and the ring stage at the centre, and the first ``tx_pipe`` row along the north edge
+
+The bands add up to 164.3 um.
+
+The transmit-bus pins are on M7. The other pins are on M5 at the north and south edges and on M4 at the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - top-level ports
+     - partition ports
+   * - south
+     - lane ports of each lane under its partition (394 a lane), ``txb_out``
+     - ``lane_fclk``, ``lane_rst_n``, ``lane_sym``, ``lane_flag``, ``lane_start``, with ``lane_fclk`` at the centre
+   * - north
+     - ``decN_*`` over each lane (305 a lane), ``txb_in``, ``core_clk`` and ``core_rst_n`` at the centre
+     - all outputs, ``core_clk`` at the centre, ``core_rst``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - west
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``test_mode``, ``scan_en``, ``scan_in``
+     -
+   * - east
+     - ``ring_out``, ``scan_out``
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - supply
+   * - ``fecrx_lane``
+     - M1 to M5
+     - grid up to M5, supply pins on M5
+   * - ``fecrx``
+     - M1 to M7
+     - mesh on M8 and M9, M5 straps over the SRAMs for their M4 supply pins, via stacks down to the partitions' M5 pins
+   * - fakeram7_64x256
+     - blocks M1 to M4
+     - M4 stripes across the macro
+
+Transmit bit k has the same x at both edges, and the 528 bits are spread over the die width on M7, the only vertical routing layer that is free over both the SRAMs and the partitions. At 427 um that is one bit in 0.81 um, or about one M7 track in 12 (0.064 um pitch), so the bus takes under a tenth of M7 and leaves the rest for the via stacks and the lanes' staging. The top cannot place buffers over a partition, so the last stage drives about 75 um of M7 to its south pin unbuffered. With the kit's M7 resistance and capacitance that wire adds about 5 ps.
+
+Clocking plan
+-------------
+
+Each lane's capture flops sit in a band along the partition's south edge, next to their pins, and are fed by a short forwarded-clock path. Its budget at SS with the 5% derate is given below. The clock mux and the tree use LVT cells, or SLVT where needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - budget
+   * - top wire and port buffer
+     - 20 ps
+   * - ``clock_mux``
+     - 35 ps
+   * - two-level tree to the capture flops
+     - 75 ps
+   * - insertion
+     - 130 ps, against the 140 ps limit
+   * - skew among a lane's capture flops
+     - at most 35 ps
+
+The data pins change between 170 and 430 ps after the launching edge at the pins and are captured on the next edge. With insertion L, data path delay D, and the 30 ps setup and 10 ps hold uncertainty, the capture flop must meet D_max + t_setup <= 744.5 ps + L and D_min >= L + t_hold - 160 ps. Setup has more than 600 ps to spare, so each data input is delayed by about the tree's insertion. The hold margin then stays near 160 ps less the hold time at both corners, whatever the insertion.
+
+The ``core_clk`` pin is at the centre of the north edge, and its root is in the link band. The top's tree drives the four partitions' ``core_clk`` pins at the centres of their north edges and the top's registers. Its leaves are balanced against the partition pins plus the partition's internal insertion, which the partition's timing model carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` segment
+     - insertion
+     - skew
+   * - inside a partition, pin to registers
+     - 250 ps
+     - 40 ps
+   * - top, pin to partition pins and to the top's registers
+     - 350 ps
+     - 60 ps against the partitions' mean arrival
+   * - across the hierarchy
+     - 600 ps
+     - 100 ps
+
+The port budgets leave this much of the cycle inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - left inside for setup
+   * - ``decN_*`` out, ``decN_ready`` in
+     - 400 ps
+     - 464 ps
+   * - ``txb_in``
+     - 490 ps
+     - 374 ps
+   * - ``txb_out``
+     - 355 ps
+     - 509 ps
+   * - ``ring_in``, ``ring_out``
+     - 2.0 ns
+     - 2.975 ns
+   * - all ports in ``shift``
+     - 3.0 ns
+     - 6.975 ns
+
+The SRAM has a single typical timing view, so its arcs are derated by 10% at all corners in place of the 5% of the characterised cells. Slack on SRAM paths is an estimate until a characterised model is available.
+
+Power grid and IR drop
+----------------------
+
+The static drop limit is 3% per rail for the whole block. The partition is fed at its M5 supply pins, which sit at the top's drop, so the two drops add. The limit is therefore split as 0.5% inside a partition and 2.5% at the top.
+
+The top is fed from bumps on a 50 um pitch for each rail. Each bump is given to the drop analysis as source points over its 16 um pad on the M9 straps. A single point per bump concentrates the current in a few vias and, at the estimated power, gives about 2.4% at the top, nearly the whole share.
+
+Each SRAM is taken at 4 mW, 32 mW for the eight, which is an estimate until a characterised SRAM model is available. The whole block is estimated at 95 to 115 mW on about 0.07 mm2 (427 x 165 um), or 1.35 to 1.65 W/mm2. Both figures are estimates to be replaced by the power from the workload run on the final netlist.
+
+Scan
+----
+
+All flops are scan flops. ASAP7's scan flop has only an inverted output, so each chain inverts along its length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - registers
+     - clock tree in ``shift``
+   * - 4N
+     - lane N's ``lane_fclk`` registers
+     - the lane clock tree through its ``clock_mux``
+   * - 4N+1 to 4N+3
+     - lane N's core registers
+     - ``core_clk``
+   * - 16 to 19
+     - the top's registers
+     - ``core_clk``, and the ring stage's tree through its ``clock_mux``
+
+A chain stays on one clock tree and has a lockup latch wherever it must change trees. No chain ends on the first stage of a synchronizer. Chain 4N is the longest of a lane, since the FIFO entries and the capture register alone hold 1,960 bits, and the three core chains are balanced. ``scan_in`` is gated by ``test_mode``, and ``scan_out`` is held at 0 in ``func``. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with SE on ``scan_en``, so gated registers shift too.
+
+Verification
+------------
+
+The specification and the reference model come before the RTL. The model is written in Python and turns lane symbol streams into decoder-link beats. Its self-test fixes the bit order with RS-encoded codewords, whose 30 syndromes must be zero on the model's ``decN_data``.
+
+The self-checking top-level testbench is written from the Interface specification by an engineer other than the RTL's author. It compares each decoder beat, drop and realign pulse with what it predicts, and each run checks ``txb_out`` against ``txb_in`` two cycles earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives and checks
+   * - ``test=workload``
+     - all four lanes at +100 ppm, each decoder stalled long enough to fill two slots and then drained. It prints ``FIGURE codeword_cycles``, the mean core cycles between ``decN_first`` beats while the link is backlogged (limit 28), and gives the activity for power.
+   * - ``test=boundary``
+     - y[2719] not 0 and flag[2719] set at every codeword boundary, all 16 level pairs, start offsets 0, 32, 64 and 96, and RS-encoded codewords whose syndromes the bench computes on ``decN_data``
+   * - ``test=relock``
+     - a disagreeing start at a nonzero offset, and a late start while the previous codeword's metadata is pending
+   * - ``test=erasure``
+     - exactly the cap and one over it for each class, chase ties and empty entries
+   * - ``test=overflow``
+     - a decoder held off until codewords are dropped, with a slot freed in the cycle of a first word
+   * - ``test=lane_reset``
+     - a lane reset in each cycle from a codeword's last word to its metadata, then four full codewords buffered again
+   * - ``test=core_reset``
+     - a core reset in mid-traffic and a transfer in the first cycle after it ends
+   * - ``test=ring``
+     - the ring delay, and a ring reset alone in mid-traffic
+   * - ``test=fifo_reset``
+     - each reset at its minimum length in each cycle of a FIFO transfer between clocks
+   * - ``test=all_resets``
+     - all resets together and alone at its minimum length, from a random start state
+
+Each run must also pass on the synthesized and on the final netlists. Mutants are run from the first landing whose testbench passes, and coverage from RTL freeze. A mutant that survives is answered with a better test.
+
+Sign-off is the installed ``signoff`` command, run on ``fecrx_lane`` and then on ``fecrx``, each with a configuration that includes its locked limits. The project's scripts cover what the command does not measure: a scan-shift simulation through each chain, a four-state simulation in which no control output is unknown after reset, and flat timing of the final netlists across the hierarchy. That flat timing gives the capture report per lane and per placement at SS and FF, the forwarded-clock insertion and skew, the ``core_clk`` insertion and skew across the hierarchy, and the SLVT share (at most 35% of cells). A floorplan check in CI holds the placed design and the flow's settings to the utilization, channel widths, staging column, pin sides, macro orientation, scan chains and routing layers given here.
