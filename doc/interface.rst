@@ -329,7 +329,7 @@ A lane's FIFO is held in reset on both sides until both ``laneN_rst_n`` and ``co
 
 When a lane reset reaches the core side of lane N, the codeword being written to the buffer is abandoned, and so is every codeword whose last word has arrived but whose erasure threshold and chase list have not. Their slots are freed. Codewords that are complete with their metadata still leave the link normally, also during the lane reset.
 
-A core reset empties every slot. The link accepts ``decN_ready`` again, and offers nothing, from the first cycle after the reset ends.
+A core reset empties every slot. It takes effect at the fourth rising edge of ``core_clk`` after ``core_rst_n`` falls (two synchronizer stages, one distribution register and the synchronous clear), and from that edge on ``decN_valid``, ``decN_drop`` and ``decN_realign`` are 0. It ends at the fourth rising edge after ``core_rst_n`` rises. The link accepts ``decN_ready`` again, and offers nothing, from the first cycle after the reset ends.
 
 Scan
 ----
