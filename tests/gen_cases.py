@@ -13,6 +13,20 @@ import fecrx_model as fm  # noqa: E402
 
 LANES = 4
 
+
+def package_constant(name):
+    """Read an integer constant of the RTL package, so the model runs at the design's setting."""
+    text = (ROOT / "rtl" / "fecrx_pkg.sv").read_text()
+    for line in text.splitlines():
+        words = line.replace(";", " ").split()
+        if len(words) >= 5 and words[0] == "localparam" and words[2] == name and words[3] == "=":
+            return int(words[4])
+    raise SystemExit(f"gen_cases: {name} not found in rtl/fecrx_pkg.sv")
+
+
+CHASE_DEPTH = package_constant("CHASE_DEPTH")
+ERASE_CAP = package_constant("ERASE_CAP")
+
 # Times in integer femtoseconds
 NS = 1_000_000
 CORE_PERIOD = 888_900
@@ -119,7 +133,7 @@ class Lane:
         self.rng = rng
         self.words = []
         self.fed = []
-        self.model = fm.LaneModel()
+        self.model = fm.LaneModel(erase_cap=ERASE_CAP, chase_depth=CHASE_DEPTH)
         self.codeword_last = []
         self.realign_words = []
         self.interrupts = []
@@ -565,7 +579,7 @@ def case_relock():
 def case_erasure():
     case = Case("erasure", 44)
     rng = case.rng
-    cap = fm.ERASE_CAP
+    cap = ERASE_CAP
     patterns = [
         (0, 0, 0),
         (cap, 0, 0),
@@ -583,10 +597,14 @@ def case_erasure():
         (cap + 1, cap + 1, 0),
     ]
     chase_cases = [
-        (flags_at([(300, 5), (10, 2), (20, 2), (30, 2), (40, 2), (50, 2)]), [300, 10, 20, 30]),
-        (flags_at([(543, 4), (0, 4), (200, 5), (100, 3), (400, 3)]), [200, 0, 543, 100]),
+        (flags_at([(300, 5), (10, 2), (20, 2), (30, 2), (40, 2), (50, 2)]), [300, 10, 20, 30, 40, 50]),
+        (flags_at([(543, 4), (0, 4), (200, 5), (100, 3), (400, 3)]), [200, 0, 543, 100, 400]),
         (flags_at([(7, 2), (9, 2), (11, 2), (13, 2)]), [7, 9, 11, 13]),
+        (flags_at([(5, 2)]), [5]),
     ]
+
+    # Cut each full ranking to the design's depth and fill empty entries
+    chase_cases = [(flags, (ranking + [1023] * CHASE_DEPTH)[:CHASE_DEPTH]) for flags, ranking in chase_cases]
 
     codewords = [(pattern, None, None) for pattern in patterns]
     codewords += [(None, flags, chase) for flags, chase in chase_cases]
