@@ -1,0 +1,105 @@
+# Milkwort-FECRX build
+
+# A stage reruns when the content of its inputs changes, not their dates. $(call stage_rule,STAMP,FILES,SETTINGS)
+# rewrites STAMP (and makes a logs folder beside it) only when the hash of FILES and SETTINGS changes, and a stage
+# target depends on its STAMP alone. flow/fecrx.mk reuses stage_rule, FLOW_HOME, THREADS, OPENROAD and PYTHON_EXE.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS := 6
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+
+define stage_rule
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)/logs
+	@hash=$$$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-16 ); \
+	if [ "$$$$(cat $$@ 2>/dev/null)" != "$$$$hash" ]; then echo $$$$hash > $$@; echo "stamp: $$@ changed"; fi
+endef
+
+.PHONY: all
+all: lane-place
+
+# Lane partition
+LANE := build/fecrx_lane
+LANE_FLOW := flow/fecrx_lane
+LANE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/fecrx_lane.json"))["files"]))')
+LANE_SESSION := $(LANE_FLOW)/setup.tcl $(LANE_FLOW)/checks.tcl $(LANE_FLOW)/func.sdc
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 is barred because it has no scan twin.
+ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(LANE_FLOW)/config.mk \
+	WORK_HOME=$(CURDIR)/$(LANE)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
+
+# Synthesis
+$(eval $(call stage_rule,$(LANE)/synth.stamp,$(LANE_RTL) $(LANE_FLOW)/config.mk,$(ASAP7_DONT_USE)))
+$(LANE)/synth.v: $(LANE)/synth.stamp
+	rm -rf $(LANE)/orfs
+	$(LANE_ORFS) synth > $(LANE)/logs/synth.log 2>&1 || { tail -20 $(LANE)/logs/synth.log; exit 1; }
+	awk '$$3 == "cells" { print "synth: " $$1 " cells, " $$2 " um2"; exit }' $(LANE)/orfs/reports/asap7/fecrx_lane/base/synth_stat.txt
+	cp $(LANE)/orfs/results/asap7/fecrx_lane/base/1_2_yosys.v $@
+
+# Scan flop swap
+$(eval $(call stage_rule,$(LANE)/scan.stamp,$(LANE)/synth.v $(LANE_FLOW)/setup.tcl $(LANE_FLOW)/scan_swap.tcl))
+$(LANE)/scan.odb: $(LANE)/scan.stamp
+	$(OPENROAD) $(LANE_FLOW)/scan_swap.tcl > $(LANE)/logs/scan.log 2>&1 || { tail -20 $(LANE)/logs/scan.log; exit 1; }
+	grep "^scan:" $(LANE)/logs/scan.log
+
+# Floorplan, pins, taps and power grid
+LANE_FLOORPLAN := $(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/pdn.tcl
+$(eval $(call stage_rule,$(LANE)/floorplan.stamp,$(LANE)/scan.odb $(LANE_SESSION) $(LANE_FLOORPLAN)))
+$(LANE)/floorplan.odb: $(LANE)/floorplan.stamp
+	$(OPENROAD) $(LANE_FLOW)/floorplan.tcl > $(LANE)/logs/floorplan.log 2>&1 || { tail -20 $(LANE)/logs/floorplan.log; exit 1; }
+	grep "^floorplan:\|^pins:\|^pdn:\|^check:" $(LANE)/logs/floorplan.log
+
+# Global placement
+$(eval $(call stage_rule,$(LANE)/place_global.stamp,$(LANE)/floorplan.odb $(LANE_SESSION) $(LANE_FLOW)/place_global.tcl))
+$(LANE)/place_global.odb: $(LANE)/place_global.stamp
+	$(OPENROAD) $(LANE_FLOW)/place_global.tcl > $(LANE)/logs/place_global.log 2>&1 || { tail -20 $(LANE)/logs/place_global.log; exit 1; }
+	grep "^check:\|^timing:" $(LANE)/logs/place_global.log
+
+# Port buffers and timing repair
+$(eval $(call stage_rule,$(LANE)/place_repair.stamp,$(LANE)/place_global.odb $(LANE_SESSION) $(LANE_FLOW)/place_repair.tcl))
+$(LANE)/place_repair.odb: $(LANE)/place_repair.stamp
+	$(OPENROAD) $(LANE_FLOW)/place_repair.tcl > $(LANE)/logs/place_repair.log 2>&1 || { tail -20 $(LANE)/logs/place_repair.log; exit 1; }
+	grep "^check:\|^timing:" $(LANE)/logs/place_repair.log
+
+# Detailed placement and placed reports
+$(eval $(call stage_rule,$(LANE)/place_detail.stamp,$(LANE)/place_repair.odb $(LANE_SESSION) $(LANE_FLOW)/place_detail.tcl))
+$(LANE)/place_detail.odb: $(LANE)/place_detail.stamp
+	$(OPENROAD) $(LANE_FLOW)/place_detail.tcl > $(LANE)/logs/place_detail.log 2>&1 || { tail -20 $(LANE)/logs/place_detail.log; exit 1; }
+	grep "^check:\|^timing:\|^size:" $(LANE)/logs/place_detail.log
+
+# Picture of the placed partition
+$(eval $(call stage_rule,$(LANE)/image.stamp,$(LANE)/place_detail.odb $(LANE_FLOW)/image.tcl $(LANE_FLOW)/image.py))
+runs/fecrx_lane_place.png: $(LANE)/image.stamp
+	$(OPENROAD) $(LANE_FLOW)/image.tcl > $(LANE)/logs/image.log 2>&1 || { tail -20 $(LANE)/logs/image.log; exit 1; }
+	$(PYTHON_EXE) $(LANE_FLOW)/image.py $(LANE)/place_detail_cells.txt $@
+
+.PHONY: lane-synth lane-scan lane-floorplan lane-place-global lane-place-repair lane-place lane-image lane-early ci-lane
+lane-synth: $(LANE)/synth.v
+lane-scan: $(LANE)/scan.odb
+lane-floorplan: $(LANE)/floorplan.odb
+lane-place-global: $(LANE)/place_global.odb
+lane-place-repair: $(LANE)/place_repair.odb
+lane-place: $(LANE)/place_detail.odb
+lane-image: runs/fecrx_lane_place.png
+
+# Constraints and taps of the placed partition, judged by signoff
+lane-early: $(LANE)/place_detail.odb
+	signoff run signoff/fecrx_lane.toml --early $< --out build/signoff_early_lane -j $(THREADS)
+
+# CI: the flow through global placement fails on an unconstrained endpoint, an
+# SDC object that matches nothing, an illegal placement or an open supply, and
+# signoff then judges the constraints and taps of that placement
+ci-lane: $(LANE)/place_global.odb
+	signoff run signoff/fecrx_lane.toml --early $< --out build/signoff_early_lane_ci -j $(THREADS)
+
+# Top level
+-include flow/fecrx.mk

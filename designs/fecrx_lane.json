@@ -1,0 +1,93 @@
+{
+  "top": "fecrx_lane",
+  "files": [
+    "rtl/fecrx_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/synchronizer.sv",
+    "rtl/lane_reset.sv",
+    "rtl/lane_capture.sv",
+    "rtl/lane_fifo.sv",
+    "rtl/lane_deprecode.sv",
+    "rtl/lane_gearbox.sv",
+    "rtl/lane_classify.sv",
+    "rtl/lane_chase.sv",
+    "rtl/fecrx_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "lane_fclk",
+      "period_ns": 1.2045,
+      "target_ns": 1.2045
+    }
+  ],
+  "reset": {
+    "port": "core_rst",
+    "active": "high",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "lane_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fecrx_tb",
+    "files": [
+      "rtl/sram_64x256.sv",
+      "rtl/lane_buffer.sv",
+      "rtl/lane_link.sv",
+      "rtl/tx_pipe.sv",
+      "rtl/ring_stage.sv",
+      "rtl/fecrx.sv",
+      "tb/lane_source.sv",
+      "tb/link_monitor.sv",
+      "tb/fecrx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 4,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=boundary",
+      "+test=relock",
+      "+test=erasure",
+      "+test=overflow",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=ring",
+      "+test=fifo_reset",
+      "+test=all_resets +seed=1",
+      "+test=all_resets +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fecrx_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fecrx_lane/config.mk",
+    "sdc": [
+      "flow/fecrx_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
