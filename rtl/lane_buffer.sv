@@ -37,7 +37,7 @@ module lane_buffer
   localparam int WORD_BITS = WORD_DATA_BITS + WORD_CLASS_BITS;
   localparam int CHASE_BITS = 10 * CHASE_DEPTH;
 
-  // Slot ring: allocated at tail, freed at head
+  // Slot ring pointers and slot state
   logic [2:0]            tail;
   logic [2:0]            head;
   logic [2:0]            slots_used;
@@ -84,7 +84,7 @@ module lane_buffer
   logic [1:0]            read_slot;
   logic [3:0]            read_row;
   logic                  read_last;
-  logic                  read_issue;
+  logic                  read_start;
   logic                  return_valid;
   logic                  return_row0;
   logic [1:0]            return_slot;
@@ -102,7 +102,8 @@ module lane_buffer
   logic [2:0]            rows_reserved;
   logic                  push;
   logic                  release_now;
-  logic                  release_next;
+  logic                  release_later;
+  logic                  read_room;
 
   // Beat fields
   logic [WORD_BITS-1:0]  head_word;
@@ -225,7 +226,7 @@ module lane_buffer
         slot_ready[s] <= 1'b0;
       end else if (attach_meta && pending_slot == s[1:0]) begin
         slot_ready[s] <= 1'b1;
-      end else if (read_issue && read_row == LAST_ROW[3:0] && read_slot == s[1:0]) begin
+      end else if (read_start && read_row == LAST_ROW[3:0] && read_slot == s[1:0]) begin
         slot_ready[s] <= 1'b0;
       end
     end
@@ -251,18 +252,21 @@ module lane_buffer
   end
 
   // Count queue rows held or in flight, and rows that leave by the time a
-  // read issued now returns. Counting the row that leaves next cycle lets a
+  // read started now returns. Counting the row that leaves next cycle lets a
   // read wait one cycle behind a write without a gap on the link.
   assign rows_reserved = {2'b00, row_valid[0]} + {2'b00, row_valid[1]}
                        + {2'b00, sram_ce && !sram_we} + {2'b00, return_valid};
   assign push = beat_valid && beat_ready;
   assign release_now = push && head_half;
-  assign release_next = beat_ready_next
-                     && ((push && !head_half) || (!push && head_half && row_valid[head_index]));
+  assign release_later = (push && !head_half) || (!push && head_half && row_valid[head_index]);
+
+  // Keep beat_ready_next, which follows dec_ready, to the last gate of the
+  // decision, since dec_ready arrives late in the cycle
+  assign read_room = (rows_reserved <= 3'd1)
+                  || ((rows_reserved == 3'd2) && (release_now || (release_later && beat_ready_next)));
 
   // Read when the slot is readable, no write is due and a row will be free
-  assign read_issue = slot_ready[read_slot] && !store_odd
-                   && (rows_reserved < 3'd2 + {2'b00, release_now || release_next});
+  assign read_start = slot_ready[read_slot] && !store_odd && read_room;
 
   // Give the SRAM port to the write, else to the read
   always_ff @(posedge core_clk) begin
@@ -270,7 +274,7 @@ module lane_buffer
       sram_ce <= 1'b0;
       sram_we <= 1'b0;
     end else begin
-      sram_ce <= store_odd || read_issue;
+      sram_ce <= store_odd || read_start;
       sram_we <= store_odd;
     end
   end
@@ -278,7 +282,7 @@ module lane_buffer
   always_ff @(posedge core_clk) begin
     if (store_odd) begin
       sram_addr <= {write_slot, write_row};
-    end else if (read_issue) begin
+    end else if (read_start) begin
       sram_addr <= {read_slot, read_row};
     end
   end
@@ -311,9 +315,9 @@ module lane_buffer
       return_valid <= 1'b0;
     end else begin
       head <= head + {2'b00, read_last};
-      read_last <= read_issue && (read_row == LAST_ROW[3:0]);
+      read_last <= read_start && (read_row == LAST_ROW[3:0]);
       return_valid <= sram_ce && !sram_we;
-      if (read_issue) begin
+      if (read_start) begin
         if (read_row == LAST_ROW[3:0]) begin
           read_row <= '0;
           read_slot <= read_slot + 2'd1;

@@ -51,10 +51,11 @@ module lane_fifo #(
   assign read_count_sync[0] = read_gray_sync[2] ^ read_gray_sync[1] ^ read_gray_sync[0];
   assign write_used = write_count - read_count_sync;
 
-  // The synchronized read pointer lags by up to five lane cycles, so four
-  // entries look used in steady state although the faster core side has
-  // already read the oldest. Drop the word only when five look used, which
-  // happens only while the read side is stopped.
+  // A word's entry is seen free four or five lane cycles after it was
+  // written, so in steady state four entries look used although the faster
+  // core side read the oldest about two cycles before. Drop the word only
+  // when five look used, which happens only while the read side is held in
+  // reset or runs on the same clock in test mode.
   assign write_enable = !wr_rst && (write_used <= 3'd4);
   assign write_next = write_count + 3'd1;
 
