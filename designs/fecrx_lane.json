@@ -69,7 +69,8 @@
       "+test=ring",
       "+test=fifo_reset",
       "+test=all_resets +seed=1",
-      "+test=all_resets +seed=2"
+      "+test=all_resets +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,6 +3,11 @@
 include = "signoff/fecrx_lane.limits.toml"
 design = "designs/fecrx_lane.json"
 
+# SRAM of the top's lane buffers, which the top-level bench around the partition simulates
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
 [files]
 synth = "build/fecrx_lane/synth.v"
 odb = "build/fecrx_lane/final.odb"

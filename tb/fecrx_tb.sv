@@ -16,6 +16,7 @@ module fecrx_tb;
 
   localparam int FLAG_FIGURE = 1;
   localparam int FLAG_RANDOM_START = 4;
+  localparam int FLAG_TEST_MODE = 8;
 
   // Ports of the design
   logic         core_clk = 1'b0;
@@ -139,6 +140,8 @@ module fecrx_tb;
   // Lane sources and link monitors
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     lane_source #(.LANE(lane)) u_source (
+      .core_clk  (core_clk),
+      .test_mode (test_mode),
       .fclk   (lane_fclk[lane]),
       .sym    (lane_sym[lane]),
       .flag   (lane_flag[lane]),
@@ -214,8 +217,9 @@ module fecrx_tb;
       ring_rst_n = 1'b1;
       lane_rst_n = '1;
     end
-    $display("test %s, seed %0d, core clock %0.4f ns, end at %0.1f ns, %0d events",
-             test, seed, core_period, end_time, event_count);
+    test_mode = ((flags & FLAG_TEST_MODE) != 0);
+    $display("test %s, seed %0d, core clock %0.4f ns, end at %0.1f ns, %0d events%s",
+             test, seed, core_period, end_time, event_count, test_mode ? ", test mode" : "");
   end
 
   // Clocks
@@ -300,26 +304,30 @@ module fecrx_tb;
       fail($sformatf("txb_out differs from txb_in two cycles earlier in bits %0h",
                      txb_out ^ txb_history[2]));
     end
-    if ($realtime > 10.0 && scan_out !== '0) begin
+    // Check scan_out in functional mode only, since test mode shows the chain ends
+    if ($realtime > 10.0 && !test_mode && scan_out !== '0) begin
       fail($sformatf("scan_out is %05x in functional mode", scan_out));
     end
   end
 
-  // Drive the ring and check its stage
+  // Drive the ring and check its stage, on core_clk in test mode
+  logic        ring_stage_clk;
   logic [35:0] ring_history [2];
   int          ring_reset_edges = 0;
   int          ring_release_edges = 0;
   logic        ring_was_reset = 1'b0;
   logic        ring_following = 1'b0;
 
+  assign ring_stage_clk = test_mode ? core_clk : ring_clk;
+
   initial begin
     ring_history[0] = '0;
     ring_history[1] = '0;
   end
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_stage_clk) begin
     logic [35:0] word;
-    #(1.0);
+    #(test_mode ? 0.2 : 1.0);
     word = {4'($urandom), 32'($urandom)};
     if (word == '0) begin
       word = 36'd1;
@@ -329,7 +337,7 @@ module fecrx_tb;
     ring_in <= word;
   end
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_stage_clk) begin
     if (ring_rst_n) begin
       ring_reset_edges <= 0;
       ring_release_edges <= ring_release_edges + 1;
@@ -340,7 +348,7 @@ module fecrx_tb;
   end
 
   // Require 0 from the third edge of a ring reset, and ring_in again by the third edge after it
-  always @(negedge ring_clk) begin
+  always @(negedge ring_stage_clk) begin
     if (!ring_rst_n) begin
       ring_was_reset = 1'b1;
       if (ring_reset_edges >= 3 && ring_out !== '0) begin
@@ -368,7 +376,7 @@ module fecrx_tb;
   // No unknown output after reset
   logic x_reported = 1'b0;
   always @(negedge core_clk) begin
-    if (!x_reported && $realtime > 10.0 && $isunknown({txb_out, scan_out})) begin
+    if (!x_reported && $realtime > 10.0 && $isunknown({txb_out, test_mode ? 20'd0 : scan_out})) begin
       fail("txb_out or scan_out is unknown");
       x_reported = 1'b1;
     end

@@ -3,6 +3,8 @@
 module lane_source #(
   parameter int LANE = 0
 ) (
+  input  logic         core_clk,
+  input  logic         test_mode,
   output logic         fclk,
   output logic [255:0] sym,
   output logic [127:0] flag,
@@ -24,6 +26,7 @@ module lane_source #(
   longint       index = 0;
   real          phase = 0.0;
   string        test = "";
+  logic         word_clk;
 
   function automatic logic [391:0] random_word();
     logic [391:0] value;
@@ -68,8 +71,11 @@ module lane_source #(
     end
   end
 
+  // Take the words from core_clk in test mode, where the lane registers run on it
+  assign word_clk = test_mode ? core_clk : fclk;
+
   // Drive each word inside the data window after the rising edge
-  always @(posedge fclk) begin
+  always @(posedge word_clk) begin
     logic [391:0] word;
     #(DRIVE_DELAY);
     if (index < random_words) begin

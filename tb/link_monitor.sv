@@ -53,6 +53,9 @@ module link_monitor #(
   string         test = "";
   int            expected = 0;
   real           phase = 0.0;
+  real           word_period = LANE_PERIOD;
+  real           realign_from = 0.0;
+  real           realign_to = 0.0;
   real           check_from = 0.0;
   real           end_time = 0.0;
   longint        flags = 0;
@@ -111,7 +114,7 @@ module link_monitor #(
   endfunction
 
   function automatic real last_drive(int entry);
-    return phase + real'(expect_mem[entry][1055:1024]) * LANE_PERIOD + DRIVE_DELAY;
+    return phase + real'(expect_mem[entry][1055:1024]) * word_period + DRIVE_DELAY;
   endfunction
 
   function automatic logic [31:0] crc_update(logic [31:0] crc, logic [303:0] value);
@@ -178,6 +181,11 @@ module link_monitor #(
     check_from = real'(setup[2]) * 1.0e-6;
     flags = longint'(setup[3]);
     phase = real'(setup[5 + LANE]) * 1.0e-6;
+    if (setup[37] != 0) begin
+      word_period = real'(setup[37]) * 1.0e-6;
+    end
+    realign_from = real'(setup[38 + LANE]) * 1.0e-6;
+    realign_to = real'(setup[42 + LANE]) * 1.0e-6;
     expected = int'(setup[13 + LANE]);
     realign_min = int'(setup[17 + LANE]);
     realign_max = int'(setup[21 + LANE]);
@@ -423,6 +431,10 @@ module link_monitor #(
             fail($sformatf("realign %0d pulsed %0.1f ns after its disagreeing word was driven",
                            realigns_seen, $realtime - realign_due[realigns_seen]));
           end
+        end
+        if (realign_to > 0.0 && ($realtime < realign_from || $realtime > realign_to)) begin
+          fail($sformatf("realign pulsed at %0.1f ns, outside the start words of %0.1f to %0.1f ns",
+                         $realtime, realign_from, realign_to));
         end
         realigns_seen++;
       end
