@@ -82,7 +82,32 @@ runs/fecrx_lane_place.png: $(LANE)/image.stamp
 	$(OPENROAD) $(LANE_FLOW)/image.tcl > $(LANE)/logs/image.log 2>&1 || { tail -20 $(LANE)/logs/image.log; exit 1; }
 	$(PYTHON_EXE) $(LANE_FLOW)/image.py $(LANE)/place_detail_cells.txt $@
 
-.PHONY: lane-synth lane-scan lane-floorplan lane-place-global lane-place-repair lane-place lane-image lane-early ci-lane
+# Scan chains stitched by location, with the scan enable and ports repaired in shift
+$(eval $(call stage_rule,$(LANE)/scan_stitch.stamp,$(LANE)/place_detail.odb $(LANE_SESSION) $(LANE_FLOW)/shift.sdc $(LANE_FLOW)/scan_stitch.tcl))
+$(LANE)/scan_stitch.odb: $(LANE)/scan_stitch.stamp
+	$(OPENROAD) $(LANE_FLOW)/scan_stitch.tcl > $(LANE)/logs/scan_stitch.log 2>&1 || { tail -20 $(LANE)/logs/scan_stitch.log; exit 1; }
+	grep "^scan:\|^check:" $(LANE)/logs/scan_stitch.log
+
+# Clock trees, then setup and hold repair at both corners
+$(eval $(call stage_rule,$(LANE)/cts.stamp,$(LANE)/scan_stitch.odb $(LANE_SESSION) $(LANE_FLOW)/clocks.tcl $(LANE_FLOW)/cts.tcl))
+$(LANE)/cts.odb: $(LANE)/cts.stamp
+	$(OPENROAD) $(LANE_FLOW)/cts.tcl > $(LANE)/logs/cts.log 2>&1 || { tail -20 $(LANE)/logs/cts.log; exit 1; }
+	grep "^clocks:\|^check:\|^timing:" $(LANE)/logs/cts.log
+
+# Abstract and timing views for the top, from the newest database. Each corner
+# is written in a session of its own, the abstract in the slow one.
+LANE_STAGES := place_detail scan_stitch cts route final
+LANE_VIEW_STAGE := $(lastword place_detail $(foreach stage,$(LANE_STAGES),$(if $(wildcard $(LANE)/$(stage).odb),$(stage))))
+LANE_VIEW_INPUTS := $(LANE)/$(LANE_VIEW_STAGE).odb $(if $(filter final,$(LANE_VIEW_STAGE)),$(LANE)/final.spef)
+$(eval $(call stage_rule,$(LANE)/views.stamp,$(LANE_VIEW_INPUTS) $(LANE_FLOW)/views.tcl $(LANE_FLOW)/checks.tcl $(LANE_FLOW)/func.sdc,$(LANE_VIEW_STAGE)))
+$(LANE)/fecrx_lane.lef: $(LANE)/views.stamp
+	for corner in fast typ slow; do \
+	  LANE_CORNER=$$corner LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) $(LANE_FLOW)/views.tcl > $(LANE)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LANE)/logs/views_$$corner.log; exit 1; }; \
+	  grep "^views:" $(LANE)/logs/views_$$corner.log; \
+	done
+
+.PHONY: lane-synth lane-scan lane-floorplan lane-place-global lane-place-repair lane-place lane-image lane-scan-stitch lane-cts lane-views lane-early ci-lane
 lane-synth: $(LANE)/synth.v
 lane-scan: $(LANE)/scan.odb
 lane-floorplan: $(LANE)/floorplan.odb
@@ -90,6 +115,9 @@ lane-place-global: $(LANE)/place_global.odb
 lane-place-repair: $(LANE)/place_repair.odb
 lane-place: $(LANE)/place_detail.odb
 lane-image: runs/fecrx_lane_place.png
+lane-scan-stitch: $(LANE)/scan_stitch.odb
+lane-cts: $(LANE)/cts.odb
+lane-views: $(LANE)/fecrx_lane.lef
 
 # Constraints and taps of the placed partition, judged by signoff
 lane-early: $(LANE)/place_detail.odb
@@ -103,3 +131,8 @@ ci-lane: $(LANE)/place_global.odb
 
 # Top level
 -include flow/fecrx.mk
+
+# Continuous integration
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,91 @@
+# Top level fecrx
+
+TOP := build/fecrx
+TOP_FLOW := flow/fecrx
+TOP_THREADS := 4
+TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+# Partition views, written by 'make lane-views'. They are read as they stand
+# and not made from here, so that the top never starts a partition build.
+# Their content goes into the stage hashes instead of the prerequisites.
+TOP_LANE_LEF ?= $(LANE)/fecrx_lane.lef
+TOP_LANE_LIB ?= $(LANE)/fecrx_lane_slow.lib
+TOP_LANE_VIEWS := $(shell cat $(TOP_LANE_LEF) $(TOP_LANE_LIB) 2>/dev/null | sha256sum | cut -c1-16)
+
+TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/fecrx.json"))["files"]))')
+TOP_SESSION := $(TOP_FLOW)/setup.tcl
+TOP_TIMING := $(TOP_SESSION) $(TOP_FLOW)/func.sdc
+TOP_RESULTS := $(TOP)/orfs/results/asap7/fecrx/base
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk \
+	WORK_HOME=$(CURDIR)/$(TOP)/orfs NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
+	FECRX_LANE_LEF=$(abspath $(TOP_LANE_LEF))
+
+# Run one openroad stage of the top, from the project root.
+define top_stage
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	FECRX_ROOT=$(CURDIR) FECRX_BUILD=$(CURDIR)/$(TOP) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
+	  LANE_LIB=$(if $(TOP_LANE_LIB),$(abspath $(TOP_LANE_LIB))) \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/$(1).tcl > $(TOP)/logs/$(1).log 2>&1 || { tail -20 $(TOP)/logs/$(1).log; exit 1; }
+	grep "^$(2):" $(TOP)/logs/$(1).log
+endef
+
+# Synthesis
+$(eval $(call stage_rule,$(TOP)/synth.stamp,designs/fecrx.json $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_hook.tcl,$(ASAP7_DONT_USE) $(TOP_LANE_VIEWS)))
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	@mkdir -p $(TOP)/logs
+	rm -rf $(TOP)/orfs
+	$(TOP_ORFS) synth > $(TOP)/logs/synth.log 2>&1 || { tail -20 $(TOP)/logs/synth.log; exit 1; }
+	awk '$$3 == "cells" { print "synth: " $$1 " cells, " $$2 " um2"; exit }' $(TOP)/orfs/reports/asap7/fecrx/base/synth_stat.txt
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+# Floorplan, macros, pins and power grid, one database each
+$(eval $(call stage_rule,$(TOP)/floorplan.stamp,$(TOP)/synth.v $(TOP_SESSION) $(TOP_FLOW)/floorplan.tcl,$(TOP_LANE_VIEWS)))
+$(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.stamp
+	$(call top_stage,floorplan,floorplan)
+
+$(eval $(call stage_rule,$(TOP)/macros.stamp,$(TOP)/2_1_floorplan.odb $(TOP_SESSION) $(TOP_FLOW)/macros.tcl,$(TOP_LANE_VIEWS)))
+$(TOP)/2_2_macros.odb: $(TOP)/macros.stamp
+	$(call top_stage,macros,macro)
+
+$(eval $(call stage_rule,$(TOP)/pins.stamp,$(TOP)/2_2_macros.odb $(TOP_SESSION) $(TOP_FLOW)/pins.tcl,$(TOP_LANE_VIEWS)))
+$(TOP)/2_3_pins.odb: $(TOP)/pins.stamp
+	$(call top_stage,pins,pins)
+
+$(eval $(call stage_rule,$(TOP)/pdn.stamp,$(TOP)/2_3_pins.odb $(TOP_SESSION) $(TOP_FLOW)/pdn.tcl,$(TOP_LANE_VIEWS)))
+$(TOP)/2_4_pdn.odb: $(TOP)/pdn.stamp
+	$(call top_stage,pdn,pdn)
+
+# Global placement, repair and detailed placement
+$(eval $(call stage_rule,$(TOP)/place.stamp,$(TOP)/2_4_pdn.odb $(TOP_TIMING) $(TOP_FLOW)/place.tcl,$(TOP_LANE_VIEWS)))
+$(TOP)/3_1_gpl.odb: $(TOP)/place.stamp
+	$(call top_stage,place,place)
+
+$(eval $(call stage_rule,$(TOP)/repair.stamp,$(TOP)/3_1_gpl.odb $(TOP_TIMING) $(TOP_FLOW)/repair.tcl,$(TOP_LANE_VIEWS)))
+$(TOP)/3_2_repair.odb: $(TOP)/repair.stamp
+	$(call top_stage,repair,repair)
+
+$(eval $(call stage_rule,$(TOP)/detail.stamp,$(TOP)/3_2_repair.odb $(TOP_TIMING) $(TOP_FLOW)/detail.tcl,$(TOP_LANE_VIEWS)))
+$(TOP)/3_3_placed.odb: $(TOP)/detail.stamp
+	$(call top_stage,detail,placed)
+
+# Picture of the placed top
+runs/fecrx_place.png: $(TOP)/3_3_placed.odb $(TOP_FLOW)/image.py
+	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP)/reports/placed_boxes.tsv $@
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-image top-early
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/2_3_pins.odb
+top-pdn: $(TOP)/2_4_pdn.odb
+top-place: $(TOP)/3_3_placed.odb
+top-image: runs/fecrx_place.png
+
+# Constraints and taps of the placed top, judged by signoff
+top-early: $(TOP)/3_3_placed.odb
+	signoff run signoff/fecrx.toml --early $< --out build/signoff_early_top -j $(TOP_THREADS)
+
+# CI: the top's constraints on its synthesized netlist, and its floorplan
+# through the power grid for the floorplan check
+.PHONY: ci-top
+ci-top: $(TOP)/synth.v $(TOP)/2_4_pdn.odb
+	signoff run signoff/fecrx.toml --early $(TOP)/synth.v --out build/signoff_early_top_ci -j $(TOP_THREADS)

@@ -1,0 +1,74 @@
+# fecrx placement repair
+
+source $::env(FECRX_ROOT)/flow/fecrx/setup.tcl
+read_stage 3_1_gpl
+read_constraints $root/flow/fecrx/func.sdc
+set_parasitics
+estimate_parasitics -placement
+
+# A lane port and the partition pin above it are 2 um apart with no rows
+# between them, so a port buffer could only land far away in a channel.
+# Keep those nets as they are; the partition buffers its own inputs.
+set block [ord::get_db_block]
+set lane_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match lane* [$bterm getName]]} {
+    lappend lane_nets [$bterm getNet]
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
+# The port buffers and the slew repair skip inputs under case analysis, which
+# would leave scan_en and test_mode unbuffered across the die. Lift the case
+# analysis for these two steps, and set it again for the timing repair.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# An output buffer lands on its pin, and the txb_out pins lie under the
+# partitions, where legalization would push it into a distant channel.
+# Start each such buffer next to the register that drives it instead, so
+# that the buffer and not the register drives the wire to the south edge.
+set macro_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
+set reach [ord::microns_to_dbu 5.0]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set pin [$bterm getBBox]
+  set covered 0
+  foreach box $macro_boxes {
+    if {[$pin xMin] >= [$box xMin] && [$pin xMax] <= [$box xMax]
+        && [$pin yMax] >= [$box yMin] - $reach && [$pin yMin] <= [$box yMax] + $reach} {
+      set covered 1
+    }
+  }
+  if {!$covered} continue
+  set buffer [[[$bterm getNet] getFirstOutput] getInst]
+  foreach iterm [$buffer getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    incr moved
+  }
+}
+puts "repair: $moved output buffers moved off the partitions"
+
+# slew, capacitance and fanout
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# setup only; hold is repaired once the clock trees exist
+repair_timing -setup -repair_tns 100 -max_passes 10000
+
+foreach net $lane_nets {
+  $net setDoNotTouch 0
+}
+report_worst_slack -max
+report_tns
+
+save_stage 3_2_repair
