@@ -94,6 +94,63 @@ $(LANE)/cts.odb: $(LANE)/cts.stamp
 	$(OPENROAD) $(LANE_FLOW)/cts.tcl > $(LANE)/logs/cts.log 2>&1 || { tail -20 $(LANE)/logs/cts.log; exit 1; }
 	grep "^clocks:\|^check:\|^timing:" $(LANE)/logs/cts.log
 
+# Global routing, judged before the detailed router starts
+$(eval $(call stage_rule,$(LANE)/route_global.stamp,$(LANE)/cts.odb $(LANE_SESSION) $(LANE_FLOW)/route_global.tcl))
+$(LANE)/route_global.odb: $(LANE)/route_global.stamp
+	$(OPENROAD) $(LANE_FLOW)/route_global.tcl > $(LANE)/logs/route_global.log 2>&1 || { tail -20 $(LANE)/logs/route_global.log; exit 1; }
+	grep "^route:\|^check:\|^timing:" $(LANE)/logs/route_global.log
+
+# Detailed routing to zero violations
+$(eval $(call stage_rule,$(LANE)/route.stamp,$(LANE)/route_global.odb $(LANE_SESSION) $(LANE_FLOW)/route_detail.tcl))
+$(LANE)/route.odb: $(LANE)/route.stamp
+	$(OPENROAD) $(LANE_FLOW)/route_detail.tcl > $(LANE)/logs/route_detail.log 2>&1 || { tail -20 $(LANE)/logs/route_detail.log; exit 1; }
+	grep "^route:\|^check:" $(LANE)/logs/route_detail.log
+
+# Filler, antenna check, final database, netlist and parasitics
+$(eval $(call stage_rule,$(LANE)/final.stamp,$(LANE)/route.odb $(LANE_SESSION) $(LANE_FLOW)/final.tcl))
+$(LANE)/final.odb: $(LANE)/final.stamp
+	$(OPENROAD) $(LANE_FLOW)/final.tcl > $(LANE)/logs/final.log 2>&1 || { tail -20 $(LANE)/logs/final.log; exit 1; }
+	grep "^final:\|^check:" $(LANE)/logs/final.log
+
+# Timing, insertion and skew of the routed partition in both modes
+$(eval $(call stage_rule,$(LANE)/report.stamp,$(LANE)/final.odb $(LANE_SESSION) $(LANE_FLOW)/shift.sdc $(LANE_FLOW)/clocks.tcl $(LANE_FLOW)/report.tcl))
+$(LANE)/reports/final.txt: $(LANE)/report.stamp
+	for mode in func shift; do \
+	  LANE_MODE=$$mode $(OPENROAD) $(LANE_FLOW)/report.tcl > $(LANE)/logs/report_$$mode.log 2>&1 \
+	    || { tail -20 $(LANE)/logs/report_$$mode.log; exit 1; }; \
+	done
+	grep -h "^report:\|^clocks:" $(LANE)/logs/report_func.log $(LANE)/logs/report_shift.log | tee $@
+
+# GDS, merged by KLayout from the DEF with the kit's cell GDS and layer map.
+# The technology file's LEF paths count from the DEF's folder.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+LANE_GDS_CELLS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(eval $(call stage_rule,$(LANE)/gds.stamp,$(LANE)/final.odb))
+$(LANE)/final.gds: $(LANE)/gds.stamp
+	mkdir -p $(LANE)/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(LANE)/gds/klayout.lyt --reference-dir $(LANE) \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+	klayout -zz -rd design_name=fecrx_lane -rd in_def=$(LANE)/final.def -rd in_files="$(LANE_GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(LANE)/gds/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/logs/gds.log 2>&1 || { tail -20 $(LANE)/logs/gds.log; exit 1; }
+	! grep -i "error" $(LANE)/logs/gds.log
+	ls -l $@
+
+# Picture of the routed partition
+$(eval $(call stage_rule,$(LANE)/route_image.stamp,$(LANE)/final.gds $(LANE_FLOW)/route_image.py))
+runs/fecrx_lane_route.png: $(LANE)/route_image.stamp
+	klayout -zz -rd gds=$(LANE)/final.gds -rd lyp=$(ASAP7)/KLayout/asap7.lyp -rd png=$@ -r $(LANE_FLOW)/route_image.py
+
+# Scan shift through every chain of the final netlist, then through a copy
+# with one chain broken, which must fail
+.PHONY: lane-scan-sim
+lane-scan-sim: $(LANE)/final.odb
+	$(LANE_FLOW)/scan_shift.sh $(LANE)/final.v $(LANE)/reports/scan_chains.txt $(LANE)/scan_sim
+	if $(LANE_FLOW)/scan_shift.sh $(LANE)/final.v $(LANE)/reports/scan_chains.txt $(LANE)/scan_sim broken; then \
+	  echo "scan shift: the broken chain passed"; exit 1; fi
+	echo "scan shift: the broken chain failed as it must"
+
 # Abstract and timing views for the top, from the newest database. Each corner
 # is written in a session of its own, the abstract in the slow one.
 LANE_STAGES := place_detail scan_stitch cts route final
@@ -107,7 +164,7 @@ $(LANE)/fecrx_lane.lef: $(LANE)/views.stamp
 	  grep "^views:" $(LANE)/logs/views_$$corner.log; \
 	done
 
-.PHONY: lane-synth lane-scan lane-floorplan lane-place-global lane-place-repair lane-place lane-image lane-scan-stitch lane-cts lane-views lane-early ci-lane
+.PHONY: lane-synth lane-scan lane-floorplan lane-place-global lane-place-repair lane-place lane-image lane-scan-stitch lane-cts lane-route-global lane-route lane-final lane-views lane-early ci-lane
 lane-synth: $(LANE)/synth.v
 lane-scan: $(LANE)/scan.odb
 lane-floorplan: $(LANE)/floorplan.odb
@@ -117,6 +174,9 @@ lane-place: $(LANE)/place_detail.odb
 lane-image: runs/fecrx_lane_place.png
 lane-scan-stitch: $(LANE)/scan_stitch.odb
 lane-cts: $(LANE)/cts.odb
+lane-route-global: $(LANE)/route_global.odb
+lane-route: $(LANE)/route.odb
+lane-final: $(LANE)/final.odb $(LANE)/final.gds $(LANE)/reports/final.txt runs/fecrx_lane_route.png
 lane-views: $(LANE)/fecrx_lane.lef
 
 # Constraints and taps of the placed partition, judged by signoff
@@ -136,3 +196,5 @@ ci-lane: $(LANE)/place_global.odb
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+-include flow/signoff.mk

@@ -425,7 +425,28 @@ The self-checking top-level testbench is written from the Interface specificatio
      - each reset at its minimum length in each cycle of a FIFO transfer between clocks
    * - ``test=all_resets``
      - all resets together and alone at its minimum length, from a random start state
+   * - ``test=test_mode``
+     - ``test_mode`` at 1 with lane input driven from ``core_clk``, so every register runs on ``core_clk``; the lanes must lock and relock, and the ring is checked on ``core_clk``
 
 Each run must also pass on the synthesized and on the final netlists. Mutants are run from the first landing whose testbench passes, and coverage from RTL freeze. A mutant that survives is answered with a better test.
 
 Sign-off is the installed ``signoff`` command, run on ``fecrx_lane`` and then on ``fecrx``, each with a configuration that includes its locked limits. The project's scripts cover what the command does not measure: a scan-shift simulation through each chain, a four-state simulation in which no control output is unknown after reset, and flat timing of the final netlists across the hierarchy. That flat timing gives the capture report per lane and per placement at SS and FF, the forwarded-clock insertion and skew, the ``core_clk`` insertion and skew across the hierarchy, and the SLVT share (at most 35% of cells). A floorplan check in CI holds the placed design and the flow's settings to the utilization, channel widths, staging column, pin sides, macro orientation, scan chains and routing layers given here.
+
+Known limits of the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check of the sign-off command caught 27 of 30 mutants over all modules and 18 of 20 in control logic in the partition, and 29 of 30 and 20 of 20 at the top. Five mutants that survived an earlier draw change nothing that this specification defines at the ports of ``fecrx``, and no test was added for them:
+
+- ``lane_reset`` with the lane reset reaching the FIFO write side only through the bridge, and the lane reset synchronizer's first stage, or the bridge's second stage, stuck at "run". Each moves the release of the write side by a few cycles, but the read side is held until the write side is clean, and input is still accepted within the 16 ``laneN_fclk`` cycles that the Interface specification allows.
+- ``lane_classify`` with the class tally saturating at 21 rather than 17. Both are above the cap of 16, so the threshold is the same.
+- ``lane_fifo`` with the write pointer advancing on a refused write. A write is refused only while the read side is in reset, and those words are discarded.
+- ``fecrx_lane`` with ``abort_all`` held as a level for two cycles rather than a one-cycle pulse. The top frees the same slots in both cases, so only the partition's own port shows the difference, and the bench reaches the partition only through the top.
+
+Other limits of the bench:
+
+- Verilator simulates two states, so the check that no output is unknown after reset is made by the separate four-state simulation.
+- Codewords that end within a reset's loss window (about 100 ns before a core reset, or before the metadata of a lane reset) may or may not leave, and the bench accepts either outcome.
+- The cycle in which a slot is freed and the drop latency are not checked directly, only their effect on which codewords leave.
+- The test-mode run checks that lanes lock and relock within the span of their start words and that no codeword leaves. The specification gives no throughput in test mode, so no codeword content is compared there.
+- Lane data is driven 300 ps after the forwarded edge only. The capture window is covered by flat timing, not by simulation.
+

@@ -56,7 +56,16 @@ Each row is one run of the flow that decided something. Timing is setup at SS (0
      - \-
      - 24,844
      - 3,762.3
-
+   * - top-place-1
+     - fecrx
+     - detailed placement
+     - -3.2 (core_clk), +276.6 (lane clocks)
+     - -3.6
+     - not run
+     - 0 (global route estimate)
+     - \-
+     - 34,621
+     - 4,921
 Chase depth from trial synthesis
 --------------------------------
 
@@ -82,3 +91,44 @@ The worst core_clk path runs from ``u_classify.count[36]`` to ``u_chase.rank_q[6
 - Global placement diverged (GPL-0307) with the thin capture band as a fence, and ``-max_phi_coef 1.03`` made it converge.
 
 Not done in this run: M4 straps in the partition's grid (pdngen found no room beside the rail via stacks, PDN-0178), clock trees, scan stitching and routing. The placement-stage IR estimate, with default activity and ideal clocks, averaged about 0.2% with local peaks of 2.1 to 2.2% at the gearbox's clock gates, which drive whole banks before a clock tree exists. It is judged again after the clock tree with the workload's activity.
+
+Top-level placement
+-------------------
+
+Run top-place-1 placed the top with the partition's views written from its detailed placement (before its clock tree), with 4 threads in about 6.5 minutes. The outline follows from the partition and the SRAMs:
+
+::
+
+   floorplan: lane 106.056 x 70.740, sram 33.250 x 46.800, pitch 114.156, die 464.624 x 166.860
+   pins: 1576 lane pins under their partitions
+   pins: 528 transmit bits at a 0.880 um pitch
+
+The channels between partitions are 8.1 um and each staging column is 39.6 um. Synthesis gave 30,056 cells, of which 30,044 are the top's own, about 1.8 times the plan's estimate of 17,000 and inside the 1.5 x 34,000 bound. The four 4:1 beat multiplexers, the output and skid registers and the two 528-bit transmit rows account for most of it. Global routing of the placed top found no overflow (8.5% total usage, M3 at 22%).
+
+The worst core_clk paths start at ``decN_ready`` (400 ps input delay) and end at the link's skid and output registers, whose enable fans out to about 300 flops through a BUFx3 of 147.6 ps. Repair brought them to -3.2 ps. The other interfaces have margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - worst setup slack (ps)
+   * - partition outputs into the lane buffer
+     - +1,408
+   * - partition ``core_rst``
+     - +264
+   * - SRAM reads
+     - +580
+   * - SRAM writes
+     - +600
+   * - transmit row to row
+     - +518
+   * - ``txb_in``
+     - +288
+   * - ``txb_out``
+     - +117
+   * - decoder outputs
+     - +87
+
+Problems met and fixed in the scripts: Yosys kept the partition's parameters on its black box, which OpenROAD cannot read, so the synthesis hook clears them; Yosys merged the four ``core_rst`` copies into one register (8 ps of slack), so the hook keeps them apart (+264 ps); fences built with ``addInst`` on the region were ignored and exclusive fences pushed port buffers away, so the fences are inclusive groups found from each port's register; the ring stage's clock mux needed the same disabled arc as the partition's; ``scan_en`` and ``test_mode`` were buffered with their case analysis lifted for that step; a single tie cell served the whole die until ``repair_tie_fanout`` gave each load its own; and buffers over the partitions failed legalization (DPL-0036) until they were moved to the halo edge first.
+
+Not done in this run: hold and the fast corner, static IR drop, the partition views after its clock tree (the placed views give ``scan_en`` 6.4 pF a partition, the only 4 slew violations, and no ``scan_out`` arcs), a port buffer on the lane inputs, and routing of the transmit bus held to M7.

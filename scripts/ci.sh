@@ -46,7 +46,12 @@ step lane_place make ci-lane
 step lane_floorplan env FLOORPLAN_LEVEL=lane FLOORPLAN_DB=build/fecrx_lane/place_global.odb \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# Top level on its synthesized netlist and its floorplan
+# Four-state simulation: no control output unknown after reset
+step xcheck make xcheck
+
+# Top level on its synthesized netlist and its floorplan, with the
+# partition's views from its detailed placement
+step lane_views make lane-views
 step top_early make ci-top
 step top_floorplan env FLOORPLAN_LEVEL=top FLOORPLAN_DB=build/fecrx/2_4_pdn.odb \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -75,10 +75,10 @@ module scan_shift_tb;
     end
     test_mode = 1'b1;
 
-    // Shift a random pattern of twice the longest chain through every chain.
+    // Shift a random pattern 256 bits longer than the longest chain through every chain.
     // Each flop inverts, so the output is the input of length cycles before,
     // inverted when the length is odd.
-    for (int cycle = 0; cycle < 2 * longest; cycle++) begin
+    for (int cycle = 0; cycle < longest + 256; cycle++) begin
       @(negedge core_clk);
       pattern[cycle] = CHAINS'($urandom);
       for (int chain = 0; chain < CHAINS; chain++) begin

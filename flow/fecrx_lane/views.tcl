@@ -35,7 +35,7 @@ puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_c
 close $channel
 
 # Propagate the clocks once a tree is built, which also moves the port budgets to the mean arrival
-if {$stage ni {place_detail}} {
+if {$stage ni {place_detail scan_stitch}} {
   set ::clock_tree_built 1
 }
 read_checked_sdc $sdc

@@ -1,0 +1,76 @@
+# Sign-off and own checks
+
+OWN := build/own
+OWN_THREADS := 2
+OWN_OPENROAD := openroad -no_init -no_splash -threads $(OWN_THREADS) -exit
+SIGNOFF_LANE_OUT := build/signoff/fecrx_lane
+SIGNOFF_TOP_OUT := build/signoff/fecrx
+
+# Four-state reset simulation of the RTL top
+.PHONY: xcheck
+xcheck:
+	scripts/x_after_reset.sh --out $(OWN)/xcheck
+
+# Flat timing, capture report, clock insertion and SLVT share on the signed-off
+# netlists and parasitics. Each corner and mode runs in a session of its own.
+OWN_STA := sta -no_init -no_splash -threads $(OWN_THREADS) -exit
+
+.PHONY: own-timing
+own-timing:
+	@mkdir -p $(OWN)
+	@status=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    OWN_CORNER=$$corner OWN_MODE=$$mode OWN_REPORTS=$(OWN) OWN_LANE_OUT=$(SIGNOFF_LANE_OUT) OWN_TOP_OUT=$(SIGNOFF_TOP_OUT) \
+	      $(OWN_STA) scripts/flat_timing.tcl > $(OWN)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep "^flat:" $(OWN)/flat_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	$(PYTHON) scripts/capture_report.py $(OWN) | grep "^capture:" || status=1; \
+	exit $$status
+
+.PHONY: own-slvt
+own-slvt:
+	@mkdir -p $(OWN)
+	OWN_LANE_OUT=$(SIGNOFF_LANE_OUT) OWN_TOP_OUT=$(SIGNOFF_TOP_OUT) \
+	  $(OWN_STA) scripts/slvt_share.tcl > $(OWN)/slvt_share.log 2>&1 || { grep "^slvt:" $(OWN)/slvt_share.log; exit 1; }
+	grep "^slvt:" $(OWN)/slvt_share.log
+
+# Scan shift through every chain of both final netlists. The partition's four
+# chains use the lane flow's own simulation. The top's chains 16 to 19 have no
+# simulation yet, so that part fails until one is written.
+.PHONY: own-scan
+own-scan:
+	flow/fecrx_lane/scan_shift.sh $(SIGNOFF_LANE_OUT)/layout/final.v $(LANE)/reports/scan_chains.txt $(OWN)/scan_lane
+	@echo "own-scan: FAIL, no shift simulation of the top's chains 16 to 19"; exit 1
+
+# Utilization, aspect and channels of the final databases
+.PHONY: own-floorplan
+own-floorplan:
+	FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE)/final.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl
+	FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP)/final.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl
+
+# Every own check runs, and the target fails at the end if one failed
+.PHONY: own-checks
+own-checks:
+	@status=0; \
+	for check in xcheck own-scan own-timing own-slvt own-floorplan; do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "own-checks: $$check FAILED"; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "own-checks: PASS" || { echo "own-checks: FAIL"; exit 1; }
+
+# Full sign-off from a clean checkout. Both signoff runs and the own checks
+# run even when one of them fails, so that a single run shows every miss.
+.PHONY: signoff
+signoff:
+	@mkdir -p $(OWN)
+	$(MAKE) --no-print-directory lane-final
+	$(MAKE) --no-print-directory top-final
+	@status=0; \
+	signoff run signoff/fecrx_lane.toml --out $(SIGNOFF_LANE_OUT) -j $(THREADS) > $(OWN)/signoff_lane.log 2>&1; \
+	tail -1 $(OWN)/signoff_lane.log; grep -q "^SIGNOFF PASS" $(OWN)/signoff_lane.log || status=1; \
+	signoff run signoff/fecrx.toml --out $(SIGNOFF_TOP_OUT) -j $(THREADS) > $(OWN)/signoff_top.log 2>&1; \
+	tail -1 $(OWN)/signoff_top.log; grep -q "^SIGNOFF PASS" $(OWN)/signoff_top.log || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	[ $$status -eq 0 ] && echo "signoff: PASS at every level" || { echo "signoff: FAIL"; exit 1; }

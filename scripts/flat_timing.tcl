@@ -1,0 +1,234 @@
+# Flat timing across the hierarchy
+
+# Take a setting from the environment, or its default
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set corner [setting OWN_CORNER slow]
+set mode [setting OWN_MODE func]
+set reports [setting OWN_REPORTS build/own]
+set lane_out [setting OWN_LANE_OUT build/signoff/fecrx_lane]
+set top_out [setting OWN_TOP_OUT build/signoff/fecrx]
+set lane_netlist [setting OWN_LANE_NETLIST $lane_out/layout/final.v]
+set top_netlist [setting OWN_TOP_NETLIST $top_out/layout/final.v]
+set lane_spef [setting OWN_LANE_SPEF $lane_out/parasitics/$corner.spef]
+set top_spef [setting OWN_TOP_SPEF $top_out/parasitics/$corner.spef]
+set tag ${mode}_$corner
+set core_period 888.9
+set lanes {0 1 2 3}
+
+proc fail {message} {
+  puts "flat: $::tag FAIL, $message"
+  exit 1
+}
+
+# Check the inputs
+foreach file [list $lane_netlist $top_netlist $lane_spef $top_spef flow/fecrx/$mode.sdc] {
+  if {![file exists $file]} {
+    fail "missing $file"
+  }
+}
+file mkdir $reports
+puts "flat: $tag, lane $lane_netlist, top $top_netlist"
+
+# Read the corner's libraries
+# The partition's own Liberty is not read, so that fecrx_lane links to its netlist.
+set corner_lib [dict get {slow SS fast FF} $corner]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach template {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                    SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $template $vt $corner_lib]
+  }
+}
+read_liberty $lib_dir/fakeram7_64x256.lib
+
+# Link both levels
+read_verilog $lane_netlist
+read_verilog $top_netlist
+link_design fecrx
+foreach lane $lanes {
+  read_spef -path u_lane$lane $lane_spef
+}
+read_spef $top_spef
+puts "flat: linked, [llength [get_cells -hierarchical *]] instances"
+
+# Read the top's constraints
+read_sdc flow/fecrx/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Add the partition's internal exceptions for each placement
+foreach lane $lanes {
+  if {$mode eq "func"} {
+    # Leave the lane registers on the forwarded clock alone, as in the partition's own constraints.
+    set_disable_timing -from A1 -to Y [get_cells u_lane$lane/u_lane_clock.u_mux]
+
+    # The FIFO pointers, words and reset bridge cross between unrelated clocks.
+    # Each direction is bounded to one core period of data path, and has no hold check.
+    set_max_delay -ignore_clock_latency -from [get_clocks lane${lane}_fclk] -to [get_clocks core_clk] $core_period
+    set_false_path -hold -from [get_clocks lane${lane}_fclk] -to [get_clocks core_clk]
+    set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane${lane}_fclk] $core_period
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane${lane}_fclk]
+
+    # The lane reset is bounded from the top port to the synchronizers inside
+    # the partition, since the top's bound names a partition pin that a flat
+    # netlist has only as a hierarchical pin.
+    set_max_delay -ignore_clock_latency -from [get_ports lane${lane}_rst_n] $core_period
+  } else {
+    # Leave the lane registers on core_clk alone in shift, as in the partition's own constraints.
+    set_disable_timing -from B1 -to Y [get_cells u_lane$lane/u_lane_clock.u_mux]
+  }
+}
+
+# Write the worst paths of each clock
+set summary [open $reports/flat_$tag.txt w]
+puts $summary "# flat timing, mode $mode, corner $corner, ps"
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $reports/flat_${tag}_setup.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $reports/flat_${tag}_hold.rpt
+check_setup -verbose > $reports/flat_${tag}_check_setup.rpt
+
+# Sum the slack of each clock
+proc clock_slack {clock min_max} {
+  set worst [find_timing_paths -path_delay $min_max -to [get_clocks $clock] -group_path_count 1]
+  if {[llength $worst] == 0} {
+    return {none 0}
+  }
+
+  # Take the worst of the path groups that end on this clock
+  set wns ""
+  foreach path_end $worst {
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {$wns eq "" || $slack < $wns} {
+      set wns $slack
+    }
+  }
+  set tns 0.0
+  foreach path_end [find_timing_paths -path_delay $min_max -to [get_clocks $clock] \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+    set tns [expr {$tns + [$path_end slack] * 1e12}]
+  }
+  return [list [format %.1f $wns] [format %.1f $tns]]
+}
+
+set misses 0
+set clock_names {}
+foreach clock [all_clocks] {
+  lappend clock_names [get_name $clock]
+}
+foreach clock [lsort $clock_names] {
+  lassign [clock_slack $clock max] setup_wns setup_tns
+  lassign [clock_slack $clock min] hold_wns hold_tns
+  puts $summary "clock $clock setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns"
+  puts "flat: $tag $clock setup WNS $setup_wns TNS $setup_tns, hold WNS $hold_wns TNS $hold_tns"
+  foreach wns [list $setup_wns $hold_wns] {
+    if {$wns ne "none" && $wns < 0} {
+      incr misses
+    }
+  }
+}
+
+# Give the latest clock arrival and the spread of arrivals over the registers
+# behind a list of data pins, in ps. The arrival is read from the capture
+# side of each register's setup check.
+proc arrival_range {data_pins} {
+  set latest ""
+  set earliest ""
+  foreach path_end [find_timing_paths -path_delay max -to $data_pins -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {![$path_end is_check]} {
+      continue
+    }
+    set arrival [expr {[$path_end target_clk_delay] * 1e12}]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  if {$latest eq ""} {
+    return {}
+  }
+  return [list [format %.1f $latest] [format %.1f [expr {$latest - $earliest}]]]
+}
+
+# Keep the pins whose full name starts with a prefix
+proc pins_under {pins prefix} {
+  set kept {}
+  foreach pin $pins {
+    if {[string first $prefix [get_full_name $pin]] == 0} {
+      lappend kept $pin
+    }
+  }
+  return $kept
+}
+
+# Judge the capture flops of each placement
+if {$mode eq "func"} {
+  foreach lane $lanes {
+    set prefix u_lane$lane/u_capture.
+    set data_pins {}
+    foreach pin [pins_under [all_registers -data_pins -clock lane${lane}_fclk] $prefix] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend data_pins $pin
+      }
+    }
+    if {[llength $data_pins] == 0} {
+      fail "no capture flops under $prefix"
+    }
+    set setup [expr {[[lindex [find_timing_paths -path_delay max -to $data_pins -group_path_count 1] 0] slack] * 1e12}]
+    set hold [expr {[[lindex [find_timing_paths -path_delay min -to $data_pins -group_path_count 1] 0] slack] * 1e12}]
+    report_checks -path_delay min_max -to $data_pins -format full_clock_expanded > $reports/capture_lane${lane}_$corner.rpt
+    puts $summary [format "capture lane %d placement u_lane%d flops %d setup %.1f hold %.1f" \
+      $lane $lane [llength $data_pins] $setup $hold]
+    puts [format "flat: %s lane %d capture setup %.1f hold %.1f over %d flops" $tag $lane $setup $hold [llength $data_pins]]
+    if {$setup < 0 || $hold < 0} {
+      incr misses
+    }
+  }
+}
+
+# Measure the clock trees at nominal delay
+# The 5% derates are slack margin and not part of the tree, so insertion and
+# skew are read with them removed.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+if {$mode eq "func"} {
+  foreach lane $lanes {
+    set range [arrival_range [pins_under [all_registers -data_pins -clock lane${lane}_fclk] u_lane$lane/u_capture.]]
+    if {$range eq ""} {
+      fail "no clock arrival at the capture flops of lane $lane"
+    }
+    lassign $range insertion skew
+    puts $summary "fclk lane $lane placement u_lane$lane insertion $insertion skew $skew"
+    puts "flat: $tag lane$lane\_fclk insertion $insertion ps (limit 140), skew $skew ps (limit 35)"
+    if {$insertion > 140 || $skew > 35} {
+      incr misses
+    }
+  }
+}
+
+# Every register of both levels on core_clk
+set core_pins [all_registers -data_pins -clock core_clk]
+set range [arrival_range $core_pins]
+if {$range eq ""} {
+  fail "no clock arrival at the core_clk registers"
+}
+lassign $range insertion skew
+puts $summary "core_clk registers [llength [all_registers -cells -clock core_clk]] insertion $insertion skew $skew"
+puts "flat: $tag core_clk insertion $insertion ps (limit 600), skew $skew ps (limit 100)"
+if {$insertion > 600 || $skew > 100} {
+  incr misses
+}
+
+close $summary
+if {$misses > 0} {
+  puts "flat: $tag FAIL, $misses misses, see $reports/flat_$tag.txt"
+  exit 1
+}
+puts "flat: $tag PASS"
