@@ -22,14 +22,16 @@ step() {
   fi
 }
 
-# Accept a signoff verdict that leaves nothing failed outside the pending list
+# Accept a signoff run only when every check that it ran passed. A check
+# covered by the pending list still counts as a failure here, because the
+# pending list holds layout items that CI does not run.
 signoff_check() {
   local log=$1
   shift
   signoff run "$@" > "$log" 2>&1
   local status=$?
   cat "$log"
-  [ $status -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$log"
+  [ $status -eq 0 ] && grep -q "^SIGNOFF \(PASS\|PARTIAL\)" "$log" && ! grep -q "^\(FAIL\|ERROR\|OPEN\) " "$log"
 }
 
 # Reference model
@@ -42,7 +44,9 @@ step top_function signoff_check build/ci/top_function.verdict signoff/fecrx.toml
   --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_top_function
 
 # Partition flow through global placement, with signoff's early checks on it
-step lane_place make ci-lane
+step lane_place make lane-place-global
+step lane_early signoff_check build/ci/lane_early.verdict signoff/fecrx_lane.toml --early build/fecrx_lane/place_global.odb -j 6 \
+  --out build/ci/signoff_lane_early
 step lane_floorplan env FLOORPLAN_LEVEL=lane FLOORPLAN_DB=build/fecrx_lane/place_global.odb \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
@@ -52,7 +56,9 @@ step xcheck make xcheck
 # Top level on its synthesized netlist and its floorplan, with the
 # partition's views from its detailed placement
 step lane_views make lane-views
-step top_early make ci-top
+step top_build make top-synth top-pdn
+step top_early signoff_check build/ci/top_early.verdict signoff/fecrx.toml --early build/fecrx/synth.v -j 4 \
+  --out build/ci/signoff_top_early
 step top_floorplan env FLOORPLAN_LEVEL=top FLOORPLAN_DB=build/fecrx/2_4_pdn.odb \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
