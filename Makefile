@@ -94,8 +94,14 @@ $(LANE)/cts.odb: $(LANE)/cts.stamp
 	$(OPENROAD) $(LANE_FLOW)/cts.tcl > $(LANE)/logs/cts.log 2>&1 || { tail -20 $(LANE)/logs/cts.log; exit 1; }
 	grep "^clocks:\|^check:\|^timing:" $(LANE)/logs/cts.log
 
+# Hold repair in scan shift
+$(eval $(call stage_rule,$(LANE)/shift_repair.stamp,$(LANE)/cts.odb $(LANE_SESSION) $(LANE_FLOW)/shift.sdc $(LANE_FLOW)/shift_repair.tcl))
+$(LANE)/shift_repair.odb: $(LANE)/shift_repair.stamp
+	$(OPENROAD) $(LANE_FLOW)/shift_repair.tcl > $(LANE)/logs/shift_repair.log 2>&1 || { tail -20 $(LANE)/logs/shift_repair.log; exit 1; }
+	grep "^check:\|^timing:" $(LANE)/logs/shift_repair.log
+
 # Global routing, judged before the detailed router starts
-$(eval $(call stage_rule,$(LANE)/route_global.stamp,$(LANE)/cts.odb $(LANE_SESSION) $(LANE_FLOW)/route_global.tcl))
+$(eval $(call stage_rule,$(LANE)/route_global.stamp,$(LANE)/shift_repair.odb $(LANE_SESSION) $(LANE_FLOW)/route_global.tcl))
 $(LANE)/route_global.odb: $(LANE)/route_global.stamp
 	$(OPENROAD) $(LANE_FLOW)/route_global.tcl > $(LANE)/logs/route_global.log 2>&1 || { tail -20 $(LANE)/logs/route_global.log; exit 1; }
 	grep "^route:\|^check:\|^timing:" $(LANE)/logs/route_global.log
@@ -140,7 +146,7 @@ $(LANE)/final.gds: $(LANE)/gds.stamp
 # Picture of the routed partition
 $(eval $(call stage_rule,$(LANE)/route_image.stamp,$(LANE)/final.gds $(LANE_FLOW)/route_image.py))
 runs/fecrx_lane_route.png: $(LANE)/route_image.stamp
-	klayout -zz -rd gds=$(LANE)/final.gds -rd lyp=$(ASAP7)/KLayout/asap7.lyp -rd png=$@ -r $(LANE_FLOW)/route_image.py
+	klayout -zz -rd gds=$(LANE)/final.gds -rd png=$@ -r $(LANE_FLOW)/route_image.py
 
 # Scan shift through every chain of the final netlist, then through a copy
 # with one chain broken, which must fail
@@ -153,7 +159,7 @@ lane-scan-sim: $(LANE)/final.odb
 
 # Abstract and timing views for the top, from the newest database. Each corner
 # is written in a session of its own, the abstract in the slow one.
-LANE_STAGES := place_detail scan_stitch cts route final
+LANE_STAGES := place_detail scan_stitch cts shift_repair route final
 LANE_VIEW_STAGE := $(lastword place_detail $(foreach stage,$(LANE_STAGES),$(if $(wildcard $(LANE)/$(stage).odb),$(stage))))
 LANE_VIEW_INPUTS := $(LANE)/$(LANE_VIEW_STAGE).odb $(if $(filter final,$(LANE_VIEW_STAGE)),$(LANE)/final.spef)
 $(eval $(call stage_rule,$(LANE)/views.stamp,$(LANE_VIEW_INPUTS) $(LANE_FLOW)/views.tcl $(LANE_FLOW)/checks.tcl $(LANE_FLOW)/func.sdc,$(LANE_VIEW_STAGE)))
@@ -164,7 +170,7 @@ $(LANE)/fecrx_lane.lef: $(LANE)/views.stamp
 	  grep "^views:" $(LANE)/logs/views_$$corner.log; \
 	done
 
-.PHONY: lane-synth lane-scan lane-floorplan lane-place-global lane-place-repair lane-place lane-image lane-scan-stitch lane-cts lane-route-global lane-route lane-final lane-views lane-early ci-lane
+.PHONY: lane-synth lane-scan lane-floorplan lane-place-global lane-place-repair lane-place lane-image lane-scan-stitch lane-cts lane-shift-repair lane-route-global lane-route lane-final lane-views lane-early ci-lane
 lane-synth: $(LANE)/synth.v
 lane-scan: $(LANE)/scan.odb
 lane-floorplan: $(LANE)/floorplan.odb
@@ -174,6 +180,7 @@ lane-place: $(LANE)/place_detail.odb
 lane-image: runs/fecrx_lane_place.png
 lane-scan-stitch: $(LANE)/scan_stitch.odb
 lane-cts: $(LANE)/cts.odb
+lane-shift-repair: $(LANE)/shift_repair.odb
 lane-route-global: $(LANE)/route_global.odb
 lane-route: $(LANE)/route.odb
 lane-final: $(LANE)/final.odb $(LANE)/final.gds $(LANE)/reports/final.txt runs/fecrx_lane_route.png

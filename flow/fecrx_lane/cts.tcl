@@ -23,11 +23,13 @@ proc cell_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Place a buffer centred on a point and give it a new output net
+# Place a buffer centred on a point and give it a new output net. The buffer
+# and its net must not share a name, because SPEF readers take the net's
+# internal nodes (NET:1) for pins of the instance.
 proc clock_buffer {master_name name x y input} {
   global db block
   set master [$db findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
   $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -131,6 +133,27 @@ proc cluster_sinks {iterms size} {
   }
   return $members
 }
+
+# Take out the chain of delay buffers that the tree builder put ahead of the
+# mux's test input to balance it as a sink, and feed the mux from the tree
+# level above. In shift the lane tree then starts early enough to end level
+# with the core registers.
+set test_input [$mux findITerm A1]
+set net [$test_input getNet]
+set removed 0
+while {[llength [$net getITerms]] == 2} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+  set inst [$driver getInst]
+  set upstream [[$inst findITerm A] getNet]
+  $test_input disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  $test_input connect $upstream
+  set net $upstream
+  incr removed
+}
+puts "clocks: $removed delay buffers removed ahead of the mux's core_clk input, which now hangs on [$net getName]"
 
 # Take out the tree builder's buffers between the mux and the lane registers
 # and clock gates, because its three levels miss the 140 ps insertion

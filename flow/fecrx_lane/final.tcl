@@ -4,9 +4,11 @@ source flow/fecrx_lane/setup.tcl
 source flow/fecrx_lane/checks.tcl
 read_lane_database route
 
-# Fill the rows with plain filler. Decap cells are left out, because placed
+# Fill the rows with plain filler of each flavour, so that every gap takes
+# the implant of its neighbours. Decap cells are left out, because placed
 # after routing they can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_legal_placement
 check_supplies

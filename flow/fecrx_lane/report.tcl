@@ -15,7 +15,9 @@ read_spef -corner fast build/fecrx_lane/final.spef
 # Print setup and hold WNS, TNS and failing endpoints at each corner, in ps
 foreach corner {slow fast} {
   foreach check {max min} {
-    set worst [find_timing_paths -group_path_count 1 -corner $corner -path_delay $check]
+    # Read the worst slack before the next search frees its path
+    set worst [find_timing_paths -sort_by_slack -group_path_count 1 -corner $corner -path_delay $check]
+    set worst_slack [[lindex $worst 0] slack]
     set failing [find_timing_paths -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
       -corner $corner -path_delay $check]
     set total 0.0
@@ -24,7 +26,7 @@ foreach corner {slow fast} {
     }
     set name [dict get {max setup min hold} $check]
     puts [format "report: %s %s %s WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $mode $corner $name \
-      [expr {[[lindex $worst 0] slack] * 1e12}] [expr {$total * 1e12}] [llength $failing]]
+      [expr {$worst_slack * 1e12}] [expr {$total * 1e12}] [llength $failing]]
   }
 }
 

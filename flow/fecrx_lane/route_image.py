@@ -1,22 +1,31 @@
 # Lane partition routed layout picture
-#
-# Run as: klayout -zz -rd gds=GDS -rd lyp=LYP -rd png=PNG -r route_image.py
 
 import pya
 
-# Load the layout with the kit's layer colours
+# Load the layout
 view = pya.LayoutView()
 view.load_layout(gds, 0)
-view.load_layer_props(lyp)
 view.max_hier()
+layout = view.cellview(0).layout()
 
-# Show the metals and vias only, because the cell layers hide the wires
-shown = ("M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4")
-for layer in view.each_layer():
-    name = layer.source_name or ""
-    layer.visible = any(name.startswith(metal) for metal in shown) or layer.source_layer in (19, 20, 30, 40, 50)
+# Show M3 to M5 only, each in a solid colour on black, because M1, M2 and
+# the kit's stipples hide the upper wires at this size
+colours = {30: 0x3060ff, 40: 0x30c030, 50: 0xff40ff}
+view.clear_layers()
+indexes = sorted(layout.layer_indexes(), key=lambda index: layout.get_info(index).layer)
+for index in indexes:
+    info = layout.get_info(index)
+    if info.datatype != 0 or info.layer not in colours:
+        continue
+    props = pya.LayerPropertiesNode()
+    props.source = f"{info.layer}/0@1"
+    props.fill_color = colours[info.layer]
+    props.frame_color = colours[info.layer]
+    props.dither_pattern = 0
+    props.width = 0
+    view.insert_layer(view.end_layers(), props)
 
-view.set_config("background-color", "#ffffff")
+view.set_config("background-color", "#000000")
 view.zoom_fit()
 view.save_image(png, 1200, 800)
 print(f"image: {png} written")

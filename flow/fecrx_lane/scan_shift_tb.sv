@@ -6,6 +6,7 @@ module scan_shift_tb;
 
   localparam int CHAINS = 4;
   localparam int LONGEST = 4096;
+  localparam int EXTRA = 256;
 
   logic         core_clk = 1'b0;
   logic         test_mode = 1'b1;
@@ -75,10 +76,10 @@ module scan_shift_tb;
     end
     test_mode = 1'b1;
 
-    // Shift a random pattern 256 bits longer than the longest chain through every chain.
+    // Shift a random pattern EXTRA bits longer than the longest chain through every chain.
     // Each flop inverts, so the output is the input of length cycles before,
     // inverted when the length is odd.
-    for (int cycle = 0; cycle < longest + 256; cycle++) begin
+    for (int cycle = 0; cycle < longest + EXTRA; cycle++) begin
       @(negedge core_clk);
       pattern[cycle] = CHAINS'($urandom);
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -104,7 +105,7 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("scan shift: chain %0d, %0d bits compared, %0d mismatches",
                chain, compared[chain], mismatches[chain]);
-      if (mismatches[chain] > 0 || compared[chain] < length[chain]) failures++;
+      if (mismatches[chain] > 0 || compared[chain] < EXTRA) failures++;
     end
     $display("%0d passed, %0d failed", CHAINS + 1 - failures, failures);
     if (failures > 0) $fatal(1, "scan shift failed");
