@@ -56,6 +56,16 @@ Each row is one run of the flow that decided something. Timing is setup at SS (0
      - \-
      - 24,844
      - 3,762.3
+   * - lane-route-1
+     - fecrx_lane
+     - routed, GDS, full sign-off
+     - +36.5 (SS), +218.9 (FF)
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 28,524
+     - 4,184.6
    * - top-place-1
      - fecrx
      - detailed placement
@@ -132,3 +142,46 @@ The worst core_clk paths start at ``decN_ready`` (400 ps input delay) and end at
 Problems met and fixed in the scripts: Yosys kept the partition's parameters on its black box, which OpenROAD cannot read, so the synthesis hook clears them; Yosys merged the four ``core_rst`` copies into one register (8 ps of slack), so the hook keeps them apart (+264 ps); fences built with ``addInst`` on the region were ignored and exclusive fences pushed port buffers away, so the fences are inclusive groups found from each port's register; the ring stage's clock mux needed the same disabled arc as the partition's; ``scan_en`` and ``test_mode`` were buffered with their case analysis lifted for that step; a single tie cell served the whole die until ``repair_tie_fanout`` gave each load its own; and buffers over the partitions failed legalization (DPL-0036) until they were moved to the halo edge first.
 
 Not done in this run: hold and the fast corner, static IR drop, the partition views after its clock tree (the placed views give ``scan_en`` 6.4 pF a partition, the only 4 slew violations, and no ``scan_out`` arcs), a port buffer on the lane inputs, and routing of the transmit bus held to M7.
+
+Lane partition routing and first sign-off
+-----------------------------------------
+
+Run lane-route-1 took the placed partition through scan stitching, both clock trees, repair at both corners, shift-mode hold repair, global and detailed routing, fill, the final database and the GDS, and then through a full ``signoff run`` (verdict FAIL on three items). The figures come from the flow's own reports on the extracted parasitics and from the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - func setup / hold slack (ps)
+     - +36.5 / +29.1
+     - +182.0 / +13.6
+     - +218.9 / +4.0
+   * - shift setup / hold slack (ps)
+     - +2878 / +29.3
+     - +2912 / +15.1
+     - +2931 / +4.1
+   * - forwarded-clock insertion / skew at the 392 capture flops (ps)
+     - 121.4 / 16.2
+     - \-
+     - 78.1 / 14.9
+   * - core_clk insertion / skew (ps)
+     - 243.2 / 32.1
+     - \-
+     - 141.1 / 20.1
+
+Global routing had no overflow and detailed routing ended with no violations (149,525 um of wire). Sign-off measured 0.29% of static drop against the partition's 0.5% share at 11.16 mW, and passed every check except these:
+
+::
+
+   OPEN  clocks       fail slew/func/TT: 75.375 ps (at most 60), u_reset.u_core_to_lane.stage1$_DFF_P_/CLK; 16 of 5335 pins over
+   OPEN  electrical   fail slew/func/FF: 36 pins over; worst _38881_/A1 0.3464 ns (at most 0.32)
+   OPEN  record       error run: runs/signoff.csv has no row for fecrx_lane
+
+The clock-pin slew comes from one write-side leaf buffer that drives 28 scattered sinks, and the signal slew from two repair buffers (88 and 42 loads) that are too weak once the nets are routed. Both are fixed next by an ECO stage on the routed database.
+
+Problems met on the way, and their fixes: the tree builder put three levels under the forwarded-clock mux (185 ps of insertion), so the tree is replaced after the build by a two-level SLVT tree of 2 trunks and 21 leaves; the FIFO entries were clocked 80 ps after the capture flops and failed hold on 1568 endpoints until each entry gate got a hand-built subtree and an ICGx4; chains that wandered across gated branches failed hold on 1459 scan inputs until flops were grouped by clock net before ordering by location; the first routed run failed shift hold by 284 ps because of 11 delay buffers ahead of the mux's core_clk input, which are now removed, with a shift hold-repair stage added; and clock buffers named like their nets left those nets without parasitics, so buffers are now named ``*_buffer``.
+
+The scan-shift simulation (Icarus on the final netlist) passed on all four chains with 0 mismatches, and failed with 533 mismatches on a copy with one scan input tied to 0. Hold at the fast corner is the weak margin: the top loses 4 to 6 ps of hold in flat timing, so the partition's +4.0 ps may read 0 to -2 ps there.
