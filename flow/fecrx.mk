@@ -10,6 +10,7 @@ TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 # Their content goes into the stage hashes instead of the prerequisites.
 TOP_LANE_LEF ?= $(LANE)/fecrx_lane.lef
 TOP_LANE_LIB ?= $(LANE)/fecrx_lane_slow.lib
+TOP_LANE_CLOCKS ?= $(LANE)/logs/cts.log
 TOP_LANE_VIEWS := $(shell cat $(TOP_LANE_LEF) $(TOP_LANE_LIB) 2>/dev/null | sha256sum | cut -c1-16)
 
 TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/fecrx.json"))["files"]))')
@@ -25,7 +26,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 define top_stage
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	FECRX_ROOT=$(CURDIR) FECRX_BUILD=$(CURDIR)/$(TOP) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
-	  LANE_LIB=$(if $(TOP_LANE_LIB),$(abspath $(TOP_LANE_LIB))) \
+	  LANE_LIB=$(if $(TOP_LANE_LIB),$(abspath $(TOP_LANE_LIB))) LANE_CLOCKS=$(abspath $(TOP_LANE_CLOCKS)) \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/$(1).tcl > $(TOP)/logs/$(1).log 2>&1 || { tail -20 $(TOP)/logs/$(1).log; exit 1; }
 	grep "^$(2):" $(TOP)/logs/$(1).log
 endef
@@ -69,15 +70,57 @@ $(eval $(call stage_rule,$(TOP)/detail.stamp,$(TOP)/3_2_repair.odb $(TOP_TIMING)
 $(TOP)/3_3_placed.odb: $(TOP)/detail.stamp
 	$(call top_stage,detail,placed)
 
+# Scan flop swap and the top's own chains, stitched by location
+$(eval $(call stage_rule,$(TOP)/scan.stamp,$(TOP)/3_3_placed.odb $(TOP_SESSION) $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/scan.tcl,$(TOP_LANE_VIEWS)))
+$(TOP)/4_1_scan.odb: $(TOP)/scan.stamp
+	$(call top_stage,scan,scan)
+
+# Clock trees balanced against the partition's own core_clk insertion, then
+# setup and hold repair at both corners. The partition's clock report gives
+# that insertion and is hashed with the views.
+TOP_CORNERS := $(TOP_SESSION) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/slack.tcl
+$(eval $(call stage_rule,$(TOP)/cts.stamp,$(TOP)/4_1_scan.odb $(TOP_CORNERS) $(TOP_FLOW)/cts.tcl $(LANE_FLOW)/clocks.tcl,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_CLOCKS) $(TOP_LANE_LIB:_slow.lib=_fast.lib) 2>/dev/null | sha256sum | cut -c1-16)))
+$(TOP)/4_3_cts.odb: $(TOP)/cts.stamp
+	$(call top_stage,cts,\(clocks\|timing\))
+
+# Global route with no overflow, then repair on the routed wires
+$(eval $(call stage_rule,$(TOP)/grt.stamp,$(TOP)/4_3_cts.odb $(TOP_CORNERS) $(TOP_FLOW)/grt.tcl,$(TOP_LANE_VIEWS)))
+$(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
+	$(call top_stage,grt,\(route\|timing\))
+
+# Detailed route
+$(eval $(call stage_rule,$(TOP)/droute.stamp,$(TOP)/5_1_grt.odb $(TOP_SESSION) $(TOP_FLOW)/droute.tcl,$(TOP_LANE_VIEWS)))
+$(TOP)/5_2_route.odb: $(TOP)/droute.stamp
+	$(call top_stage,droute,route)
+
+# Filler, the final database and the merged GDS. The partition's GDS is
+# merged when it exists, and its cell stays an empty box otherwise.
+TOP_LANE_GDS ?= $(LANE)/final.gds
+$(eval $(call stage_rule,$(TOP)/final.stamp,$(TOP)/5_2_route.odb $(TOP_SESSION) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/merge.sh,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
+$(TOP)/final.gds: $(TOP)/final.stamp
+	$(call top_stage,final,final)
+	$(TOP_FLOW)/merge.sh $(TOP) $(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_LANE_GDS)) > $(TOP)/logs/merge.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/merge.log; exit 1; }
+	grep "^merge:\|ERROR" $(TOP)/logs/merge.log
+
+# Picture of the routed top
+runs/fecrx_route.png: $(TOP)/final.gds $(TOP_FLOW)/route_image.py
+	$(PYTHON_EXE) $(TOP_FLOW)/route_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
+
 # Picture of the placed top
 runs/fecrx_place.png: $(TOP)/3_3_placed.odb $(TOP_FLOW)/image.py
 	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP)/reports/placed_boxes.tsv $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-image top-early
+.PHONY: top-synth top-floorplan top-pdn top-place top-image top-early top-scan top-cts top-route top-final top-route-image
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_3_pins.odb
 top-pdn: $(TOP)/2_4_pdn.odb
 top-place: $(TOP)/3_3_placed.odb
+top-scan: $(TOP)/4_1_scan.odb
+top-cts: $(TOP)/4_3_cts.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/final.gds
+top-route-image: runs/fecrx_route.png
 top-image: runs/fecrx_place.png
 
 # Constraints and taps of the placed top, judged by signoff

@@ -66,6 +66,16 @@ Each row is one run of the flow that decided something. Timing is setup at SS (0
      - 0
      - 28,524
      - 4,184.6
+   * - top-route-1
+     - fecrx
+     - global route; detailed route stopped
+     - +4.1 (SS, at global route)
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 34,051 after the first pass
+     - 36,610
+     - \-
    * - top-place-1
      - fecrx
      - detailed placement
@@ -185,3 +195,31 @@ The clock-pin slew comes from one write-side leaf buffer that drives 28 scattere
 Problems met on the way, and their fixes: the tree builder put three levels under the forwarded-clock mux (185 ps of insertion), so the tree is replaced after the build by a two-level SLVT tree of 2 trunks and 21 leaves; the FIFO entries were clocked 80 ps after the capture flops and failed hold on 1568 endpoints until each entry gate got a hand-built subtree and an ICGx4; chains that wandered across gated branches failed hold on 1459 scan inputs until flops were grouped by clock net before ordering by location; the first routed run failed shift hold by 284 ps because of 11 delay buffers ahead of the mux's core_clk input, which are now removed, with a shift hold-repair stage added; and clock buffers named like their nets left those nets without parasitics, so buffers are now named ``*_buffer``.
 
 The scan-shift simulation (Icarus on the final netlist) passed on all four chains with 0 mismatches, and failed with 533 mismatches on a copy with one scan input tied to 0. Hold at the fast corner is the weak margin: the top loses 4 to 6 ps of hold in flat timing, so the partition's +4.0 ps may read 0 to -2 ps there.
+
+Top-level scan, clock tree and routing trial
+--------------------------------------------
+
+Run top-route-1 took the placed top through its own four scan chains (2,476, 2,515, 2,477 and 2,477 flops, with one DLLx1 lockup latch ahead of the ring stage's 38 flops), the clock trees, repair at both corners and global routing, still on the partition's views from its detailed placement. Global routing had no overflow (M3 at 23%, 600,089 um of wire), and core_clk setup slack was +4.1 ps at SS and hold slack +4.4 ps at FF on the top's own paths. The first detailed-routing pass left 34,051 violations at 21 GB of memory, and the run was stopped, because it could not converge in the time left and its clock tree rested on outdated partition views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion at SS (ps)
+     - skew at SS (ps)
+     - insertion at FF (ps)
+     - skew at FF (ps)
+   * - core_clk, top registers
+     - 390.6 to 503.3
+     - 112.7
+     - 236.1 to 305.7
+     - 69.6
+   * - ring_clk
+     - 243.1 to 251.1
+     - 8.0
+     - 142.1 to 147.4
+     - 5.4
+
+The partition's placed views carry its unbuffered core_clk net (1,168 ps), so the top's tree could not be balanced against them and the stage left partition paths out of repair. A trial on the routed partition's views matched the mean arrivals at SS without delay buffers (top registers 448.4 ps, partition registers 449.3 ps) with 503 ps of worst insertion, but its skew across the hierarchy was about 113 ps, over the 100 ps limit, because of the top's own tree. Each SRAM got its own LVT clock buffer about 60 ps ahead of the registers, which halved the hold-failing endpoints (2,654 to 1,278), and 2,811 hold buffers fixed the rest.
+
+Open after this run: the detailed route, the final database and GDS; the path from the scan lockup latch to ``ring_out[0]``'s scan input, which the functional constraints still time (-186 ps at SS) and which needs a written exception; the transmit-bus nets, which ran 13.1 mm on M7 but 18.6 mm on M3 and 10.4 mm on M2 at global route, so they are not yet held to M7; the forwarded-clock port buffers, which were legalized about 55 um away in the channels because the partition halo has no rows; and shift-mode hold at the top. A full ``signoff run`` of the top on this state gave SIGNOFF OPEN, with lock, size, design, coverage, bench, mutants and goals passing and every layout check open for lack of a final database.

@@ -1,0 +1,351 @@
+# fecrx clock trees
+
+source $::env(FECRX_ROOT)/flow/fecrx/corners.tcl
+source $root/flow/fecrx_lane/clocks.tcl
+read_stage 4_1_scan
+read_constraints $root/flow/fecrx/func.sdc
+set_parasitics
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# The partition's own core_clk insertion at each corner, from its clock report.
+set lane_insertion {}
+set channel [open $::env(LANE_CLOCKS)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^clocks: core core_clk (\w+) insertion ([\d.]+) ps, earliest ([\d.]+) ps} $line -> corner late early]} {
+    dict set lane_insertion $corner [expr {($late + $early) / 2}]
+  }
+}
+close $channel
+if {![dict exists $lane_insertion slow] || ![dict exists $lane_insertion fast]} {
+  error "clocks: $::env(LANE_CLOCKS) gives no core_clk insertion of the partition"
+}
+puts [format "clocks: partition clock report, core_clk mean insertion %.1f ps slow, %.1f ps fast" \
+  [dict get $lane_insertion slow] [dict get $lane_insertion fast]]
+
+# A view written after the partition's tree gives the insertion that sign-off
+# times with, as the mean of its rising clock tree paths, and replaces the
+# report. A view written before the tree loads its core_clk pin with the whole
+# unbuffered net, so no balance against it would hold.
+set stale_view 0
+foreach corner {slow fast} {
+  set channel [open [string map [list _slow.lib _$corner.lib] $::env(LANE_LIB)]]
+  set liberty [read $channel]
+  close $channel
+  if {![regexp {pin\("core_clk"\).*?min_clock_tree_path;.*?values\("([\d.]+)"\).*?max_clock_tree_path;.*?values\("([\d.]+)"\)} \
+        $liberty -> early late]} {
+    puts "clocks: the partition's $corner view has no clock tree path, the clock report stands"
+    continue
+  }
+  if {$late > 1.5 * [dict get $lane_insertion $corner]} {
+    set stale_view 1
+    continue
+  }
+  dict set lane_insertion $corner [expr {($early + $late) / 2}]
+  puts [format "clocks: partition %s view, core_clk insertion %.1f to %.1f ps" $corner $early $late]
+}
+
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Place a clock buffer centred on a point, fed from a net, with a new output net.
+proc clock_buffer {master_name name x y input} {
+  global db block
+  set master [$db findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Take the SRAM and partition clock pins off core_clk, so that the tree
+# builder sees only registers and clock gates.
+set core_clock [[$block findBTerm core_clk] getNet]
+set sram_clocks {}
+set lane_clocks {}
+foreach iterm [$core_clock getITerms] {
+  switch [[[$iterm getInst] getMaster] getName] {
+    fakeram7_64x256 { lappend sram_clocks $iterm }
+    fecrx_lane { lappend lane_clocks $iterm }
+  }
+}
+foreach iterm [concat $sram_clocks $lane_clocks] {
+  $iterm disconnect
+}
+puts "clocks: [llength $sram_clocks] SRAM and [llength $lane_clocks] partition clock pins taken off core_clk"
+
+# The forwarded clocks go straight to their partitions and get no tree, so
+# their pins are taken off until the trees are built.
+set fclk_pins {}
+foreach lane {0 1 2 3} {
+  set pin [lindex [[[$block findBTerm lane${lane}_fclk] getNet] getITerms] 0]
+  $pin disconnect
+  lappend fclk_pins $lane $pin
+}
+
+# register trees of core_clk and ring_clk in LVT
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+
+# Give every forwarded clock an LVT port buffer next to its partition pin.
+foreach {lane pin} $fclk_pins {
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_net [[$block findBTerm lane${lane}_fclk] getNet]
+  set net [clock_buffer BUFx4_ASAP7_75t_L lane${lane}_fclk_buffer $x [[$block getCoreArea] yMin] $port_net]
+  $pin connect $net
+}
+
+# Count the buffers between core_clk and a clock net, or return -1 for a net
+# behind a clock gate.
+proc buffer_depth {net} {
+  global core_clock
+  set depth 0
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return -1 }
+    set net [[$inst findITerm A] getNet]
+    incr depth
+  }
+  expr {$net eq $core_clock ? $depth : -1}
+}
+
+# Feed the four partition pins from core_clk through a trunk buffer at the
+# pin and one branch buffer above each pair of partitions.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set trunk [clock_buffer BUFx12_ASAP7_75t_L lane_clk_trunk [$pin_box xMin] [expr {[$pin_box yMin] - 1000}] $core_clock]
+set pairs [lsort -integer -index 0 [lmap iterm $lane_clocks {
+  set box [$iterm getBBox]
+  list [$box xMin] [$box yMax] $iterm
+}]]
+foreach half {0 1} {
+  set pair [lrange $pairs [expr {2 * $half}] [expr {2 * $half + 1}]]
+  set x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
+  set y [expr {[lindex $pair 0 1] + 3000}]
+  set branch [clock_buffer BUFx12_ASAP7_75t_L lane_clk_branch_$half $x $y $trunk]
+  foreach entry $pair {
+    [lindex $entry 2] connect $branch
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# Move the port budgets to the built tree.
+set ::clock_tree_built 1
+read_constraints $root/flow/fecrx/func.sdc
+estimate_parasitics -placement
+
+# Mean arrival of a clock's rising edge at a set of pins, at one corner.
+proc mean_arrival {pins clock corner} {
+  set arrivals [clock_arrivals $pins $clock $corner]
+  if {[llength $arrivals] == 0} {
+    error "clocks: no $clock arrival at the $corner corner"
+  }
+  expr {[tcl::mathfunc::sum {*}$arrivals] / [llength $arrivals]}
+}
+proc tcl::mathfunc::sum {args} {
+  set total 0.0
+  foreach value $args { set total [expr {$total + $value}] }
+  return $total
+}
+set register_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"]
+set core_registers {}
+foreach pin $register_clocks {
+  if {![string match u_ring_stage.* [get_full_name $pin]]} {
+    lappend core_registers $pin
+  }
+}
+set lane_pins [get_pins u_lane*/core_clk]
+
+# Split the top's registers into those behind a clock gate and the free ones.
+set gated_clocks {}
+set free_clocks {}
+foreach pin $core_registers {
+  if {[buffer_depth [[sta::sta_to_db_pin $pin] getNet]] < 0} {
+    lappend gated_clocks $pin
+  } else {
+    lappend free_clocks $pin
+  }
+}
+
+# The tree builder leaves the gated branches early. Put the same LVT delay
+# buffers ahead of every clock gate to bring them to the free registers.
+set gated_mean [mean_arrival $gated_clocks core_clk slow]
+set free_mean [mean_arrival $free_clocks core_clk slow]
+set gate_delays [expr {max(0, int(round(($free_mean - $gated_mean) / 20.0)))}]
+puts [format "clocks: gated registers %.1f ps, free registers %.1f ps, %d delay buffers ahead of each clock gate" \
+  $gated_mean $free_mean $gate_delays]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {[buffer_depth [$clock_pin getNet]] < 0} continue
+  lassign [cell_centre $inst] x y
+  for {set index 0} {$index < $gate_delays} {incr index} {
+    set net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect [clock_buffer BUFx4_ASAP7_75t_L [$inst getId]_gate_delay_$index $x $y $net]
+  }
+  incr gate_count
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "clocks: %d clock gates delayed, gated registers now %.1f ps, free registers %.1f ps" $gate_count \
+  [mean_arrival $gated_clocks core_clk slow] [mean_arrival $free_clocks core_clk slow]]
+
+# Clock each SRAM about 60 ps ahead of the registers, from a buffer at its
+# pin fed by the nearest free tree net that arrives early enough. The SRAM
+# inputs need 50 ps of hold, and the early clock saves about 2,000 hold
+# buffers against write paths with 600 ps of setup slack.
+set target [expr {[mean_arrival $free_clocks core_clk fast] - 60.0}]
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [buffer_depth $output] < 0} continue
+  set arrival [lindex [clock_arrivals [get_pins [$inst getName]/Y] core_clk fast] 0]
+  if {$arrival eq "" || $arrival > $target || $arrival < $target - 40.0} continue
+  lappend candidates [list {*}[cell_centre $inst] $output $arrival]
+}
+if {[llength $candidates] == 0} {
+  error "clocks: no free tree net arrives within 40 ps before [format %.1f $target] ps for the SRAMs"
+}
+foreach iterm $sram_clocks {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best inf
+  foreach candidate $candidates {
+    lassign $candidate buffer_x buffer_y net arrival
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $net
+      set nearest_arrival $arrival
+    }
+  }
+  set name [[$iterm getInst] getName]
+  regsub -all {[^A-Za-z0-9]+} $name _ name
+  $iterm connect [clock_buffer BUFx4_ASAP7_75t_L ${name}_clock $x $y $nearest]
+  puts [format "clocks: %s fed from %s (%.1f ps fast), %.1f um away" [[$iterm getInst] getName] \
+    [$nearest getName] $nearest_arrival [ord::dbu_to_microns [expr {round($best)}]]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Balance the top's registers against the partitions' registers at the slow
+# corner. Each pass puts one more LVT buffer ahead of whichever side is early.
+set roots [lmap iterm [$core_clock getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst getName] eq "lane_clk_trunk" || [[$inst getMaster] getName] eq "AO22x2_ASAP7_75t_L"} continue
+  set iterm
+}]
+# On a stale view the top is left as built, and this stage must run again
+# on the new views.
+set passes [expr {$stale_view ? 0 : 16}]
+if {$stale_view} {
+  puts "clocks: the partition's Liberty view predates its clock tree, so the hierarchy is left unbalanced"
+}
+set delay_count 0
+for {set pass 0} {$pass < $passes} {incr pass} {
+  set top [mean_arrival $core_registers core_clk slow]
+  set lane [expr {[mean_arrival $lane_pins core_clk slow] + [dict get $lane_insertion slow]}]
+  set gap [expr {$lane - $top}]
+  puts [format "clocks: pass %d top registers %.1f ps, partition registers %.1f ps, gap %.1f ps" $pass $top $lane $gap]
+  if {abs($gap) < 12.0} break
+  if {$gap > 0} {
+    set loads $roots
+    set name core_clk_delay_$delay_count
+  } else {
+    set loads [list [[$block findInst lane_clk_trunk] findITerm A]]
+    set name lane_clk_delay_$delay_count
+  }
+  set net [[lindex $loads 0] getNet]
+  lassign [cell_centre [[lindex $loads 0] getInst]] x y
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set delayed [clock_buffer BUFx4_ASAP7_75t_L $name $x $y $net]
+  foreach iterm $loads {
+    $iterm connect $delayed
+  }
+  if {$gap > 0} {
+    set roots [list [[$block findInst $name] findITerm A]]
+  }
+  incr delay_count
+  detailed_placement
+  read_constraints $root/flow/fecrx/func.sdc
+  estimate_parasitics -placement
+}
+puts "clocks: $delay_count delay buffers added to balance the hierarchy"
+check_placement -verbose
+
+# insertion and skew before repair
+report_insertion top core_clk $core_registers
+report_insertion partition_pins core_clk $lane_pins
+report_insertion ring ring_clk [get_pins u_ring_stage.*/CLK]
+
+save_stage 4_2_cts_tree
+
+# Repair setup, then hold at both corners, with a hold margin for the
+# parasitics that routing adds.
+# A stale partition view puts the partition's registers a whole unbuffered
+# tree late, so its paths would draw buffers that the real view does not
+# need. Those paths are left out of repair until the view is rewritten.
+# Keep repair from cloning the ring stage's clock mux, which it takes for a
+# clock gate on func_mode.
+set_dont_touch [get_cells u_ring_stage.u_clock_mux.u_mux]
+repair_design
+if {$stale_view} {
+  set lane_inputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == input"]
+  set lane_outputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"]
+  set_false_path -to $lane_inputs
+  set_false_path -through $lane_outputs
+  puts "timing: paths to and from the partitions left out of repair on the stale view"
+}
+
+# The lockup latch is the only link from core_clk into the ring stage, and it
+# carries data in shift alone. The functional SDC still times it through SI,
+# so repair leaves it out.
+set lockups [get_pins scan_lockup_*/Q]
+set_false_path -through $lockups
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_connect
+unset_path_exceptions -through $lockups
+if {$stale_view} {
+  unset_path_exceptions -to $lane_inputs
+  unset_path_exceptions -through $lane_outputs
+}
+
+# reports
+set report_dir $build/reports
+estimate_parasitics -placement
+report_insertion top core_clk $core_registers
+report_insertion partition_pins core_clk $lane_pins
+report_insertion ring ring_clk [get_pins u_ring_stage.*/CLK]
+foreach corner {slow fast} {
+  set lane [dict get $lane_insertion $corner]
+  set top [mean_arrival $core_registers core_clk $corner]
+  set pins [mean_arrival $lane_pins core_clk $corner]
+  puts [format "clocks: %s corner top registers mean %.1f ps, partition registers mean %.1f ps, difference %.1f ps" \
+    $corner $top [expr {$pins + $lane}] [expr {$pins + $lane - $top}]]
+}
+source $root/flow/fecrx/slack.tcl
+report_slack cts
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/cts_hold.rpt
+report_clock_skew -digits 1 > $report_dir/cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_drv.rpt
+
+save_stage 4_3_cts

@@ -1,0 +1,88 @@
+# fecrx global routing
+
+source $::env(FECRX_ROOT)/flow/fecrx/corners.tcl
+source $root/flow/fecrx/slack.tcl
+read_stage 4_3_cts
+set ::clock_tree_built 1
+read_constraints $root/flow/fecrx/func.sdc
+set_parasitics
+set block [ord::get_db_block]
+set report_dir $build/reports
+
+# Signals run on M2 to M7 and leave M8 and M9 to the power mesh. M1 holds
+# only the cells' own pins. The partitions block M1 to M5 and the SRAMs M1
+# to M4, so the transmit nets that cross them go up to M6 and M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# global route, which stops on any overflow
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $report_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+report_slack global_route
+
+# Leave the partitions' paths out of repair while their view predates their
+# clock tree, as the clock tree stage does, and the lockup latch's link into
+# the ring stage, which carries data in shift alone.
+set channel [open $::env(LANE_LIB)]
+set stale_view [regexp {pin\("core_clk"\).*?max_clock_tree_path;.*?values\("([\d.]+)"\)} [read $channel] -> liberty_insertion]
+close $channel
+set channel [open $::env(LANE_CLOCKS)]
+regexp -line {^clocks: core core_clk slow insertion ([\d.]+) ps} [read $channel] -> lane_insertion
+close $channel
+set stale_view [expr {$stale_view && $liberty_insertion > 1.5 * $lane_insertion}]
+set lockups [get_pins scan_lockup_*/Q]
+set_false_path -through $lockups
+if {$stale_view} {
+  set lane_inputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == input"]
+  set lane_outputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"]
+  set_false_path -to $lane_inputs
+  set_false_path -through $lane_outputs
+  puts "timing: paths to and from the partitions left out of repair on the stale view"
+}
+report_slack global_route_top
+
+# Repair what the routed wires changed, and route those nets again. The ring
+# stage's clock mux stays as it is, as in the clock tree stage.
+set_dont_touch [get_cells u_ring_stage.u_clock_mux.u_mux]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_slack repaired_top
+unset_path_exceptions -through $lockups
+if {$stale_view} {
+  unset_path_exceptions -to $lane_inputs
+  unset_path_exceptions -through $lane_outputs
+}
+estimate_parasitics -global_routing
+report_slack repaired
+
+# Measure the transmit links by layer on the global route: the nets into
+# and out of the second row, and the port nets.
+set tx_nets {}
+foreach inst [$block getInsts] {
+  if {![string match {u_tx_pipe.txb_out*} [$inst getName]]} continue
+  foreach pin {D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} { dict set tx_nets [$net getName] $net }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[string match {txb_out*} [$bterm getName]]} { dict set tx_nets [$bterm getName] [$bterm getNet] }
+}
+set tx_layers {}
+foreach net [dict values $tx_nets] {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict incr tx_layers [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+  }
+}
+puts "route: [dict size $tx_nets] transmit nets"
+dict for {layer length} $tx_layers {
+  puts [format "route: transmit links, %s guides %.0f um" $layer [ord::dbu_to_microns $length]]
+}
+save_stage 5_1_grt
+

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# fecrx GDS merge
+set -euo pipefail
+
+build=$1
+lane_lef=$2
+lane_gds=$3
+platform=$FLOW_HOME/platforms/asap7
+
+# Point the platform's KLayout technology at the LEFs of this layout.
+echo "merge: technology for KLayout"
+"${PYTHON_EXE:-python3}" "$FLOW_HOME/util/generate_klayout_tech.py" \
+  --template "$platform/KLayout/asap7.lyt" \
+  --output "$build/klayout.lyt" \
+  --lef-files "$platform/lef/asap7_tech_1x_201209.lef" \
+    "$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef" "$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
+    "$platform/lef/fakeram7_64x256.lef" "$lane_lef" \
+  --reference-dir "$build" \
+  --map-files $(ls "$platform"/*map 2>/dev/null || true)
+
+# The kit ships no SRAM layout, so the SRAMs stay empty boxes. The partition
+# is empty too until its own GDS exists.
+inputs="$platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds"
+export GDS_ALLOW_EMPTY='fakeram.*'
+if [ -f "$lane_gds" ]; then
+  inputs="$inputs $lane_gds"
+  echo "merge: partition layout from $lane_gds"
+else
+  GDS_ALLOW_EMPTY='fakeram.*|fecrx_lane'
+  echo "merge: no partition layout, fecrx_lane left as an empty box"
+fi
+
+echo "merge: writing $build/final.gds"
+klayout -zz -rd design_name=fecrx -rd in_def="$build/final.def" -rd in_files="$inputs" \
+  -rd seal_file="" -rd out_file="$build/final.gds" -rd tech_file="$build/klayout.lyt" \
+  -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"
