@@ -3,7 +3,7 @@ Design review
 
 The plan was checked against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the design now carries, and the test or run that shows the fix. Rows R10 to R12 come from a second reading of the plan, and their fixes are in the Interface specification.
 
-The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 are covered by layout runs instead, and neither of those runs has been made yet.
+The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 are covered by layout runs instead, which so far cover the partition alone.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 a
      - A forwarded-clock path of RVT cells at SS, an AO22 clock mux (57 ps), a BUFx24 trunk (55 ps) and BUFx16f leaves (40 ps), gives 152 ps, or about 160 ps with the 5% derate, against the 140 ps limit.
      - medium
      - The path is budgeted as 20 ps for the top wire and port buffer, 35 ps for the mux and 75 ps for a two-level tree, 130 ps in all, built from LVT cells, or SLVT where needed.
-     - capture report from flat timing at SS and FF for each lane and placement (not yet run)
+     - capture report from flat timing at SS and FF for each lane and placement (not yet run on routed netlists); the routed partition alone gives 121.4 ps of insertion and 16.2 ps of skew at SS from its pin (run lane-route-1)
    * - R7
      - With the SRAM slice as wide as the partition, a partition of 3,600 um2 of cells is 100 um wide and leaves a 33.5 um column. Fixing the slices at 102.5 um instead opens channels wider than 12 um as soon as the partition is narrower than 90.5 um.
      - medium
@@ -53,7 +53,7 @@ The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 a
      - At an estimated 95 to 115 mW on 0.077 mm2, a top fed at one point per bump on a 50 um pitch drops about 2.4%, over a top share of 2.2%, while a partition drops about 0.2% of its 0.8% share.
      - medium
      - The limit is split as 2.5% at the top and 0.5% inside a partition, and each bump is given as source points over its 16 um pad.
-     - ``signoff`` ir check at both levels, with the top's bump sources in its configuration (not yet run)
+     - ``signoff`` ir check at both levels, with the top's bump sources in its configuration; the partition drops 0.29% against its 0.5% share (run lane-route-1), and the top is not yet run
    * - R9
      - A codeword with 40 symbols of class 3 and a cap of 16 gets no erasure. A two-bit threshold that encodes that case as 0 and is applied as ``class >= threshold`` erases all 544 symbols.
      - medium
