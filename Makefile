@@ -118,6 +118,29 @@ $(LANE)/final.odb: $(LANE)/final.stamp
 	$(OPENROAD) $(LANE_FLOW)/final.tcl > $(LANE)/logs/final.log 2>&1 || { tail -20 $(LANE)/logs/final.log; exit 1; }
 	grep "^final:\|^check:" $(LANE)/logs/final.log
 
+# ECO on the routed partition. The hold pins of both modes are listed first,
+# each mode in a session of its own.
+LANE_ECO_INPUTS := $(LANE)/final.odb $(LANE)/final.spef $(LANE_SESSION) $(LANE_FLOW)/shift.sdc $(LANE_FLOW)/clocks.tcl \
+  $(LANE_FLOW)/eco_hold.tcl $(LANE_FLOW)/eco.tcl
+$(eval $(call stage_rule,$(LANE)/eco.stamp,$(LANE_ECO_INPUTS)))
+$(LANE)/eco.odb: $(LANE)/eco.stamp
+	for mode in func shift; do \
+	  LANE_MODE=$$mode $(OPENROAD) $(LANE_FLOW)/eco_hold.tcl > $(LANE)/logs/eco_hold_$$mode.log 2>&1 \
+	    || { tail -20 $(LANE)/logs/eco_hold_$$mode.log; exit 1; }; \
+	  grep "^eco:" $(LANE)/logs/eco_hold_$$mode.log; \
+	done
+	$(OPENROAD) $(LANE_FLOW)/eco.tcl > $(LANE)/logs/eco.log 2>&1 || { tail -20 $(LANE)/logs/eco.log; exit 1; }
+	grep "^eco:\|^check:\|^timing:" $(LANE)/logs/eco.log
+
+# Timing, slew, insertion and skew after the ECO in both modes
+$(eval $(call stage_rule,$(LANE)/eco_report.stamp,$(LANE)/eco.odb $(LANE_SESSION) $(LANE_FLOW)/shift.sdc $(LANE_FLOW)/clocks.tcl $(LANE_FLOW)/eco_report.tcl))
+$(LANE)/reports/eco.txt: $(LANE)/eco_report.stamp
+	for mode in func shift; do \
+	  LANE_MODE=$$mode $(OPENROAD) $(LANE_FLOW)/eco_report.tcl > $(LANE)/logs/eco_report_$$mode.log 2>&1 \
+	    || { tail -20 $(LANE)/logs/eco_report_$$mode.log; exit 1; }; \
+	done
+	grep -h "^eco:\|^clocks:" $(LANE)/logs/eco_report_func.log $(LANE)/logs/eco_report_shift.log | tee $@
+
 # Timing, insertion and skew of the routed partition in both modes
 $(eval $(call stage_rule,$(LANE)/report.stamp,$(LANE)/final.odb $(LANE_SESSION) $(LANE_FLOW)/shift.sdc $(LANE_FLOW)/clocks.tcl $(LANE_FLOW)/report.tcl))
 $(LANE)/reports/final.txt: $(LANE)/report.stamp
@@ -131,22 +154,30 @@ $(LANE)/reports/final.txt: $(LANE)/report.stamp
 # The technology file's LEF paths count from the DEF's folder.
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 LANE_GDS_CELLS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(eval $(call stage_rule,$(LANE)/gds.stamp,$(LANE)/final.odb))
-$(LANE)/final.gds: $(LANE)/gds.stamp
+define lane_gds
 	mkdir -p $(LANE)/gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 	  --output $(LANE)/gds/klayout.lyt --reference-dir $(LANE) \
 	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-	klayout -zz -rd design_name=fecrx_lane -rd in_def=$(LANE)/final.def -rd in_files="$(LANE_GDS_CELLS)" \
+	klayout -zz -rd design_name=fecrx_lane -rd in_def=$(LANE)/$(1).def -rd in_files="$(LANE_GDS_CELLS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(LANE)/gds/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/logs/gds.log 2>&1 || { tail -20 $(LANE)/logs/gds.log; exit 1; }
-	! grep -i "error" $(LANE)/logs/gds.log
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/logs/gds_$(1).log 2>&1 || { tail -20 $(LANE)/logs/gds_$(1).log; exit 1; }
+	! grep -i "error" $(LANE)/logs/gds_$(1).log
 	ls -l $@
+endef
+$(eval $(call stage_rule,$(LANE)/gds.stamp,$(LANE)/final.odb))
+$(LANE)/final.gds: $(LANE)/gds.stamp
+	$(call lane_gds,final)
 
-# Picture of the routed partition
-$(eval $(call stage_rule,$(LANE)/route_image.stamp,$(LANE)/final.gds $(LANE_FLOW)/route_image.py))
+$(eval $(call stage_rule,$(LANE)/eco_gds.stamp,$(LANE)/eco.odb))
+$(LANE)/eco.gds: $(LANE)/eco_gds.stamp
+	$(call lane_gds,eco)
+
+# Picture of the routed partition, after the ECO once it has run
+LANE_ROUTED := $(if $(wildcard $(LANE)/eco.odb),eco,final)
+$(eval $(call stage_rule,$(LANE)/route_image.stamp,$(LANE)/$(LANE_ROUTED).gds $(LANE_FLOW)/route_image.py))
 runs/fecrx_lane_route.png: $(LANE)/route_image.stamp
-	klayout -zz -rd gds=$(LANE)/final.gds -rd png=$@ -r $(LANE_FLOW)/route_image.py
+	klayout -zz -rd gds=$(LANE)/$(LANE_ROUTED).gds -rd png=$@ -r $(LANE_FLOW)/route_image.py
 
 # Scan shift through every chain of the final netlist, then through a copy
 # with one chain broken, which must fail
@@ -159,9 +190,9 @@ lane-scan-sim: $(LANE)/final.odb
 
 # Abstract and timing views for the top, from the newest database. Each corner
 # is written in a session of its own, the abstract in the slow one.
-LANE_STAGES := place_detail scan_stitch cts shift_repair route final
+LANE_STAGES := place_detail scan_stitch cts shift_repair route final eco
 LANE_VIEW_STAGE := $(lastword place_detail $(foreach stage,$(LANE_STAGES),$(if $(wildcard $(LANE)/$(stage).odb),$(stage))))
-LANE_VIEW_INPUTS := $(LANE)/$(LANE_VIEW_STAGE).odb $(if $(filter final,$(LANE_VIEW_STAGE)),$(LANE)/final.spef)
+LANE_VIEW_INPUTS := $(LANE)/$(LANE_VIEW_STAGE).odb $(if $(filter final eco,$(LANE_VIEW_STAGE)),$(LANE)/$(LANE_VIEW_STAGE).spef)
 $(eval $(call stage_rule,$(LANE)/views.stamp,$(LANE_VIEW_INPUTS) $(LANE_FLOW)/views.tcl $(LANE_FLOW)/checks.tcl $(LANE_FLOW)/func.sdc,$(LANE_VIEW_STAGE)))
 $(LANE)/fecrx_lane.lef: $(LANE)/views.stamp
 	for corner in fast typ slow; do \
@@ -170,7 +201,7 @@ $(LANE)/fecrx_lane.lef: $(LANE)/views.stamp
 	  grep "^views:" $(LANE)/logs/views_$$corner.log; \
 	done
 
-.PHONY: lane-synth lane-scan lane-floorplan lane-place-global lane-place-repair lane-place lane-image lane-scan-stitch lane-cts lane-shift-repair lane-route-global lane-route lane-final lane-views lane-early ci-lane
+.PHONY: lane-synth lane-scan lane-floorplan lane-place-global lane-place-repair lane-place lane-image lane-scan-stitch lane-cts lane-shift-repair lane-route-global lane-route lane-final lane-eco lane-views lane-early ci-lane
 lane-synth: $(LANE)/synth.v
 lane-scan: $(LANE)/scan.odb
 lane-floorplan: $(LANE)/floorplan.odb
@@ -184,6 +215,7 @@ lane-shift-repair: $(LANE)/shift_repair.odb
 lane-route-global: $(LANE)/route_global.odb
 lane-route: $(LANE)/route.odb
 lane-final: $(LANE)/final.odb $(LANE)/final.gds $(LANE)/reports/final.txt runs/fecrx_lane_route.png
+lane-eco: $(LANE)/eco.odb $(LANE)/eco.gds $(LANE)/reports/eco.txt runs/fecrx_lane_route.png
 lane-views: $(LANE)/fecrx_lane.lef
 
 # Constraints and taps of the placed partition, judged by signoff

@@ -10,8 +10,8 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [files]
 synth = "build/fecrx_lane/synth.v"
-odb = "build/fecrx_lane/final.odb"
-gds = "build/fecrx_lane/final.gds"
+odb = "build/fecrx_lane/eco.odb"
+gds = "build/fecrx_lane/eco.gds"
 
 [[mode]]
 name = "func"

@@ -1,31 +1,59 @@
 # Lane partition routed layout picture
 
+import numpy
 import pya
 
 # Load the layout
-view = pya.LayoutView()
-view.load_layout(gds, 0)
-view.max_hier()
-layout = view.cellview(0).layout()
+layout = pya.Layout()
+layout.read(gds)
+top = layout.top_cell()
+die = top.bbox()
+width = 800
+pixel = die.width() / width
+height = int(round(die.height() / pixel))
+print(f"image: {gds} read, {width} x {height} px at {pixel * layout.dbu:.3f} um a pixel")
 
-# Show M3 to M5 only, each in a solid colour on black, because M1, M2 and
-# the kit's stipples hide the upper wires at this size
-colours = {30: 0x3060ff, 40: 0x30c030, 50: 0xff40ff}
-view.clear_layers()
-indexes = sorted(layout.layer_indexes(), key=lambda index: layout.get_info(index).layer)
-for index in indexes:
-    info = layout.get_info(index)
-    if info.datatype != 0 or info.layer not in colours:
-        continue
-    props = pya.LayerPropertiesNode()
-    props.source = f"{info.layer}/0@1"
-    props.fill_color = colours[info.layer]
-    props.frame_color = colours[info.layer]
-    props.dither_pattern = 0
-    props.width = 0
-    view.insert_layer(view.end_layers(), props)
+# Drawn wires at a pixel's scale are thinner than a line, so each layer is
+# rasterised to its share of every pixel and blended by that share. A plain
+# layout view draws every wire one pixel wide and the picture turns solid.
+def coverage(region):
+    areas = region.rasterize(pya.Point(die.left, die.bottom), pya.Vector(pixel, pixel), pya.Vector(pixel, pixel),
+                             width, height)
+    return numpy.array(areas, dtype=float)[::-1] / (pixel * pixel)
 
-view.set_config("background-color", "#000000")
-view.zoom_fit()
-view.save_image(png, 1200, 800)
+# Collect the placed cells, without fillers and taps
+cells = pya.Region()
+for inst in top.each_inst():
+    name = inst.cell.name
+    if "ASAP7" in name and not name.startswith(("FILLER", "TAPCELL", "DECAP")):
+        cells.insert(inst.bbox())
+print(f"image: {cells.count()} cells")
+
+# Blend the cells in grey, then M1 to M5 in strong colours on black, lowest first
+image = numpy.zeros((height, width, 3))
+layers = [
+    (cells, (0x80, 0x80, 0x80), 1.0),
+    (19, (0xff, 0x30, 0x30), 0.8),
+    (20, (0xff, 0xc0, 0x00), 1.2),
+    (30, (0x30, 0x80, 0xff), 1.5),
+    (40, (0x20, 0xe0, 0x20), 1.5),
+    (50, (0xff, 0x40, 0xff), 1.5),
+]
+for source, colour, gain in layers:
+    if isinstance(source, int):
+        region = pya.Region(top.begin_shapes_rec(layout.layer(source, 0)))
+        region.merge()
+    else:
+        region = cells
+    alpha = numpy.clip(coverage(region) * gain, 0.0, 1.0)[..., None]
+    image = image * (1.0 - alpha) + numpy.array(colour, dtype=float) * alpha
+
+# Write the picture
+buffer = pya.PixelBuffer(width, height)
+pixels = numpy.clip(image, 0, 255).astype(numpy.uint32)
+packed = (0xff << 24) | (pixels[..., 0] << 16) | (pixels[..., 1] << 8) | pixels[..., 2]
+for row in range(height):
+    for column in range(width):
+        buffer.set_pixel(column, row, int(packed[row, column]))
+buffer.write_png(png)
 print(f"image: {png} written")

@@ -41,8 +41,8 @@ if {$stage ni {place_detail scan_stitch}} {
 read_checked_sdc $sdc
 
 # Parasitics from extraction after routing, else estimated from the placement
-if {$stage eq "final"} {
-  read_spef build/fecrx_lane/final.spef
+if {$stage in {final eco}} {
+  read_spef build/fecrx_lane/$stage.spef
 } else {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
