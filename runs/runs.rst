@@ -66,6 +66,16 @@ Each row is one run of the flow that decided something. Timing is setup at SS (0
      - 0
      - 28,524
      - 4,184.6
+   * - lane-eco-1
+     - fecrx_lane
+     - ECO on the routed database, sign-off PASS
+     - +20.6 (SS), +309.3 (FF)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 28,559
+     - 4,186.3
    * - top-route-1
      - fecrx
      - global route; detailed route stopped
@@ -223,3 +233,39 @@ Run top-route-1 took the placed top through its own four scan chains (2,476, 2,5
 The partition's placed views carry its unbuffered core_clk net (1,168 ps), so the top's tree could not be balanced against them and the stage left partition paths out of repair. A trial on the routed partition's views matched the mean arrivals at SS without delay buffers (top registers 448.4 ps, partition registers 449.3 ps) with 503 ps of worst insertion, but its skew across the hierarchy was about 113 ps, over the 100 ps limit, because of the top's own tree. Each SRAM got its own LVT clock buffer about 60 ps ahead of the registers, which halved the hold-failing endpoints (2,654 to 1,278), and 2,811 hold buffers fixed the rest.
 
 Open after this run: the detailed route, the final database and GDS; the path from the scan lockup latch to ``ring_out[0]``'s scan input, which the functional constraints still time (-186 ps at SS) and which needs a written exception; the transmit-bus nets, which ran 13.1 mm on M7 but 18.6 mm on M3 and 10.4 mm on M2 at global route, so they are not yet held to M7; the forwarded-clock port buffers, which were legalized about 55 um away in the channels because the partition halo has no rows; and shift-mode hold at the top. A full ``signoff run`` of the top on this state gave SIGNOFF OPEN, with lock, size, design, coverage, bench, mutants and goals passing and every layout check open for lack of a final database.
+
+Lane partition ECO and sign-off
+-------------------------------
+
+Run lane-eco-1 is a scripted ECO stage (``make lane-eco``) on the routed partition of run lane-route-1, which cleared the three items that sign-off had left open. The write-side leaf ``lane_clk_leaf_20`` also drove eleven dummy load inverters left from the first clock tree, nine of them spread up to 85 um across the die. Those nine were removed and the two beside the flops kept. Net ``net584`` (88 loads) was split by position into three runs, each with a BUFx10, and net ``net786`` (42 loads) got its buffer upsized to BUFx8 and a second BUFx8. Thirty-one hold buffers went ahead of every pin under 9 ps of hold in either mode. New and moved cells were legalized with every other cell locked, 70 nets were rerouted, and detailed routing ended with no violations after four iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lane-route-1
+     - lane-eco-1
+   * - clock-pin slew at TT
+     - 75.4 ps, 16 pins over 60 ps
+     - 46.3 ps, none over
+   * - signal slew, pins over 320 ps at SS / TT / FF
+     - 10 / 17 / 36
+     - 0 / 0 / 0
+   * - func setup at SS / TT / FF (ps)
+     - +36.5 / +263.8 / +309.5
+     - +20.6 / +243.0 / +309.3
+   * - func hold at SS / TT / FF (ps)
+     - +29.1 / +13.6 / +4.0
+     - +30.7 / +16.1 / +8.9
+   * - capture insertion / skew at SS (ps)
+     - 121.4 / 16.2
+     - 121.6 / 16.2
+   * - core_clk insertion / skew at SS (ps)
+     - 243.2 / 32.1
+     - 244.7 / 33.4
+
+::
+
+   SIGNOFF PASS fecrx_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The run was made with ``--record``, which wrote ``runs/signoff.csv``. The ECO cost 16 ps of setup at SS, because the second buffer on ``net786`` loads ``u_gearbox.coarse_offset[4]`` and slowed its path to ``out_suspect[35]`` by 51 ps. Buffering the far loads below the first buffer would avoid it. Hold at FF is +8.9 ps, which leaves the partition about 3 to 5 ps of the 4 to 6 ps that flat timing at the top is expected to take, so 84 endpoints between 9 and 10 ps are the next to watch. The cause of the stray inverters is the clock tree script, which leaves the tree builder's dummy loads attached when it strips the builder's buffers, and it is not fixed there yet. The ECO's commands were run in one session equal to the stage scripts, and ``make lane-eco`` has not yet been run end to end from a clean checkout. The DRC deck ran on 36 of the die's 88 windows, as the sign-off command draws them.

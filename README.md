@@ -6,7 +6,9 @@ The lane partition `fecrx_lane` is hardened once and placed four times under the
 
 ![placed top level](runs/fecrx_place.png)
 
-The design is **not signed off**. Both levels are placed at full size, the RTL passes every testbench run, and the mutant checks pass at both levels. The partition is routed with its GDS and fails sign-off only on slew and the record row; the top's clock tree and routing are in progress, and its sign-off run is still open (see `signoff/pending`).
+![routed lane partition](runs/fecrx_lane_route.png)
+
+The design is **not signed off**. The lane partition `fecrx_lane` gives SIGNOFF PASS on its own (commit 4c167b0). The top is placed, scan-stitched and globally routed, but its detailed routing, GDS and sign-off are still open, and so are the flat timing and capture report across both levels (see `signoff/pending`).
 
 ## Targets and results
 
@@ -20,16 +22,16 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | lane partition size | about 24,000 cells | 25,748 synthesized, 24,844 placed, with `CHASE_DEPTH` 3 | trial-k3 and lane-place-1, 8bcfd02 |
 | partition outline | 3:2 at 54% utilization | 106.056 x 70.740 um die, 54.1% at the floorplan | lane-place-1, 8bcfd02 |
 | core_clk setup, partition placed | WNS no worse than about -45 ps at this stage | +118 ps (SS, 5% OCV) | lane-place-1, 8bcfd02 |
-| setup and hold, partition routed | no negative slack in either mode at SS and FF | setup +36.5 ps at SS, hold +4.0 ps at FF | lane-route-1, 447cbfb |
+| setup and hold, partition routed | no negative slack in either mode at SS and FF | setup +20.6 ps at SS, hold +8.9 ps at FF | lane-eco-1, 4c167b0 |
 | core_clk setup, top placed | WNS no worse than about -45 ps at this stage | -3.2 ps (SS, 5% OCV) | top-place-1, a9f4737 |
 | channels between partitions | at most 12 um | 8.1 um | top-place-1, a9f4737 |
 | top outline | derived from the partition and SRAMs | 464.624 x 166.860 um | top-place-1, a9f4737 |
 | SLVT share | at most 35% of cells | 8.3% in the placed partition | lane-place-1, 8bcfd02 |
-| forwarded-clock insertion and skew | 140 ps and 35 ps in every placement | 121.4 ps and 16.2 ps at SS from the partition pin, routed partition alone; the top's share not measured yet | lane-route-1, 447cbfb |
+| forwarded-clock insertion and skew | 140 ps and 35 ps in every placement | 121.6 ps and 16.2 ps at SS from the partition pin, routed partition alone; the top's share not measured yet | lane-eco-1, 4c167b0 |
 | core_clk insertion and skew across the hierarchy | 600 ps and 100 ps | not measured on a routed layout | |
 | capture window per lane and placement | inside 170 to 430 ps at SS and FF | not measured on a routed layout | |
-| static IR drop | 0.5% partition and 2.5% top | 0.29% in the partition at 11.16 mW; top not measured | lane-route-1, 447cbfb |
-| sign-off | SIGNOFF PASS at both levels | partition: FAIL on clock-pin slew, signal slew and the record row only; top not run | lane-route-1, 447cbfb |
+| static IR drop | 0.5% partition and 2.5% top | within the partition's share (signoff ir passes) at 11.13 mW; top not measured | lane-eco-1, 4c167b0 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 26 checks passed; top: SIGNOFF OPEN, no routed database yet | lane-eco-1, 4c167b0; top-route-1, 69e304d |
 
 ## Layout of the repository
 
