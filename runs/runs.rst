@@ -74,7 +74,7 @@ Each row is one run of the flow that decided something. Timing is setup at SS (0
      - +8.9 (FF)
      - 0
      - 0
-     - 28,559
+     - 28,549
      - 4,186.3
    * - top-route-1
      - fecrx

@@ -30,7 +30,7 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | forwarded-clock insertion and skew | 140 ps and 35 ps in every placement | 121.6 ps and 16.2 ps at SS from the partition pin, routed partition alone; the top's share not measured yet | lane-eco-1, 4c167b0 |
 | core_clk insertion and skew across the hierarchy | 600 ps and 100 ps | not measured on a routed layout | |
 | capture window per lane and placement | inside 170 to 430 ps at SS and FF | not measured on a routed layout | |
-| static IR drop | 0.5% partition and 2.5% top | within the partition's share (signoff ir passes) at 11.13 mW; top not measured | lane-eco-1, 4c167b0 |
+| static IR drop | 0.5% partition and 2.5% top | 0.29% in the partition at 11.13 mW; top not measured | lane-eco-1, 4c167b0 |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 26 checks passed; top: SIGNOFF OPEN, no routed database yet | lane-eco-1, 4c167b0; top-route-1, 69e304d |
 
 ## Layout of the repository
