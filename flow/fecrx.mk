@@ -32,7 +32,8 @@ define top_stage
 endef
 
 # Synthesis
-$(eval $(call stage_rule,$(TOP)/synth.stamp,designs/fecrx.json $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_hook.tcl,$(ASAP7_DONT_USE) $(TOP_LANE_VIEWS)))
+# The partition is a black box to synthesis, so its views are not hashed here.
+$(eval $(call stage_rule,$(TOP)/synth.stamp,designs/fecrx.json $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_hook.tcl,$(ASAP7_DONT_USE)))
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	@mkdir -p $(TOP)/logs
 	rm -rf $(TOP)/orfs
@@ -83,8 +84,13 @@ $(eval $(call stage_rule,$(TOP)/cts.stamp,$(TOP)/4_1_scan.odb $(TOP_CORNERS) $(T
 $(TOP)/4_3_cts.odb: $(TOP)/cts.stamp
 	$(call top_stage,cts,\(clocks\|timing\))
 
+# Hold repair in scan shift
+$(eval $(call stage_rule,$(TOP)/shift.stamp,$(TOP)/4_3_cts.odb $(TOP_CORNERS) $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/shift_repair.tcl,$(TOP_LANE_VIEWS)))
+$(TOP)/4_4_shift.odb: $(TOP)/shift.stamp
+	$(call top_stage,shift_repair,timing)
+
 # Global route with no overflow, then repair on the routed wires
-$(eval $(call stage_rule,$(TOP)/grt.stamp,$(TOP)/4_3_cts.odb $(TOP_CORNERS) $(TOP_FLOW)/grt.tcl,$(TOP_LANE_VIEWS)))
+$(eval $(call stage_rule,$(TOP)/grt.stamp,$(TOP)/4_4_shift.odb $(TOP_CORNERS) $(TOP_FLOW)/grt.tcl,$(TOP_LANE_VIEWS)))
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	$(call top_stage,grt,\(route\|timing\))
 
@@ -95,7 +101,7 @@ $(TOP)/5_2_route.odb: $(TOP)/droute.stamp
 
 # Filler, the final database and the merged GDS. The partition's GDS is
 # merged when it exists, and its cell stays an empty box otherwise.
-TOP_LANE_GDS ?= $(LANE)/final.gds
+TOP_LANE_GDS ?= $(LANE)/eco.gds
 $(eval $(call stage_rule,$(TOP)/final.stamp,$(TOP)/5_2_route.odb $(TOP_SESSION) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/merge.sh,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
 $(TOP)/final.gds: $(TOP)/final.stamp
 	$(call top_stage,final,final)
@@ -111,13 +117,14 @@ runs/fecrx_route.png: $(TOP)/final.gds $(TOP_FLOW)/route_image.py
 runs/fecrx_place.png: $(TOP)/3_3_placed.odb $(TOP_FLOW)/image.py
 	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP)/reports/placed_boxes.tsv $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-image top-early top-scan top-cts top-route top-final top-route-image
+.PHONY: top-synth top-floorplan top-pdn top-place top-image top-early top-scan top-cts top-shift top-route top-final top-route-image
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_3_pins.odb
 top-pdn: $(TOP)/2_4_pdn.odb
 top-place: $(TOP)/3_3_placed.odb
 top-scan: $(TOP)/4_1_scan.odb
 top-cts: $(TOP)/4_3_cts.odb
+top-shift: $(TOP)/4_4_shift.odb
 top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/final.gds
 top-route-image: runs/fecrx_route.png

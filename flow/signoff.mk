@@ -50,7 +50,7 @@ own-scan:
 # Utilization, aspect and channels of the final databases
 .PHONY: own-floorplan
 own-floorplan:
-	FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE)/final.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl
+	FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE)/eco.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl
 	FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP)/final.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl
 
 # Every own check runs, and the target fails at the end if one failed
@@ -68,7 +68,7 @@ own-checks:
 .PHONY: signoff
 signoff:
 	@mkdir -p $(OWN)
-	$(MAKE) --no-print-directory lane-final
+	$(MAKE) --no-print-directory lane-eco lane-views
 	$(MAKE) --no-print-directory top-final
 	@status=0; \
 	signoff run signoff/fecrx_lane.toml --out $(SIGNOFF_LANE_OUT) -j $(THREADS) > $(OWN)/signoff_lane.log 2>&1; \

@@ -30,7 +30,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fecrx_lane"
 lef = "$lane_views/fecrx_lane.lef"
-gds = "$lane_views/final.gds"
+gds = "$lane_views/eco.gds"
 lib = { slow = "$lane_views/fecrx_lane_slow.lib", typical = "$lane_views/fecrx_lane_typ.lib", fast = "$lane_views/fecrx_lane_fast.lib" }
 
 # Event outputs of the decoder links, timed like the link outputs

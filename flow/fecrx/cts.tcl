@@ -52,7 +52,9 @@ proc cell_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Place a clock buffer centred on a point, fed from a net, with a new output net.
+# Place a clock buffer centred on a point, fed from a net, with a new output
+# net. The net gets a name of its own, because a net named like an instance
+# loses its parasitics in extraction and is refused by Icarus.
 proc clock_buffer {master_name name x y input} {
   global db block
   set master [$db findMaster $master_name]
@@ -60,7 +62,7 @@ proc clock_buffer {master_name name x y input} {
   $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
@@ -93,7 +95,7 @@ foreach lane {0 1 2 3} {
 
 # register trees of core_clk and ring_clk in LVT
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # Give every forwarded clock an LVT port buffer next to its partition pin.
 foreach {lane pin} $fclk_pins {
@@ -165,47 +167,82 @@ foreach pin $register_clocks {
 }
 set lane_pins [get_pins u_lane*/core_clk]
 
-# Split the top's registers into those behind a clock gate and the free ones.
-set gated_clocks {}
-set free_clocks {}
-foreach pin $core_registers {
-  if {[buffer_depth [[sta::sta_to_db_pin $pin] getNet]] < 0} {
-    lappend gated_clocks $pin
-  } else {
-    lappend free_clocks $pin
+# The tree builder balances the clock gates as sinks, so registers behind a
+# gate come as late as the subtree below it is deep, and the free leaves
+# differ by their wires. Bring every leaf to the arrival of the late ones
+# with LVT delay buffers ahead of the cell that drives it, a tree buffer or
+# a clock gate. A driver that also feeds other tree cells is left alone.
+set leaf_step 25.0
+set added_at {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set groups {}
+  foreach pin $core_registers {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    dict lappend groups [[$driver getInst] getName] $pin
   }
-}
+  set means {}
+  dict for {leaf pins} $groups {
+    set inst [$block findInst $leaf]
+    set other_loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal] || [[[$load getInst] getMaster] isSequential]} continue
+        foreach pin [[$load getInst] getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { incr other_loads }
+        }
+      }
+    }
+    if {$other_loads == 0} {
+      dict set means $leaf [mean_arrival $pins core_clk slow]
+    }
+  }
 
-# The tree builder leaves the gated branches early. Put the same LVT delay
-# buffers ahead of every clock gate to bring them to the free registers.
-set gated_mean [mean_arrival $gated_clocks core_clk slow]
-set free_mean [mean_arrival $free_clocks core_clk slow]
-set gate_delays [expr {max(0, int(round(($free_mean - $gated_mean) / 20.0)))}]
-puts [format "clocks: gated registers %.1f ps, free registers %.1f ps, %d delay buffers ahead of each clock gate" \
-  $gated_mean $free_mean $gate_delays]
-set gate_count 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {[buffer_depth [$clock_pin getNet]] < 0} continue
-  lassign [cell_centre $inst] x y
-  for {set index 0} {$index < $gate_delays} {incr index} {
-    set net [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect [clock_buffer BUFx4_ASAP7_75t_L [$inst getId]_gate_delay_$index $x $y $net]
+  # Fix the target on the first pass, and take the delay of one buffer
+  # from what the previous pass achieved.
+  if {$pass == 0} {
+    set sorted [lsort -real [dict values $means]]
+    set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+  } elseif {[dict size $added_at] > 0} {
+    set shift 0.0
+    set count_total 0
+    dict for {leaf entry} $added_at {
+      lassign $entry before count
+      set shift [expr {$shift + [dict get $means $leaf] - $before}]
+      incr count_total $count
+    }
+    set leaf_step [expr {max(10.0, $shift / $count_total)}]
   }
-  incr gate_count
+
+  set added_at {}
+  set added 0
+  dict for {leaf mean} $means {
+    set count [expr {min(6, int(floor(($target - $mean) / $leaf_step + 0.3)))}]
+    if {$count <= 0} continue
+    set inst [$block findInst $leaf]
+    set clock_pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    lassign [cell_centre $inst] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set net [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect [clock_buffer BUFx4_ASAP7_75t_L leaf_delay_${pass}_$added $x $y $net]
+      incr added
+    }
+    dict set added_at $leaf [list $mean $count]
+  }
+  puts [format "clocks: leaf pass %d, %d of %d leaves, target %.1f ps, %.1f ps a buffer, %d delay buffers" \
+    $pass [dict size $means] [dict size $groups] $target $leaf_step $added]
+  if {$added == 0} break
+  detailed_placement
+  estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
-puts [format "clocks: %d clock gates delayed, gated registers now %.1f ps, free registers %.1f ps" $gate_count \
-  [mean_arrival $gated_clocks core_clk slow] [mean_arrival $free_clocks core_clk slow]]
+report_insertion top core_clk $core_registers
 
 # Clock each SRAM about 60 ps ahead of the registers, from a buffer at its
 # pin fed by the nearest free tree net that arrives early enough. The SRAM
 # inputs need 50 ps of hold, and the early clock saves about 2,000 hold
 # buffers against write paths with 600 ps of setup slack.
-set target [expr {[mean_arrival $free_clocks core_clk fast] - 60.0}]
+set target [expr {[mean_arrival $core_registers core_clk fast] - 60.0}]
 set candidates {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -312,17 +349,11 @@ if {$stale_view} {
   puts "timing: paths to and from the partitions left out of repair on the stale view"
 }
 
-# The lockup latch is the only link from core_clk into the ring stage, and it
-# carries data in shift alone. The functional SDC still times it through SI,
-# so repair leaves it out.
-set lockups [get_pins scan_lockup_*/Q]
-set_false_path -through $lockups
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_connect
-unset_path_exceptions -through $lockups
 if {$stale_view} {
   unset_path_exceptions -to $lane_inputs
   unset_path_exceptions -through $lane_outputs

@@ -82,6 +82,13 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring -max 2000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
+# The only path from core_clk into ring_clk is the top's scan chain, from
+# its lockup latch into the ring stage's scan input. It carries data in
+# shift alone, where both ends are on core_clk, so here it is bounded as a
+# crossing of asynchronous clocks and its hold check is dropped.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
 # scan ports
 #
 # The scan ports of chains 0 to 15 pass straight to the partitions, whose

@@ -2,7 +2,7 @@
 
 source $::env(FECRX_ROOT)/flow/fecrx/corners.tcl
 source $root/flow/fecrx/slack.tcl
-read_stage 4_3_cts
+read_stage 4_4_shift
 set ::clock_tree_built 1
 read_constraints $root/flow/fecrx/func.sdc
 set_parasitics
@@ -21,8 +21,7 @@ estimate_parasitics -global_routing
 report_slack global_route
 
 # Leave the partitions' paths out of repair while their view predates their
-# clock tree, as the clock tree stage does, and the lockup latch's link into
-# the ring stage, which carries data in shift alone.
+# clock tree, as the clock tree stage does.
 set channel [open $::env(LANE_LIB)]
 set stale_view [regexp {pin\("core_clk"\).*?max_clock_tree_path;.*?values\("([\d.]+)"\)} [read $channel] -> liberty_insertion]
 close $channel
@@ -30,8 +29,6 @@ set channel [open $::env(LANE_CLOCKS)]
 regexp -line {^clocks: core core_clk slow insertion ([\d.]+) ps} [read $channel] -> lane_insertion
 close $channel
 set stale_view [expr {$stale_view && $liberty_insertion > 1.5 * $lane_insertion}]
-set lockups [get_pins scan_lockup_*/Q]
-set_false_path -through $lockups
 if {$stale_view} {
   set lane_inputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == input"]
   set lane_outputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"]
@@ -52,7 +49,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_slack repaired_top
-unset_path_exceptions -through $lockups
 if {$stale_view} {
   unset_path_exceptions -to $lane_inputs
   unset_path_exceptions -through $lane_outputs

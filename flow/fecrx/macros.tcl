@@ -59,9 +59,11 @@ foreach name [lsort [lmap inst $macros {$inst getName}]] {
   $inst setPlacementStatus FIRM
 }
 
-# rows and taps around the macros
+# Rows and taps around the macros. The rows come within two rows of a
+# macro's south and north edges, so that the strip between the die edge and
+# a partition can hold the forwarded clock's port buffer right at its pin.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x 2 -halo_width_y 0.54
 
 save_stage 2_2_macros

@@ -26,16 +26,17 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The SRAM supplies are M4 rails across the macro, so M5 straps cross them
-# and join the M8 mesh above.
+# and join the M8 mesh above. The halos (left, bottom, right, top) match the
+# rows that the tap cells leave, so every row keeps its rails.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {2.0 0.54 2.0 0.54}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 # The partitions bring their supplies up on M5, and via stacks from M8 land on them.
 define_pdn_grid -name lane -voltage_domains CORE -macro -cells fecrx_lane \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {2.0 0.54 2.0 0.54}
 add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen

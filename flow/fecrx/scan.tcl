@@ -202,7 +202,7 @@ proc stitch {from to} {
     set latch [new_cell DLLx1_ASAP7_75t_L scan_lockup_$lockups $x $y]
     [$latch findITerm CLK] connect $from_clock
     [$latch findITerm D] connect $net
-    set net [odb::dbNet_create $block scan_lockup_$lockups]
+    set net [odb::dbNet_create $block scan_lockup_${lockups}_net]
     [$latch findITerm Q] connect $net
     incr lockups
   }

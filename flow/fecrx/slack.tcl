@@ -4,7 +4,7 @@
 # A later find_timing_paths frees the paths of the one before, so each
 # slack is read before the next search.
 proc report_slack {stage} {
-  foreach clock {core_clk ring_clk lane0_fclk lane1_fclk lane2_fclk lane3_fclk} {
+  foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
     foreach corner {slow fast} {
       set figures {}
       foreach {delay label} {max setup min hold} {
