@@ -193,13 +193,18 @@ lane-scan-sim: $(LANE)/final.odb
 LANE_STAGES := place_detail scan_stitch cts shift_repair route final eco
 LANE_VIEW_STAGE := $(lastword place_detail $(foreach stage,$(LANE_STAGES),$(if $(wildcard $(LANE)/$(stage).odb),$(stage))))
 LANE_VIEW_INPUTS := $(LANE)/$(LANE_VIEW_STAGE).odb $(if $(filter final eco,$(LANE_VIEW_STAGE)),$(LANE)/$(LANE_VIEW_STAGE).spef)
-$(eval $(call stage_rule,$(LANE)/views.stamp,$(LANE_VIEW_INPUTS) $(LANE_FLOW)/views.tcl $(LANE_FLOW)/checks.tcl $(LANE_FLOW)/func.sdc,$(LANE_VIEW_STAGE)))
+$(eval $(call stage_rule,$(LANE)/views.stamp,$(LANE_VIEW_INPUTS) $(LANE_FLOW)/views.tcl $(LANE_FLOW)/checks.tcl $(LANE_FLOW)/func.sdc $(LANE_FLOW)/shift.sdc $(LANE_FLOW)/merge_views.py $(LANE_FLOW)/abstract_band.py,$(LANE_VIEW_STAGE)))
 $(LANE)/fecrx_lane.lef: $(LANE)/views.stamp
 	for corner in fast typ slow; do \
-	  LANE_CORNER=$$corner LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) $(LANE_FLOW)/views.tcl > $(LANE)/logs/views_$$corner.log 2>&1 \
-	    || { tail -20 $(LANE)/logs/views_$$corner.log; exit 1; }; \
-	  grep "^views:" $(LANE)/logs/views_$$corner.log; \
+	  for mode in func shift; do \
+	    LANE_CORNER=$$corner LANE_MODE=$$mode LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) $(LANE_FLOW)/views.tcl \
+	      > $(LANE)/logs/views_$${corner}_$$mode.log 2>&1 || { tail -20 $(LANE)/logs/views_$${corner}_$$mode.log; exit 1; }; \
+	    grep "^views:" $(LANE)/logs/views_$${corner}_$$mode.log; \
+	  done; \
+	  $(PYTHON) $(LANE_FLOW)/merge_views.py $(LANE)/views/fecrx_lane_$${corner}_func.lib \
+	    $(LANE)/views/fecrx_lane_$${corner}_shift.lib $(LANE)/fecrx_lane_$$corner.lib || exit 1; \
 	done
+	$(PYTHON) $(LANE_FLOW)/abstract_band.py $(LANE)/views/fecrx_lane_blocked.lef $(LANE)/views/fecrx_lane_drawn.lef $@
 
 .PHONY: lane-synth lane-scan lane-floorplan lane-place-global lane-place-repair lane-place lane-image lane-scan-stitch lane-cts lane-shift-repair lane-route-global lane-route lane-final lane-eco lane-views lane-early ci-lane
 lane-synth: $(LANE)/synth.v

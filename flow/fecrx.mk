@@ -105,19 +105,41 @@ TOP_LANE_GDS ?= $(LANE)/eco.gds
 $(eval $(call stage_rule,$(TOP)/final.stamp,$(TOP)/5_2_route.odb $(TOP_SESSION) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/merge.sh,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
 $(TOP)/final.gds: $(TOP)/final.stamp
 	$(call top_stage,final,final)
-	$(TOP_FLOW)/merge.sh $(TOP) $(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_LANE_GDS)) > $(TOP)/logs/merge.log 2>&1 \
+	$(TOP_FLOW)/merge.sh $(TOP) final $(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_LANE_GDS)) > $(TOP)/logs/merge.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/merge.log; exit 1; }
 	grep "^merge:\|ERROR" $(TOP)/logs/merge.log
 
+# Setup and hold repair on the extracted routed top, with the touched nets
+# routed again, then its GDS
+$(eval $(call stage_rule,$(TOP)/eco.stamp,$(TOP)/final.gds $(TOP_CORNERS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/merge.sh,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
+$(TOP)/eco.gds: $(TOP)/eco.stamp
+	$(call top_stage,eco,\(eco\|timing\))
+	$(TOP_FLOW)/merge.sh $(TOP) eco $(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_LANE_GDS)) > $(TOP)/logs/merge_eco.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/merge_eco.log; exit 1; }
+	grep "^merge:\|ERROR" $(TOP)/logs/merge_eco.log
+
+# Hand-off views of the top: a timing model for each corner, each in a
+# session of its own, and the abstract, netlist and parasitics
+$(eval $(call stage_rule,$(TOP)/views.stamp,$(TOP)/eco.gds $(TOP_SESSION) $(TOP_FLOW)/func.sdc $(TOP_FLOW)/views.tcl,$(TOP_LANE_VIEWS)))
+$(TOP)/views/fecrx.lef: $(TOP)/views.stamp
+	@mkdir -p $(TOP)/logs
+	for corner in fast typ slow; do \
+	  TOP_CORNER=$$corner FECRX_ROOT=$(CURDIR) FECRX_BUILD=$(CURDIR)/$(TOP) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
+	    LANE_LIB=$(abspath $(TOP_LANE_LIB)) LANE_CLOCKS=$(abspath $(TOP_LANE_CLOCKS)) \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/views_$$corner.log; exit 1; }; \
+	  grep "^views:" $(TOP)/logs/views_$$corner.log; \
+	done
+
 # Picture of the routed top
-runs/fecrx_route.png: $(TOP)/final.gds $(TOP_FLOW)/route_image.py
+runs/fecrx_route.png: $(TOP)/eco.gds $(TOP_FLOW)/route_image.py
 	$(PYTHON_EXE) $(TOP_FLOW)/route_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
 
 # Picture of the placed top
 runs/fecrx_place.png: $(TOP)/3_3_placed.odb $(TOP_FLOW)/image.py
 	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP)/reports/placed_boxes.tsv $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-image top-early top-scan top-cts top-shift top-route top-final top-route-image
+.PHONY: top-synth top-floorplan top-pdn top-place top-image top-early top-scan top-cts top-shift top-route top-final top-eco top-views top-route-image
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_3_pins.odb
 top-pdn: $(TOP)/2_4_pdn.odb
@@ -127,6 +149,8 @@ top-cts: $(TOP)/4_3_cts.odb
 top-shift: $(TOP)/4_4_shift.odb
 top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/final.gds
+top-eco: $(TOP)/eco.gds
+top-views: $(TOP)/views/fecrx.lef
 top-route-image: runs/fecrx_route.png
 top-image: runs/fecrx_place.png
 

@@ -10,7 +10,9 @@ set report_dir $build/reports
 
 # detailed route on the global route's layers
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+# Write the violations after every iteration too, so that a run that does
+# not converge shows where it is stuck.
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 set channel [open $report_dir/route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel

@@ -3,8 +3,9 @@
 set -euo pipefail
 
 build=$1
-lane_lef=$2
-lane_gds=$3
+stage=$2
+lane_lef=$3
+lane_gds=$4
 platform=$FLOW_HOME/platforms/asap7
 
 # Point the platform's KLayout technology at the LEFs of this layout.
@@ -30,7 +31,7 @@ else
   echo "merge: no partition layout, fecrx_lane left as an empty box"
 fi
 
-echo "merge: writing $build/final.gds"
-klayout -zz -rd design_name=fecrx -rd in_def="$build/final.def" -rd in_files="$inputs" \
-  -rd seal_file="" -rd out_file="$build/final.gds" -rd tech_file="$build/klayout.lyt" \
+echo "merge: writing $build/$stage.gds"
+klayout -zz -rd design_name=fecrx -rd in_def="$build/$stage.def" -rd in_files="$inputs" \
+  -rd seal_file="" -rd out_file="$build/$stage.gds" -rd tech_file="$build/klayout.lyt" \
   -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"

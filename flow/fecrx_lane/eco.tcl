@@ -223,7 +223,36 @@ foreach inst $moved_cells {
     lappend rerouted [$net getName]
   }
 }
-puts "eco: [llength $rerouted] nets rerouted"
+
+# A new cell can take the access point of a neighbour's pin whose wire is
+# kept, and the router then stops on that pin (DRT-1231). Route the signal
+# nets of every cell within a micron of a new or moved cell again as well.
+set reach [ord::microns_to_dbu 1.0]
+set boxes [lmap inst $moved_cells {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach near $boxes {
+    lassign $near x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $rerouted} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend rerouted [$net getName]
+      incr neighbours
+    }
+    break
+  }
+}
+puts "eco: [llength $rerouted] nets rerouted, $neighbours of them for neighbouring pins"
 global_route -end_incremental -congestion_report_file $eco/congestion.rpt
 
 detailed_route -output_drc $eco/route_drc.rpt -verbose 1

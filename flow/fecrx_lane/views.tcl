@@ -9,6 +9,7 @@ source flow/fecrx_lane/checks.tcl
 # Read the one corner of this session. With several corners loaded,
 # write_timing_model gives every view the slow clock-to-output.
 set corner $::env(LANE_CORNER)
+set mode $::env(LANE_MODE)
 set process [dict get {slow SS typ TT fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
   foreach template {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
@@ -21,15 +22,15 @@ foreach vt {LVT RVT SLVT} {
 # Load the newest database
 set stage $::env(LANE_VIEW_STAGE)
 read_db build/fecrx_lane/$stage.odb
-puts "views: $corner corner from $stage.odb"
+puts "views: $corner corner, $mode mode, from $stage.odb"
 
-# Take the driving cells out of a copy of the functional SDC, because
+# Take the driving cells out of a copy of this session's SDC, because
 # write_timing_model adds the clock port's driver (25 ps) to every arc
 file mkdir build/fecrx_lane/views
-set channel [open flow/fecrx_lane/func.sdc]
+set channel [open flow/fecrx_lane/$mode.sdc]
 set lines [split [read $channel] \n]
 close $channel
-set sdc build/fecrx_lane/views/func_undriven.sdc
+set sdc build/fecrx_lane/views/${mode}_undriven.sdc
 set channel [open $sdc w]
 puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $channel
@@ -50,12 +51,15 @@ if {$stage in {final eco}} {
   estimate_parasitics -placement
 }
 
-# Write the timing model of this corner
-write_timing_model -library_name fecrx_lane_$corner build/fecrx_lane/fecrx_lane_$corner.lib
-puts "views: build/fecrx_lane/fecrx_lane_$corner.lib written"
+# Write the timing model of this corner and mode
+write_timing_model -library_name fecrx_lane_$corner build/fecrx_lane/views/fecrx_lane_${corner}_$mode.lib
+puts "views: build/fecrx_lane/views/fecrx_lane_${corner}_$mode.lib written"
 
-# Write the abstract once, from the slow session
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers build/fecrx_lane/fecrx_lane.lef
-  puts "views: build/fecrx_lane/fecrx_lane.lef written"
+# Write the abstracts once, from the slow functional session: one with every
+# layer blocked whole, and one with the drawn shapes for the band along the
+# edges, which the Makefile joins into the partition's abstract
+if {$corner eq "slow" && $mode eq "func"} {
+  write_abstract_lef -bloat_occupied_layers build/fecrx_lane/views/fecrx_lane_blocked.lef
+  write_abstract_lef -bloat_factor 1 build/fecrx_lane/views/fecrx_lane_drawn.lef
+  puts "views: build/fecrx_lane/views/fecrx_lane_blocked.lef and fecrx_lane_drawn.lef written"
 }
