@@ -8,7 +8,7 @@ Placement
 
 Inside ``fecrx`` the lane partition ``fecrx_lane`` is placed four times, as ``u_lane0`` to ``u_lane3`` from west to east. All four stand in R0 along the south edge, 2 um above the die edge, and partition N lies directly under the DSP of lane N. The capture window is defined at the block's pins, so the route from each DSP must keep its forwarded clock and data matched up to those pins.
 
-The outline is about 427 by 165 um at the current estimate. It follows from the partition's measured area, as derived in the design specification.
+The die is 464.624 by 166.860 um. It follows from the partition's measured outline of 106.056 by 70.740 um and the SRAM slice, as derived in the design specification.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ Neighbours
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout.
+The Makefile builds these views from a clean checkout, with ``make lane-views`` for the partition and ``make top-views`` for the top.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ The Makefile builds these views from a clean checkout.
      - 
    * - SPEF
      - ``fecrx_lane`` and ``fecrx``
-     - SS, TT and FF
+     - one extraction, since the kit has one set of RC rules
    * - SDC
      - ``fecrx_lane`` and ``fecrx``
      - ``func`` and ``shift``
@@ -136,9 +136,11 @@ The Makefile builds these views from a clean checkout.
      - each lane and placement, from flat timing
      - SS and FF
 
+The partition's timing model for each corner joins two extractions. Its scan pins carry the arcs of the shift mode and every other pin those of the functional mode, because the functional mode holds the scan pins off by case analysis. The top's functional SDC therefore declares the paths through the partitions' scan pins false. The partition's abstract blocks M1 to M5 except for a 1 um band along its edges, where it carries the drawn shapes widened by one spacing, so that you can reach its M5 edge pins without breaking the wide-metal spacing.
+
 The SRAM has only a typical timing view. Its arcs are therefore derated by 10% at all corners, and figures on SRAM paths are estimates until a characterised model is available.
 
 Open items
 ----------
 
-The figures come with the first full layout pass. Until then the outline, lane pitch, pin positions, chain lengths, power and static IR drop are estimates from the design specification, and the forwarded-clock insertion, the capture report and the drop analysis have not been run.
+The open items, each with its figure, stand in ``signoff/pending`` and in the README. Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.

@@ -2,7 +2,7 @@
 
 TOP := build/fecrx
 TOP_FLOW := flow/fecrx
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 # Partition views, written by 'make lane-views'. They are read as they stand

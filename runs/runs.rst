@@ -269,3 +269,70 @@ Run lane-eco-1 is a scripted ECO stage (``make lane-eco``) on the routed partiti
    SIGNOFF PASS fecrx_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 The run was made with ``--record``, which wrote ``runs/signoff.csv``. The ECO cost 16 ps of setup at SS, because the second buffer on ``net786`` loads ``u_gearbox.coarse_offset[4]`` and slowed its path to ``out_suspect[35]`` by 51 ps. Buffering the far loads below the first buffer would avoid it. Hold at FF is +8.9 ps, which leaves the partition about 3 to 5 ps of the 4 to 6 ps that flat timing at the top is expected to take, so 84 endpoints between 9 and 10 ps are the next to watch. The cause of the stray inverters is the clock tree script, which leaves the tree builder's dummy loads attached when it strips the builder's buffers, and it is not fixed there yet. The ECO's commands were run in one session equal to the stage scripts, and ``make lane-eco`` has not yet been run end to end from a clean checkout. The DRC deck ran on 36 of the die's 88 windows, as the sign-off command draws them.
+
+Lane partition rebuilt from a clean checkout
+--------------------------------------------
+
+Run lane-rebuild-1 ran ``make lane-eco lane-views`` on a clean clone of commit d2c80a2 with 6 threads, to show that the committed scripts rebuild the signed-off partition. Synthesis, placement and scan stitching gave the same databases as before, and the clock tree stage printed the same figures (capture insertion 120.5 ps, core_clk 257.9 ps at SS). From detailed routing on, the databases differ: the ECO's hold scan found 49 and 62 pins under 9 ps in the two modes where lane-eco-1 had found 29 and 29. So the lane-eco-1 database cannot be made again from the repository, and later runs use the rebuilt one.
+
+The rebuilt ECO then stopped in detailed routing:
+
+::
+
+   [ERROR DRT-1231] Pin u_gearbox.out_suspect\[59\]$_SDFF_PP0_/SI does not have access point
+   Error: eco.tcl, 229 DRT-1231
+
+A new hold buffer had taken the access point of a neighbouring pin whose wire the ECO kept. The ECO now also reroutes the signal nets of every cell within 1 um of a new or moved cell (2,666 more nets), and the rebuilt ECO (lane-eco-2) routed with no violations.
+
+``signoff run`` on lane-eco-2 passed 26 checks and failed one:
+
+::
+
+   FAIL  clocks  fail port_skew/func/SS/lane_fclk: 0.060694 ns (at most 0.060225),
+         u_capture.capture_word[127]$_DFF_P_/CLK at 0.09496, mean 0.1557; 2 of 392 port registers
+
+The limit compares each capture flop with the mean arrival of all 1,976 ``lane_fclk`` registers, which the FIFO entries (about 165 ps) dominate, while the capture flops are clocked early on purpose (95 to 113 ps). Two capture flops lay 0.5 ps beyond 5% of the period. The ECO now gives every capture flop more than 57 ps before that mean its own LVT clock buffer (run lane-eco-3).
+
+Top level with balanced clock leaves
+------------------------------------
+
+Run top-route-2 took the top from synthesis to detailed routing on the views of lane-eco-1, with four changes from top-route-1. The tree builder treats clock gates as sinks, so registers behind a gate arrived as late as the subtree below it was deep (112.7 ps of skew among the top's own registers). The clock tree stage now puts LVT delay buffers ahead of each leaf driver until every leaf reaches the 95th percentile of the leaf arrivals. The functional SDC bounds the lockup latch's path into the ring stage as a crossing. Rows now reach the strip under each partition, where the forwarded-clock port buffer sits at its pin. A shift-mode hold repair stage was added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-route-1
+     - top-route-2
+   * - top core_clk insertion / skew at SS, after the tree (ps)
+     - 503.3 / 112.7
+     - 484.5 / 30.7
+   * - the same at FF (ps)
+     - 305.7 / 69.6
+     - 300.7 / 42.9
+   * - leaf delay buffers
+     - 0
+     - 1,631
+   * - forwarded-clock port buffer to partition pin
+     - about 55 um
+     - 1.5 um
+   * - shift hold at FF before / after repair (ps)
+     - not run
+     - -328.5 / +10.0
+   * - core_clk setup at SS after global-route repair (ps)
+     - +4.1 (stale partition views)
+     - -32.8 (154 endpoints)
+
+The remaining setup misses start at ``dec3_ready`` and end at the skid registers, whose enable fans out through a BUFx16f of 120 ps. Detailed routing then stalled:
+
+::
+
+   iteration 0  30,554 violations   (18.6 min, 8 threads, 23 GB)
+   iteration 1  13,337
+   iteration 2  11,926   of which M5: 3,106 spacing, 2,204 end-of-line keep-out, 1,458 rect-only
+
+The M5 violations did not fall between iterations. The partition abstract blocked M1 to M5 over the whole partition, pins included, so each of the 2,800 edge pins on M5 sat inside a wide shape, and every wire into a pin broke the wide-metal spacing of 72 nm. The run was stopped. The abstract now blocks each routing layer only inside a 1 um band along the edges and carries the partition's drawn shapes, widened by one spacing, in the band (``flow/fecrx_lane/abstract_band.py``).
+
+The functional timing model of the partition had no arcs on its scan pins, because test_mode holds them off by case analysis, so the top's scan ports would have had no driver in shift mode. The views now take the scan pins' arcs from a shift-mode model of the same corner (``flow/fecrx_lane/merge_views.py``), and the top's functional SDC declares the paths through those pins false, with the testbench check and the equivalence proof that support it.
+
+Not done in this run: the detailed route, the final database, the GDS and sign-off.

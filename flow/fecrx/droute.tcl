@@ -3,9 +3,9 @@
 source $::env(FECRX_ROOT)/flow/fecrx/setup.tcl
 read_stage 5_1_grt
 
-# Detailed routing takes most of the run, so it gets 8 threads, pinned so
+# Detailed routing takes most of the run, so it gets 12 threads, pinned so
 # that the route repeats exactly.
-set_thread_count 8
+set_thread_count 12
 set report_dir $build/reports
 
 # detailed route on the global route's layers

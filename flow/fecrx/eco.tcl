@@ -70,6 +70,33 @@ foreach inst $changed {
     dict set rerouted [$net getName] 1
   }
 }
+
+# A new cell can take the access point of a neighbour's pin whose wire is
+# kept, and the router then stops on that pin (DRT-1231). Route the signal
+# nets of every cell within a micron of a new or resized cell again too.
+set reach [ord::microns_to_dbu 1.0]
+set near_boxes [lmap inst $changed {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach near $near_boxes {
+    lassign $near x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $rerouted [$net getName]]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set rerouted [$net getName] 1
+    }
+    break
+  }
+}
 puts "eco: [dict size $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $eco/congestion.rpt
 detailed_route -output_drc $eco/route_drc.rpt -verbose 1

@@ -91,13 +91,20 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # scan ports
 #
-# The scan ports of chains 0 to 15 pass straight to the partitions, whose
-# timing models time them in this mode too, so they get the partition's own
-# budgets less the top-level wire. Chains 16 to 19 are stitched later.
+# Every scan port keeps a budget in this mode too, although test_mode holds
+# the chains off.
 set_input_delay {*}$core -max 250 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# The partitions' timing models take their scan pins' arcs from the shift
+# mode. Here test_mode holds each partition's scan outputs at 0 and scan_en
+# leaves its scan inputs unread, which a model cannot express, so paths
+# through those pins are false in this mode. The testbench checks in every
+# run that scan_out stays 0 outside test mode, and the partition's
+# equivalence check, run with scan_en at 0, shows that scan_in is unread.
+set_false_path -through [get_pins {u_lane*/scan_in[*] u_lane*/scan_out[*]}]
 
 # resets
 #

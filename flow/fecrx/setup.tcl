@@ -5,7 +5,7 @@ set build $::env(FECRX_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Pin the thread count so that every run repeats exactly.
-set_thread_count 4
+set_thread_count 8
 
 # slow corner Liberty
 source $platform/liberty_suppressions.tcl

@@ -188,6 +188,34 @@ foreach name $hold_pins {
 }
 puts "eco: $index $hold_master delay buffers ahead of hold pins under 9 ps"
 
+# The capture flops are clocked early on purpose, and sign-off holds each
+# port register to 5% of the period (60.2 ps) around the mean arrival of all
+# lane_fclk registers, at nominal delay. Give every capture flop that arrives
+# more than 59 ps before that mean its own clock buffer, which delays it by
+# about 15 ps. The derates are lifted while the arrivals are read.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set lane_clock_pins [all_registers -clock lane_fclk -clock_pins]
+set arrivals [clock_arrivals $lane_clock_pins lane_fclk slow]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set capture_buffers 0
+foreach pin $lane_clock_pins arrival $arrivals {
+  if {![string match u_capture.* [get_full_name $pin]] || $arrival >= $mean - 59.0} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend touched_nets [$iterm getNet]
+  lassign [cell_centre [$iterm getInst]] x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
+    -buffer_name eco_capture_clock_$capture_buffers -net_name eco_capture_clock_net_$capture_buffers
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  lappend moved_cells $buffer
+  lappend touched_nets [[$buffer findITerm Y] getNet]
+  incr capture_buffers
+}
+puts [format "eco: %d capture flops more than 59 ps before the mean lane_fclk arrival of %.1f ps get a clock buffer" \
+  $capture_buffers $mean]
+
 # Legalise the new and moved cells with every other cell locked
 foreach inst [$block getInsts] {
   if {[lsearch -exact $moved_cells $inst] < 0} {
