@@ -192,7 +192,7 @@ puts "eco: $index $hold_master delay buffers ahead of hold pins under 9 ps"
 # port register to 5% of the period (60.2 ps) around the mean arrival of all
 # lane_fclk registers, at nominal delay. Give every capture flop that arrives
 # more than 59 ps before that mean its own clock buffer, which delays it by
-# about 15 ps. The derates are lifted while the arrivals are read.
+# about 25 ps. The derates are lifted while the arrivals are read.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set lane_clock_pins [all_registers -clock lane_fclk -clock_pins]
@@ -211,9 +211,20 @@ foreach pin $lane_clock_pins arrival $arrivals {
   set buffer [[[$iterm getNet] getFirstOutput] getInst]
   lappend moved_cells $buffer
   lappend touched_nets [[$buffer findITerm Y] getNet]
+
+  # The later clock takes its margin from the hold check of the flop's scan
+  # input, which comes from an earlier capture flop, so delay that input too.
+  set scan_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == SI"]
+  set scan_iterm [sta::sta_to_db_pin $scan_pin]
+  lappend touched_nets [$scan_iterm getNet]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $scan_pin -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
+    -buffer_name eco_capture_scan_$capture_buffers -net_name eco_capture_scan_net_$capture_buffers
+  set buffer [[[$scan_iterm getNet] getFirstOutput] getInst]
+  lappend moved_cells $buffer
+  lappend touched_nets [[$buffer findITerm Y] getNet]
   incr capture_buffers
 }
-puts [format "eco: %d capture flops more than 59 ps before the mean lane_fclk arrival of %.1f ps get a clock buffer" \
+puts [format "eco: %d capture flops more than 59 ps before the mean lane_fclk arrival of %.1f ps get a clock and a scan buffer" \
   $capture_buffers $mean]
 
 # Legalise the new and moved cells with every other cell locked
