@@ -212,19 +212,22 @@ foreach pin $lane_clock_pins arrival $arrivals {
   lappend moved_cells $buffer
   lappend touched_nets [[$buffer findITerm Y] getNet]
 
-  # The later clock takes its margin from the hold check of the flop's scan
-  # input, which comes from an earlier capture flop, so delay that input too.
-  set scan_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == SI"]
-  set scan_iterm [sta::sta_to_db_pin $scan_pin]
-  lappend touched_nets [$scan_iterm getNet]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $scan_pin -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
-    -buffer_name eco_capture_scan_$capture_buffers -net_name eco_capture_scan_net_$capture_buffers
-  set buffer [[[$scan_iterm getNet] getFirstOutput] getInst]
-  lappend moved_cells $buffer
-  lappend touched_nets [[$buffer findITerm Y] getNet]
+  # The later clock takes its margin from the hold checks of the flop's
+  # inputs: the scan input from an earlier capture flop, and the lane input,
+  # which the tester drives against core_clk in shift. Delay both.
+  foreach input {SI D} {
+    set input_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == $input"]
+    set input_iterm [sta::sta_to_db_pin $input_pin]
+    lappend touched_nets [$input_iterm getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $input_pin -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
+      -buffer_name eco_capture_${input}_$capture_buffers -net_name eco_capture_${input}_net_$capture_buffers
+    set buffer [[[$input_iterm getNet] getFirstOutput] getInst]
+    lappend moved_cells $buffer
+    lappend touched_nets [[$buffer findITerm Y] getNet]
+  }
   incr capture_buffers
 }
-puts [format "eco: %d capture flops more than 59 ps before the mean lane_fclk arrival of %.1f ps get a clock and a scan buffer" \
+puts [format "eco: %d capture flops more than 59 ps before the mean lane_fclk arrival of %.1f ps get a clock buffer and two input buffers" \
   $capture_buffers $mean]
 
 # Legalise the new and moved cells with every other cell locked
