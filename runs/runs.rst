@@ -86,6 +86,66 @@ Each row is one run of the flow that decided something. Timing is setup at SS (0
      - 34,051 after the first pass
      - 36,610
      - \-
+   * - lane-eco-4
+     - fecrx_lane
+     - ECO with capture clock buffers, sign-off FAIL
+     - +5.3 (SS)
+     - 0
+     - -4.2 (FF)
+     - 0
+     - 0
+     - \-
+     - 4,190.8
+   * - lane-eco-5
+     - fecrx_lane
+     - ECO with scan-input buffers, sign-off FAIL
+     - +5.8 (SS, ECO report)
+     - 0
+     - -3.2 (FF, shift)
+     - 0
+     - 0
+     - \-
+     - \-
+   * - lane-eco-6
+     - fecrx_lane
+     - ECO with lane-input buffers, sign-off PASS
+     - +3.2 (SS)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 28,669
+     - 4,195.0
+   * - top-route-2
+     - fecrx
+     - detailed route stopped after the third pass
+     - -32.8 (SS, at global route)
+     - -1,718
+     - +3.5 (FF)
+     - 0
+     - 11,926 after the third pass
+     - \-
+     - \-
+   * - top-route-3
+     - fecrx
+     - detailed route stopped in the second pass
+     - -3.7 (SS, at global route)
+     - -10.4
+     - +5.0 (FF)
+     - 0
+     - 26,319 after the first pass
+     - 34,575 placed
+     - 4,912.9 placed
+   * - drt-trial-1
+     - fecrx
+     - first pass of detailed route on a trial abstract
+     - \-
+     - \-
+     - \-
+     - 0
+     - 28,108 after the first pass
+     - \-
+     - \-
    * - top-place-1
      - fecrx
      - detailed placement
@@ -273,7 +333,7 @@ The run was made with ``--record``, which wrote ``runs/signoff.csv``. The ECO co
 Lane partition rebuilt from a clean checkout
 --------------------------------------------
 
-Run lane-rebuild-1 ran ``make lane-eco lane-views`` on a clean clone of commit d2c80a2 with 6 threads, to show that the committed scripts rebuild the signed-off partition. Synthesis, placement and scan stitching gave the same databases as before, and the clock tree stage printed the same figures (capture insertion 120.5 ps, core_clk 257.9 ps at SS). From detailed routing on, the databases differ: the ECO's hold scan found 49 and 62 pins under 9 ps in the two modes where lane-eco-1 had found 29 and 29. So the lane-eco-1 database cannot be made again from the repository, and later runs use the rebuilt one.
+Run lane-rebuild-1 ran ``make lane-eco lane-views`` on a clean clone of commit 282f198 with 6 threads, to show that the committed scripts rebuild the signed-off partition. Synthesis, placement and scan stitching gave the same databases as before, and the clock tree stage printed the same figures (capture insertion 120.5 ps, core_clk 257.9 ps at SS). From detailed routing on, the databases differ: the ECO's hold scan found 49 and 62 pins under 9 ps in the two modes where lane-eco-1 had found 29 and 29. So the lane-eco-1 database cannot be made again from the repository, and later runs use the rebuilt one.
 
 The rebuilt ECO then stopped in detailed routing:
 
@@ -291,7 +351,33 @@ A new hold buffer had taken the access point of a neighbouring pin whose wire th
    FAIL  clocks  fail port_skew/func/SS/lane_fclk: 0.060694 ns (at most 0.060225),
          u_capture.capture_word[127]$_DFF_P_/CLK at 0.09496, mean 0.1557; 2 of 392 port registers
 
-The limit compares each capture flop with the mean arrival of all 1,976 ``lane_fclk`` registers, which the FIFO entries (about 165 ps) dominate, while the capture flops are clocked early on purpose (95 to 113 ps). Two capture flops lay 0.5 ps beyond 5% of the period. The ECO now gives every capture flop more than 57 ps before that mean its own LVT clock buffer (run lane-eco-3).
+The limit compares each capture flop with the mean arrival of all 1,976 ``lane_fclk`` registers, which the FIFO entries (about 165 ps) dominate, while the capture flops are clocked early on purpose (95 to 113 ps). Two capture flops lay 0.5 ps beyond 5% of the period.
+
+Capture flops clocked later
+---------------------------
+
+Runs lane-eco-3 to lane-eco-6 each added one step to the partition ECO to clear that port skew, on the rebuilt routed partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, commit
+     - ECO step added
+     - result
+   * - lane-eco-3, not committed
+     - an LVT clock buffer on each capture flop more than 57 ps before the mean, read with the 5% derates
+     - 108 flops moved, capture insertion 144.0 ps at SS with derates; stopped, since the derated arrivals overstated the gap
+   * - lane-eco-4, 80dece1
+     - the same, read at nominal delay, more than 59 ps before the mean
+     - 29 flops; port skew passes, sign-off FAIL on hold/func/FF -4.2 ps and hold/shift/FF, ``capture_word[384]/QN`` to ``capture_word[125]/SI``
+   * - lane-eco-5, 054fd18
+     - a BUFx2 on the scan input of each such flop
+     - sign-off FAIL on hold/shift/FF -3.2 ps, ``lane_sym[126]`` to ``capture_word[126]/D``, because the tester drives the lane inputs against core_clk in shift
+   * - lane-eco-6, 66c7291
+     - a BUFx2 on the lane input of each such flop too
+     - SIGNOFF PASS, 25 checks passed; setup +3.2 ps at SS, hold +9.0 ps (func) and +8.5 ps (shift) at FF, port skew 58.1 ps against 60.2 ps, IR drop 0.30%
+
+The clock buffer adds about 25 ps, so the moved flops become the latest capture flops. The ECO report of lane-eco-6 gives a capture insertion of 144.3 ps and a skew of 35.8 ps at SS with the 5% derates, which leaves no room for the top's port buffer inside the 140 ps limit. Pulling the FIFO entries earlier, so that the mean moves towards the capture flops, would meet the port-skew limit without delaying any capture flop, and is the fix to try next.
 
 Top level with balanced clock leaves
 ------------------------------------
@@ -336,3 +422,66 @@ The M5 violations did not fall between iterations. The partition abstract blocke
 The functional timing model of the partition had no arcs on its scan pins, because test_mode holds them off by case analysis, so the top's scan ports would have had no driver in shift mode. The views now take the scan pins' arcs from a shift-mode model of the same corner (``flow/fecrx_lane/merge_views.py``), and the top's functional SDC declares the paths through those pins false, with the testbench check and the equivalence proof that support it.
 
 Not done in this run: the detailed route, the final database, the GDS and sign-off.
+
+Top level on the opened abstract
+--------------------------------
+
+Run top-route-3 took the top from the floorplan to detailed routing on the views of lane-eco-4, with the abstract's edge band, the scan arcs from the shift model, 8 threads a stage and 12 for detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - detailed placement
+     - 34,575 top-level cells, 4,912.9 um2, core_clk setup -2.6 ps at SS
+   * - scan
+     - chains of 2,514, 2,477, 2,477 and 2,477 flops, one lockup latch
+   * - clock tree
+     - 1,132 leaves balanced to 446.4 ps with 855 delay buffers; the top's own skew 59.4 ps at SS and 49.2 ps at FF; the partition registers' mean 5.1 ps after the top's at SS and 36.1 ps at FF; setup +2.3 ps at SS, hold +9.5 ps at FF
+   * - shift hold repair
+     - hold -479.3 ps at SS and -294.7 ps at FF before, +23.9 and +9.6 ps after
+   * - global route
+     - no overflow, 579,057 um; setup -71.4 ps before repair and -3.7 ps (5 endpoints) after; hold +5.0 ps at FF
+   * - transmit nets at global route
+     - 21.9 mm on M7, 10.1 mm on M5, 10.3 mm on M3, 5.3 mm on M2 and 6.2 mm on M1, M4 and M6
+   * - detailed route, first pass
+     - 26,319 violations, of which M5 metal spacing 2,677, rect-only 303, end-of-line keep-out 107
+
+The opened band removed most of the M5 rect-only and end-of-line violations that had stalled top-route-2 (1,458 and 2,204 after its third pass), but the M5 spacing violations stayed at the level of earlier runs. The second pass was stopped at 60% with 16,692 violations, since it could not converge in the time left.
+
+A trial (drt-trial-1) then routed the same global route with an abstract whose band held the exact drawn shapes, and whose shapes that join a pin on its layer were added to that pin. It gave 28,108 violations after the first pass, with M5 spacing unchanged (2,712) and M5 rect-only up to 2,031, because each pin became two overlapping rectangles. That change was not kept. The M5 spacing violations therefore do not come from obstructions over the partition pins, and their cause is still open.
+
+Not done in this run: the rest of detailed routing, the final database, the GDS, the ECO and sign-off.
+
+Partition sign-off from a clean checkout
+----------------------------------------
+
+Run lane-eco-6 is the partition rebuilt in a clean clone, through ``make lane-eco``, with the scripts of commit 66c7291, and signed off there with ``--record``, which wrote ``runs/signoff.csv``. The clone has no copy of the locked limits beside it, so the lock check was not applicable there. It passes in CI.
+
+::
+
+   SIGNOFF PASS fecrx_lane: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.003175 hold_slack_ns=0.00848 port_skew_ns=0.05812 clock_skew_ns=0.07824
+            ir_drop_pct=0.299 power_mw=11.20 cell_area_um2=4195.0 placed_cells=28669 drc_violations=0
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lane-eco-1
+     - lane-eco-6
+   * - setup at SS (ps)
+     - +20.6
+     - +3.2
+   * - hold at FF, func / shift (ps)
+     - +8.9 / not recorded
+     - +9.0 / +8.5
+   * - capture insertion / skew at SS with derates (ps)
+     - 121.6 / 16.2
+     - 144.3 / 35.8
+   * - cells placed, cell area (um2)
+     - 28,549, 4,186.3
+     - 28,669, 4,195.0
+
+The top of run top-route-3 was built on the views of lane-eco-4, not of lane-eco-6, so the next top run starts from the floorplan on the new views. The capture insertion of lane-eco-6 leaves the forwarded-clock budget of 140 ps without room for the top's port buffer, as noted above.
