@@ -450,7 +450,34 @@ Run top-route-3 took the top from the floorplan to detailed routing on the views
 
 The opened band removed most of the M5 rect-only and end-of-line violations that had stalled top-route-2 (1,458 and 2,204 after its third pass), but the M5 spacing violations stayed at the level of earlier runs. The second pass was stopped at 60% with 16,692 violations, since it could not converge in the time left.
 
-A trial (drt-trial-1) then routed the same global route with an abstract whose band held the exact drawn shapes, and whose shapes that join a pin on its layer were added to that pin. It gave 28,108 violations after the first pass, with M5 spacing unchanged (2,712) and M5 rect-only up to 2,031, because each pin became two overlapping rectangles. That change was not kept. The M5 spacing violations therefore do not come from obstructions over the partition pins, and their cause is still open.
+A trial (drt-trial-1) then routed the same global route with an abstract whose band held the exact drawn shapes, and whose shapes that join a pin on its layer were added to that pin. It gave 28,108 violations after the first pass, with M5 spacing unchanged (2,712) and M5 rect-only up to 2,031, because each pin became two overlapping rectangles. That change was not kept. Its second pass ended with 9,887 violations and wrote the router's report, which places them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer and rule
+     - where
+     - count
+   * - M5 metal spacing, end-of-line keep-out, rect-only, end-of-line spacing
+     - the lane input pins on the south edge, below y = 0.6 um
+     - 4,030
+   * - M5 metal spacing
+     - the decoder output pins on the north edge
+     - 883
+   * - M4 end-of-line keep-out and metal spacing
+     - the ring and scan pins on the west and east edges
+     - about 700
+   * - M2 to M4 end-of-line, spacing and shorts
+     - the staging columns between the SRAMs, often against the supply via stacks
+     - about 3,900
+
+::
+
+   violation type: Metal Spacing
+           srcs: net:lane0_sym[0]
+           bbox = (9.7200, 0.3730) - (9.7880, 0.5000) on Layer M5
+
+Each of these names one net only: the router's wire against the die pin of the same net. The pin script drew every pin 32 nm wide, the M7 minimum, also on M4 and M5, whose minimum is 24 nm. A 32 nm shape on M4 or M5 is wide metal under the technology's spacing table (72 nm to its neighbours), and 32 nm is not in those layers' width table, so each wire into such a pin broke the rules. The pin script now draws each pin at its layer's minimum width, and run top-route-4 starts from the pins on the partition views of lane-eco-6.
 
 Not done in this run: the rest of detailed routing, the final database, the GDS, the ECO and sign-off.
 

@@ -12,14 +12,17 @@ set pitch [dict get $plan pitch]
 set edge [dict get $plan edge]
 
 # Put one pin at x on the south or north edge, or at y on the west or east edge.
+# A pin is as wide as its layer's minimum wire, since any wider M4 or M5
+# shape counts as wide metal and needs 72 nm to its neighbours.
 proc put_pin {name edge layer position} {
   global die_width die_height
   set along 0.5
+  set width [dict get {M4 0.024 M5 0.024 M7 0.032} $layer]
   switch $edge {
-    south { set location [list $position 0] ; set size [list 0.032 $along] }
-    north { set location [list $position $die_height] ; set size [list 0.032 $along] }
-    west  { set location [list 0 $position] ; set size [list $along 0.032] }
-    east  { set location [list $die_width $position] ; set size [list $along 0.032] }
+    south { set location [list $position 0] ; set size [list $width $along] }
+    north { set location [list $position $die_height] ; set size [list $width $along] }
+    west  { set location [list 0 $position] ; set size [list $along $width] }
+    east  { set location [list $die_width $position] ; set size [list $along $width] }
   }
   place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
 }
