@@ -512,3 +512,43 @@ Run lane-eco-6 is the partition rebuilt in a clean clone, through ``make lane-ec
      - 28,669, 4,195.0
 
 The top of run top-route-3 was built on the views of lane-eco-4, not of lane-eco-6, so the next top run starts from the floorplan on the new views. The capture insertion of lane-eco-6 leaves the forwarded-clock budget of 140 ps without room for the top's port buffer, as noted above.
+
+Top level with pins at minimum width
+------------------------------------
+
+Run top-route-4 took the top from the floorplan on the views of lane-eco-6, with the pins drawn at their layer's minimum width (commit 1906246).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - detailed placement
+     - 34,529 top-level cells, 4,905.5 um2, core_clk setup +4.0 ps at SS
+   * - scan
+     - chains of 2,476, 2,515, 2,477 and 2,477 flops, one lockup latch
+   * - clock tree
+     - 1,132 leaves balanced to 478.5 ps; the top's own skew 67.2 ps at SS and 40.2 ps at FF, insertion at most 525.0 ps at SS; the partition registers' mean 0.2 ps before the top's at SS and 31.7 ps after it at FF; setup +6.5 ps at SS, hold +9.7 ps at FF
+   * - shift hold repair
+     - hold -444.0 ps at SS and -296.7 ps at FF before, +26.3 and +10.0 ps after
+   * - global route
+     - no overflow, 580,386 um; setup -125.5 ps before repair and -25.8 ps (41 endpoints) after; hold +4.9 ps at FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route, violations
+     - top-route-3
+     - top-route-4
+   * - after the first pass
+     - 26,319
+     - 24,778
+   * - of which M5 metal spacing
+     - 2,677
+     - 131
+   * - of which M5 rect-only
+     - 303
+     - 0
+   * - after the second pass
+     - stopped at 60% with 16,692
+     - 5,616

@@ -78,6 +78,8 @@ The open items of both levels stand in `signoff/pending`, each with its figure. 
 - The partition's detailed routing does not repeat exactly from one run to the next at the same thread count, so `make lane-eco` gives a partition that differs in detail from an earlier build of the same commit.
 - The transmit-bus nets are not held to M7. At global route they ran 21.9 mm on M7, 10.1 mm on M5, 10.3 mm on M3 and 5.3 mm on M2, among other layers.
 - The top's synthesized size is 30,056 cells, about 1.8 times the plan's estimate of 17,000, because of the four 4:1 beat multiplexers, the link's output and skid registers and the two 528-bit transmit rows. It stays inside the bound of 1.5 times the planned 34,000 cells.
+- The partition's ECO meets the port-skew limit by clocking 29 capture flops about 25 ps later, which puts the partition's capture insertion at 144.3 ps with the 5% derates, over the 140 ps budget. Pulling the FIFO entries' clocks earlier would meet both.
+- The partition's clock tree script leaves the tree builder's dummy loads on one write-side leaf. The ECO removes the nine stray ones, but the script itself is not fixed.
 - `flow/fecrx/scan.tcl` and `flow/fecrx_lane/scan_stitch.tcl` share code that is not yet merged.
 
 The mutants that survive and the other known limits of the testbench are listed in the specification, under Verification.
