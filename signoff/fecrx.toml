@@ -54,9 +54,15 @@ output_ns = [0.0, 0.500]
 # Asynchronous inputs
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "ring_rst_n", "lane*_rst_n"]
+from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset port is asynchronous and enters every domain that it clears through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["lane*_rst_n"]
+modes = ["func"]
+reason = "each lane reset goes straight to its partition pin, and its synchronizers inside the partition pass the partition's own crossing check"
 
 [[crossing]]
 scheme = "static"
@@ -69,6 +75,25 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n", "lane*_rst_n"]
 modes = ["shift"]
 reason = "in scan shift the resets are tester inputs timed against core_clk"
+
+# The scan chain changes clock trees once, ahead of the ring stage
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the top's chain passes from the core_clk tree to the ring stage's tree"
+
+# At CHASE_DEPTH 3 the fourth entry of each beat is always empty and reads 1023
+[[allow]]
+what = "constant_output"
+names = ["dec0_chase[30]", "dec0_chase[31]", "dec0_chase[32]", "dec0_chase[33]", "dec0_chase[34]",
+         "dec0_chase[35]", "dec0_chase[36]", "dec0_chase[37]", "dec0_chase[38]", "dec0_chase[39]",
+         "dec1_chase[30]", "dec1_chase[31]", "dec1_chase[32]", "dec1_chase[33]", "dec1_chase[34]",
+         "dec1_chase[35]", "dec1_chase[36]", "dec1_chase[37]", "dec1_chase[38]", "dec1_chase[39]",
+         "dec2_chase[30]", "dec2_chase[31]", "dec2_chase[32]", "dec2_chase[33]", "dec2_chase[34]",
+         "dec2_chase[35]", "dec2_chase[36]", "dec2_chase[37]", "dec2_chase[38]", "dec2_chase[39]",
+         "dec3_chase[30]", "dec3_chase[31]", "dec3_chase[32]", "dec3_chase[33]", "dec3_chase[34]",
+         "dec3_chase[35]", "dec3_chase[36]", "dec3_chase[37]", "dec3_chase[38]", "dec3_chase[39]"]
+reason = "the link carries four chase entries a beat and the list holds three, so entry 3 of each beat is the empty code 1023"
 
 # Scan flops are swapped and the top's chains stitched in the layout flow
 [[inserted]]

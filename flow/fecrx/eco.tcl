@@ -30,9 +30,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
 # Repair setup with a small margin, then hold at both corners. The ring
-# stage's clock mux stays as it is, as in the earlier stages.
+# stage's clock mux stays as it is, as in the earlier stages. Setup repair
+# sizes and swaps cells but adds no buffers, because rebuffering along the
+# saved global route of a routed database stops (RSZ-0074).
 set_dont_touch [get_cells u_ring_stage.u_clock_mux.u_mux]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000 -skip_buffering
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
 # Legalize the new and resized cells with every other cell locked
@@ -107,7 +109,7 @@ if {$violations > 0} {
 }
 
 # Fill as in the final stage
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 

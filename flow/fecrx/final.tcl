@@ -13,7 +13,7 @@ if {$violations > 0} {
 }
 
 # fill the empty sites
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 
