@@ -120,7 +120,7 @@ $(TOP)/eco.gds: $(TOP)/eco.stamp
 
 # Hand-off views of the top: a timing model for each corner, each in a
 # session of its own, and the abstract, netlist and parasitics
-$(eval $(call stage_rule,$(TOP)/views.stamp,$(TOP)/eco.gds $(TOP_SESSION) $(TOP_FLOW)/func.sdc $(TOP_FLOW)/views.tcl,$(TOP_LANE_VIEWS)))
+$(eval $(call stage_rule,$(TOP)/views.stamp,$(TOP)/final.gds $(TOP_SESSION) $(TOP_FLOW)/func.sdc $(TOP_FLOW)/views.tcl,$(TOP_LANE_VIEWS)))
 $(TOP)/views/fecrx.lef: $(TOP)/views.stamp
 	@mkdir -p $(TOP)/logs
 	for corner in fast typ slow; do \
@@ -132,7 +132,7 @@ $(TOP)/views/fecrx.lef: $(TOP)/views.stamp
 	done
 
 # Picture of the routed top
-runs/fecrx_route.png: $(TOP)/eco.gds $(TOP_FLOW)/route_image.py
+runs/fecrx_route.png: $(TOP)/final.gds $(TOP_FLOW)/route_image.py
 	$(PYTHON_EXE) $(TOP_FLOW)/route_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
 
 # Picture of the placed top

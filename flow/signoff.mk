@@ -51,7 +51,7 @@ own-scan:
 .PHONY: own-floorplan
 own-floorplan:
 	FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE)/eco.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl
-	FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP)/eco.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl
+	FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP)/final.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl
 
 # Every own check runs, and the target fails at the end if one failed
 .PHONY: own-checks
@@ -69,7 +69,7 @@ own-checks:
 signoff:
 	@mkdir -p $(OWN)
 	$(MAKE) --no-print-directory lane-eco lane-views
-	$(MAKE) --no-print-directory top-eco top-views
+	$(MAKE) --no-print-directory top-final top-views
 	@status=0; \
 	signoff run signoff/fecrx_lane.toml --out $(SIGNOFF_LANE_OUT) -j $(THREADS) > $(OWN)/signoff_lane.log 2>&1; \
 	tail -1 $(OWN)/signoff_lane.log; grep -q "^SIGNOFF PASS" $(OWN)/signoff_lane.log || status=1; \

@@ -552,3 +552,41 @@ Run top-route-4 took the top from the floorplan on the views of lane-eco-6, with
    * - after the second pass
      - stopped at 60% with 16,692
      - 5,616
+
+Detailed routing of top-route-4 then converged: 446 violations after the fourth pass, about 180 from the sixth to the twenty-first, all at the south edge between lane and transmit wires and the supply via stacks that pdngen leaves on thin M8 straps along the core's lower edge, and none after the twenty-second pass (50 min on 12 threads, 26 GB, 511,274 um of wire). The final stage first stopped on ``[ERROR DPL-0050] No fillers found for LVTN`` and now places LVT and RVT fillers (41,527 top-level cells and 831,500 fillers). The timing ECO stage stopped twice, first on ``RSZ-0074`` while rebuffering along the saved global route, then, with sizing only (36 cells resized, 1,273 nets opened), on ``GRT-0116`` in incremental global routing. The sign-off configuration therefore reads the final database before the ECO.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run`` on the final database of top-route-4 passed lock, size, design, coverage, bench, placement, equiv, grid, gatesim, rtl, parasitics, corners, power, macros, ir, routing and exceptions, and failed these:
+
+::
+
+   FAIL  structure    fail latch: 1 latches not listed under [[allow]] what = "latch": scan_lockup_0
+                      fail constant_output: 40 constant outputs not listed ... dec0_chase[30] ... and 35 more
+   FAIL  crossings    fail reset/core_rst_n: lane0_rst_n reaches u_lane0.lane_rst_n, which is no flip-flop ...
+   FAIL  electrical   fail slew/func/SS: 1237 pins over; worst wire9243/A 0.4149 ns (at most 0.32)
+                      fail port_buffers: 1572 ports meet logic with no buffer or pad between: lane0_flag[0] ...
+   FAIL  slack        fail setup/func/SS: -0.045041 ns, dec3_ready to u_link3.out_fields[178]$_DFFE_PP_/D; 78 of 23479 endpoints miss
+                      fail hold/func/SS: -0.010868 ns, u_lane2/meta_chase[1] to u_buffer2.g_slot[0].chase[1]$_DFF_P_/D; 47 of 23472 endpoints miss
+                      fail hold/func/FF: -0.004147 ns, u_buffer3.return_slot[0]$_DFF_P_/QN to u_buffer3.g_row[1].slot[0]$_DFF_P_/D; 4 of 23472 endpoints miss
+   FAIL  lvs          fail wells: 492 n-wells reach no tap (fill every row): 403.572,37.386 um ...
+   FAIL  clocks       fail slew/func/TT: 181.91 ps (at most 60), u_ring_stage.u_reset_sync.stage1$_DFF_P_/CLK; 3 of 9946 pins over
+
+The structure and crossings items were configuration gaps: the lockup latch and the chase bits that are constant at depth 3 are now listed under ``[[allow]]`` with their reasons, and the lane resets, which go straight to the partition pins, have a crossing entry of their own. A rerun of those two checks passed. The other items stand in ``signoff/pending``. The run was started from a working copy of the configuration that read the final database, since the ECO had written none, and the committed configuration now reads the same files.
+
+Flat timing of both levels
+--------------------------
+
+``make own-timing`` read the routed netlists of lane-eco-6 and top-route-4 with the sign-off run's parasitics, one session a mode and corner. Two faults of the script were found on its first run and fixed: it looked for the parasitics under the corner names (``slow.spef``) where sign-off writes ``SS.spef``, and it read the SDC without ``clock_tree_built``, so the port budgets counted from time zero and gave hold -339.8 ps on every input. The summary (``build/own/capture_report.txt``):
+
+::
+
+   mode   corner clock        setup WNS    setup TNS   hold WNS     hold TNS
+   func   slow   core_clk         -25.9       -577.0      -65.8     -36535.1
+   func   fast   core_clk         129.5          0.0      -31.9     -12600.5
+   lane  placement  corner  flops    setup     hold  insertion   skew
+   0     u_lane0    slow      392    722.4     70.3      150.0   32.4
+   0     u_lane0    fast      392    752.3     94.6       91.1   19.9
+
+Every lane and placement gives the same capture figures. core_clk has 456.0 ps of insertion and 127.9 ps of skew across the hierarchy at SS (77.4 ps at FF), over the 100 ps limit, which also accounts for the flat hold misses that neither level shows alone. The forwarded clock has 150.0 ps of insertion at SS, over the 140 ps limit, of which the partition's ECO accounts for about 25 ps (see above). Not run: the scan-shift simulation of the top's chains and the SLVT share.

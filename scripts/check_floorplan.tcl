@@ -87,7 +87,7 @@ proc cell_area {} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
   }
   return $area

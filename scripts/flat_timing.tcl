@@ -15,8 +15,9 @@ set lane_out [setting OWN_LANE_OUT build/signoff/fecrx_lane]
 set top_out [setting OWN_TOP_OUT build/signoff/fecrx]
 set lane_netlist [setting OWN_LANE_NETLIST $lane_out/layout/final.v]
 set top_netlist [setting OWN_TOP_NETLIST $top_out/layout/final.v]
-set lane_spef [setting OWN_LANE_SPEF $lane_out/parasitics/$corner.spef]
-set top_spef [setting OWN_TOP_SPEF $top_out/parasitics/$corner.spef]
+set process [dict get {slow SS fast FF} $corner]
+set lane_spef [setting OWN_LANE_SPEF $lane_out/parasitics/$process.spef]
+set top_spef [setting OWN_TOP_SPEF $top_out/parasitics/$process.spef]
 set tag ${mode}_$corner
 set core_period 888.9
 set lanes {0 1 2 3}
@@ -58,6 +59,9 @@ read_spef $top_spef
 puts "flat: linked, [llength [get_cells -hierarchical *]] instances"
 
 # Read the top's constraints
+# The clock trees are built, so the port budgets count from the mean
+# clock arrival, as in sign-off.
+set ::clock_tree_built 1
 read_sdc flow/fecrx/$mode.sdc
 set_propagated_clock [all_clocks]
 

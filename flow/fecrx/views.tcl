@@ -13,7 +13,7 @@ proc read_liberty {path} {
 source $::env(FECRX_ROOT)/flow/fecrx/setup.tcl
 rename read_liberty {}
 rename read_liberty_slow read_liberty
-read_stage eco
+read_stage final
 
 # Take the driving cells out of a copy of the functional SDC, because
 # write_timing_model adds the clock port's driver to every arc

@@ -8,7 +8,7 @@ The lane partition `fecrx_lane` is hardened once and placed four times under the
 
 ![routed lane partition](runs/fecrx_lane_route.png)
 
-The design is **not signed off**. The lane partition `fecrx_lane` gives SIGNOFF PASS on its own, rebuilt from a clean checkout with the scripts of commit 66c7291 (run lane-eco-6). The top `fecrx` is placed, scan-stitched, clock-tree built and globally routed with no overflow, but its detailed routing did not converge in the time of run top-route-3, so it has no GDS and no sign-off verdict, and the flat timing and capture report across both levels have not been run. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The lane partition `fecrx_lane` gives SIGNOFF PASS on its own, rebuilt from a clean checkout with the scripts of commit 66c7291 (run lane-eco-6). The top `fecrx` is placed, scan-stitched, clock-tree built and routed with no violations, and its GDS holds the four partitions (run top-route-4). Its `signoff run` fails on slack, electrical rules, clock-pin slew and well taps, and its timing ECO stage stops in incremental global routing. Every miss stands in `signoff/pending` with its figure.
 
 RTL freeze is declared at commit b2563db: the RTL of both levels is unchanged since then, coverage and mutants pass at both levels, and every later RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
@@ -26,17 +26,17 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | setup and hold, partition routed | no negative slack in either mode at SS and FF | setup +3.2 ps at SS, hold +9.0 ps at FF in func and +8.5 ps in shift | lane-eco-6, 66c7291 |
 | port skew at the capture flops | within 5% of the period (60.2 ps) of the mean `lane_fclk` arrival | 58.1 ps | lane-eco-6, 66c7291 |
 | static IR drop, partition | 0.5% | 0.30% at 11.2 mW | lane-eco-6, 66c7291 |
-| top outline | derived from the partition and SRAMs | die 464.624 x 166.860 um (77,527 um2), core inset by 0.54 um, channels 8.1 um, staging columns 39.6 um | top-route-3, 80dece1 |
-| top size | at most 1.5 times 34,000 cells | 30,056 synthesized | top-route-3, 80dece1 |
-| core_clk setup, top | no negative slack at SS | -3.7 ps (5 endpoints) after repair at global route | top-route-3, 80dece1 |
-| core_clk hold, top | no negative slack at FF | +5.0 ps after repair at global route | top-route-3, 80dece1 |
-| top's own core_clk skew | part of 100 ps across the hierarchy | 59.4 ps at SS, 49.2 ps at FF after the tree, partition registers' mean 5.1 ps from the top's at SS | top-route-3, 80dece1 |
-| core_clk insertion and skew across the hierarchy | 600 ps and 100 ps | not measured on a routed layout (top's own registers at most 489.0 ps after the tree) | top-route-3, 80dece1 |
-| forwarded-clock insertion and skew | 140 ps and 35 ps in every placement | 144.3 ps and 35.8 ps at SS with the 5% derates, from the partition pin, partition alone; flat timing from the top's port was not run, and the top adds its port buffer 1.5 um from the pin | lane-eco-6, 66c7291 |
-| capture window per lane and placement | inside 170 to 430 ps at SS and FF | not measured on a routed layout | |
+| top outline | derived from the partition and SRAMs | die 464.624 x 166.860 um (77,527 um2), core inset by 0.54 um, channels 8.1 um, staging columns 39.6 um | top-route-4, 1906246 |
+| top size | at most 1.5 times 34,000 cells | 30,056 synthesized, 41,527 top-level cells routed | top-route-4, 1906246 |
+| top routing | no violations, signals to M7 | 0 violations after 22 passes, 511,274 um | top-route-4, 1906246 |
+| core_clk setup, top | no negative slack at SS | -45.0 ps on 78 endpoints (`dec3_ready` to the link's output registers) | signoff on top-route-4, 1906246 |
+| core_clk hold, top | no negative slack at SS and FF | -10.9 ps at SS on 47 endpoints, -4.1 ps at FF on 4 | signoff on top-route-4, 1906246 |
+| static IR drop, top | 2.5% | passes | signoff on top-route-4, 1906246 |
+| core_clk insertion and skew across the hierarchy | 600 ps and 100 ps | insertion 456.0 ps and skew 127.9 ps at SS, 267.8 and 77.4 ps at FF in func, at nominal delay; in shift 740.6 and 412.6 ps at SS | flat timing on top-route-4, 1906246 |
+| forwarded-clock insertion and skew | 140 ps and 35 ps in every placement | 150.0 ps and 32.4 ps at SS, 91.1 and 19.9 ps at FF, the same in every lane and placement | flat timing on top-route-4, 1906246 |
+| capture window per lane and placement | inside 170 to 430 ps at SS and FF | setup +722.4 ps and hold +70.3 ps at SS, +752.3 and +94.6 ps at FF, in every lane and placement | flat timing on top-route-4, 1906246 |
 | SLVT share | at most 35% of cells | 8.3% in the placed partition; not measured on the routed levels | lane-place-1, 8bcfd02 |
-| static IR drop, top | 2.5% | not measured | |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 25 checks passed on the clean rebuild (lock passes in CI); top: no routed database, not run | lane-eco-6, 66c7291; top-route-3, 80dece1 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 25 checks passed on the clean rebuild (lock passes in CI); top: FAIL on slack, electrical, clocks and lvs, with 22 checks passing (drc had not finished when this was recorded) | lane-eco-6, 66c7291; top-route-4, 1906246 |
 
 ## Layout of the repository
 
@@ -73,10 +73,12 @@ Build results go to `build/`, which you can make a link to a cache folder.
 
 The open items of both levels stand in `signoff/pending`, each with its figure. The main ones are these:
 
-- The top's detailed routing did not converge in run top-route-3. After the partition abstract was opened along its edges, most of the M5 end-of-line and rect-only violations were gone, but about 2,700 M5 spacing violations remained after the first pass, and their cause has not been found yet.
-- The top's GDS, its `signoff run`, the flat timing across both levels, the capture report per lane and placement, the core_clk skew across the hierarchy, the SLVT share and the scan-shift simulation of the top's chains have therefore not been run on a routed layout.
+- The top's sign-off misses: setup -45.0 ps at SS on the decoder ready paths, hold -10.9 ps at SS on the partitions' metadata paths into the slot registers, 1,237 pins over the slew limit at SS (worst 415 ps on the scan_en tree of the second transmit row), 1,572 lane ports that reach the partition pins without a buffer at the top, a clock-pin slew of 181.9 ps at TT on the ring stage's reset synchronizer, and 492 n-wells reported without a tap inside the partitions' outline.
+- The top's timing ECO stage stops in incremental global routing (GRT-0116) after it resizes 36 cells, so the sign-off configuration reads the routed database before the ECO.
+- Flat timing across both levels (make own-timing) misses: core_clk setup -25.9 ps and hold -65.8 ps at SS, core_clk skew 127.9 ps across the hierarchy, and a forwarded-clock insertion of 150.0 ps in every lane and placement.
+- The top's own scan-shift simulation and the SLVT share have not been run on the routed netlists.
 - The partition's detailed routing does not repeat exactly from one run to the next at the same thread count, so `make lane-eco` gives a partition that differs in detail from an earlier build of the same commit.
-- The transmit-bus nets are not held to M7. At global route they ran 21.9 mm on M7, 10.1 mm on M5, 10.3 mm on M3 and 5.3 mm on M2, among other layers.
+- The transmit-bus nets are not held to M7. At global route of run top-route-4 they ran 21.6 mm on M7, 9.6 mm on M5, 11.5 mm on M3 and 5.0 mm on M2, among other layers.
 - The top's synthesized size is 30,056 cells, about 1.8 times the plan's estimate of 17,000, because of the four 4:1 beat multiplexers, the link's output and skid registers and the two 528-bit transmit rows. It stays inside the bound of 1.5 times the planned 34,000 cells.
 - The partition's ECO meets the port-skew limit by clocking 29 capture flops about 25 ps later, which puts the partition's capture insertion at 144.3 ps with the 5% derates, over the 140 ps budget. Pulling the FIFO entries' clocks earlier would meet both.
 - The partition's clock tree script leaves the tree builder's dummy loads on one write-side leaf. The ECO removes the nine stray ones, but the script itself is not fixed.
