@@ -8,7 +8,7 @@ The lane partition `fecrx_lane` is hardened once and placed four times under the
 
 ![routed lane partition](runs/fecrx_lane_route.png)
 
-The design is **not signed off**. The lane partition `fecrx_lane` gives SIGNOFF PASS on its own, rebuilt from a clean checkout with the scripts of commit 66c7291 (run lane-eco-6). The top `fecrx` is placed, scan-stitched, clock-tree built and routed with no violations, and its GDS holds the four partitions (run top-route-4). Its `signoff run` fails on slack, electrical rules, clock-pin slew and well taps, and its timing ECO stage stops in incremental global routing. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The lane partition `fecrx_lane` gives SIGNOFF PASS on its own, rebuilt from a clean checkout with the scripts of commit 66c7291 (run lane-eco-6). The top `fecrx` is placed, scan-stitched, clock-tree built and routed with no violations, and its GDS holds the four partitions (run top-route-4). Its `signoff run` fails on slack, electrical rules, clock-pin slew, DRC at the supply via stacks and well taps, and its timing ECO stage stops in incremental global routing. Every miss stands in `signoff/pending` with its figure.
 
 RTL freeze is declared at commit b2563db: the RTL of both levels is unchanged since then, coverage and mutants pass at both levels, and every later RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
@@ -36,7 +36,7 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | forwarded-clock insertion and skew | 140 ps and 35 ps in every placement | 150.0 ps and 32.4 ps at SS, 91.1 and 19.9 ps at FF, the same in every lane and placement | flat timing on top-route-4, 1906246 |
 | capture window per lane and placement | inside 170 to 430 ps at SS and FF | setup +722.4 ps and hold +70.3 ps at SS, +752.3 and +94.6 ps at FF, in every lane and placement | flat timing on top-route-4, 1906246 |
 | SLVT share | at most 35% of cells | 8.3% in the placed partition; not measured on the routed levels | lane-place-1, 8bcfd02 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 25 checks passed on the clean rebuild (lock passes in CI); top: FAIL on slack, electrical, clocks and lvs, with 22 checks passing (drc had not finished when this was recorded) | lane-eco-6, 66c7291; top-route-4, 1906246 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 25 checks passed on the clean rebuild (lock passes in CI); top: SIGNOFF FAIL with 22 checks passing; it fails on slack, electrical, clocks, drc and lvs, and on structure and crossings, which the configuration now lists and which pass on a rerun | lane-eco-6, 66c7291; top-route-4, 1906246 |
 
 ## Layout of the repository
 
@@ -73,10 +73,10 @@ Build results go to `build/`, which you can make a link to a cache folder.
 
 The open items of both levels stand in `signoff/pending`, each with its figure. The main ones are these:
 
-- The top's sign-off misses: setup -45.0 ps at SS on the decoder ready paths, hold -10.9 ps at SS on the partitions' metadata paths into the slot registers, 1,237 pins over the slew limit at SS (worst 415 ps on the scan_en tree of the second transmit row), 1,572 lane ports that reach the partition pins without a buffer at the top, a clock-pin slew of 181.9 ps at TT on the ring stage's reset synchronizer, and 492 n-wells reported without a tap inside the partitions' outline.
+- The top's sign-off misses: setup -45.0 ps at SS on the decoder ready paths, hold -10.9 ps at SS on the partitions' metadata paths into the slot registers, 1,237 pins over the slew limit at SS (worst 415 ps on the scan_en tree of the second transmit row), 1,572 lane ports that reach the partition pins without a buffer at the top, a clock-pin slew of 181.9 ps at TT on the ring stage's reset synchronizer, 492 n-wells reported without a tap inside the partitions' outline, and 926 DRC markers (M6.W.2 and V7.M7.EN.1) at the supply via stacks from M5 to M8.
 - The top's timing ECO stage stops in incremental global routing (GRT-0116) after it resizes 36 cells, so the sign-off configuration reads the routed database before the ECO.
 - Flat timing across both levels (make own-timing) misses: core_clk setup -25.9 ps and hold -65.8 ps at SS, core_clk skew 127.9 ps across the hierarchy, and a forwarded-clock insertion of 150.0 ps in every lane and placement.
-- The top's own scan-shift simulation and the SLVT share have not been run on the routed netlists.
+- The SLVT share has not been measured on the routed netlists.
 - The partition's detailed routing does not repeat exactly from one run to the next at the same thread count, so `make lane-eco` gives a partition that differs in detail from an earlier build of the same commit.
 - The transmit-bus nets are not held to M7. At global route of run top-route-4 they ran 21.6 mm on M7, 9.6 mm on M5, 11.5 mm on M3 and 5.0 mm on M2, among other layers.
 - The top's synthesized size is 30,056 cells, about 1.8 times the plan's estimate of 17,000, because of the four 4:1 beat multiplexers, the link's output and skid registers and the two 528-bit transmit rows. It stays inside the bound of 1.5 times the planned 34,000 cells.
