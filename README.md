@@ -27,11 +27,11 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | port skew at the capture flops | within 5% of the period (60.2 ps) of the mean `lane_fclk` arrival | 58.1 ps | lane-eco-6, 66c7291 |
 | static IR drop, partition | 0.5% | 0.30% at 11.2 mW | lane-eco-6, 66c7291 |
 | top outline | derived from the partition and SRAMs | die 464.624 x 166.860 um (77,527 um2), core inset by 0.54 um, channels 8.1 um, staging columns 39.6 um | top-route-4, 1906246 |
-| top size | at most 1.5 times 34,000 cells | 30,056 synthesized, 41,527 top-level cells routed | top-route-4, 1906246 |
+| top size | at most 1.5 times 34,000 cells | 30,056 synthesized, 41,527 top-level cells and 6,402.3 um2 routed, 122,400 logic cells over both levels | top-route-4, 1906246 |
 | top routing | no violations, signals to M7 | 0 violations after 22 passes, 511,274 um | top-route-4, 1906246 |
 | core_clk setup, top | no negative slack at SS | -45.0 ps on 78 endpoints (`dec3_ready` to the link's output registers) | signoff on top-route-4, 1906246 |
 | core_clk hold, top | no negative slack at SS and FF | -10.9 ps at SS on 47 endpoints, -4.1 ps at FF on 4 | signoff on top-route-4, 1906246 |
-| static IR drop, top | 2.5% | passes | signoff on top-route-4, 1906246 |
+| static IR drop, top | 2.5% | 1.31% at 127.9 mW | signoff on top-route-4, 1906246 |
 | core_clk insertion and skew across the hierarchy | 600 ps and 100 ps | insertion 456.0 ps and skew 127.9 ps at SS, 267.8 and 77.4 ps at FF in func, at nominal delay; in shift 740.6 and 412.6 ps at SS | flat timing on top-route-4, 1906246 |
 | forwarded-clock insertion and skew | 140 ps and 35 ps in every placement | 150.0 ps and 32.4 ps at SS, 91.1 and 19.9 ps at FF, the same in every lane and placement | flat timing on top-route-4, 1906246 |
 | capture window per lane and placement | inside 170 to 430 ps at SS and FF | setup +722.4 ps and hold +70.3 ps at SS, +752.3 and +94.6 ps at FF, in every lane and placement | flat timing on top-route-4, 1906246 |
