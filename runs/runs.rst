@@ -589,7 +589,7 @@ Flat timing of both levels
    0     u_lane0    slow      392    722.4     70.3      150.0   32.4
    0     u_lane0    fast      392    752.3     94.6       91.1   19.9
 
-Every lane and placement gives the same capture figures. core_clk has 456.0 ps of insertion and 127.9 ps of skew across the hierarchy at SS (77.4 ps at FF), over the 100 ps limit, which also accounts for the flat hold misses that neither level shows alone. The forwarded clock has 150.0 ps of insertion at SS, over the 140 ps limit, of which the partition's ECO accounts for about 25 ps (see above). Not run: the scan-shift simulation of the top's chains and the SLVT share.
+Every lane and placement gives the same capture figures. core_clk has 456.0 ps of insertion and 127.9 ps of skew across the hierarchy at SS (77.4 ps at FF), over the 100 ps limit, which also accounts for the flat hold misses that neither level shows alone. The forwarded clock has 150.0 ps of insertion at SS, over the 140 ps limit, of which the partition's ECO accounts for about 25 ps (see above). ``make own-slvt`` on the same netlists counted 9,016 SLVT cells of 156,203 (5.8%, against 35%).
 
 The final stage of this run ran with the fillers of commit 8d0b32a. The sign-off run then finished with ``SIGNOFF FAIL fecrx_final (not signed off): 22 passed; failed: structure, crossings, drc, lvs, slack, clocks, electrical, record``. DRC found 773 markers of M6.W.2 (M6 wider than 640 nm across its direction) and 153 of V7.M7.EN.1 at the supply via stacks from M5 to M8, whose M6 and M7 pads run 1.5 um under each M8 strap; the deck ran on 160 of the die's 799 windows. The record check had no row for the working copy's name. Levels, goals, mutants, constrained and sdc passed, and static IR drop was 1.31% at 127.9 mW against the top's 2.5% share.
 

@@ -35,7 +35,7 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | core_clk insertion and skew across the hierarchy | 600 ps and 100 ps | insertion 456.0 ps and skew 127.9 ps at SS, 267.8 and 77.4 ps at FF in func, at nominal delay; in shift 740.6 and 412.6 ps at SS | flat timing on top-route-4, 1906246 |
 | forwarded-clock insertion and skew | 140 ps and 35 ps in every placement | 150.0 ps and 32.4 ps at SS, 91.1 and 19.9 ps at FF, the same in every lane and placement | flat timing on top-route-4, 1906246 |
 | capture window per lane and placement | inside 170 to 430 ps at SS and FF | setup +722.4 ps and hold +70.3 ps at SS, +752.3 and +94.6 ps at FF, in every lane and placement | flat timing on top-route-4, 1906246 |
-| SLVT share | at most 35% of cells | 8.3% in the placed partition; not measured on the routed levels | lane-place-1, 8bcfd02 |
+| SLVT share | at most 35% of cells | 5.8% of 156,203 cells over both routed levels (9,016 SLVT) | own-slvt on top-route-4 and lane-eco-6, 1906246 |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 25 checks passed on the clean rebuild (lock passes in CI); top: SIGNOFF FAIL with 22 checks passing; it fails on slack, electrical, clocks, drc and lvs, and on structure and crossings, which the configuration now lists and which pass on a rerun | lane-eco-6, 66c7291; top-route-4, 1906246 |
 
 ## Layout of the repository
@@ -76,7 +76,6 @@ The open items of both levels stand in `signoff/pending`, each with its figure. 
 - The top's sign-off misses: setup -45.0 ps at SS on the decoder ready paths, hold -10.9 ps at SS on the partitions' metadata paths into the slot registers, 1,237 pins over the slew limit at SS (worst 415 ps on the scan_en tree of the second transmit row), 1,572 lane ports that reach the partition pins without a buffer at the top, a clock-pin slew of 181.9 ps at TT on the ring stage's reset synchronizer, 492 n-wells reported without a tap inside the partitions' outline, and 926 DRC markers (M6.W.2 and V7.M7.EN.1) at the supply via stacks from M5 to M8.
 - The top's timing ECO stage stops in incremental global routing (GRT-0116) after it resizes 36 cells, so the sign-off configuration reads the routed database before the ECO.
 - Flat timing across both levels (make own-timing) misses: core_clk setup -25.9 ps and hold -65.8 ps at SS, core_clk skew 127.9 ps across the hierarchy, and a forwarded-clock insertion of 150.0 ps in every lane and placement.
-- The SLVT share has not been measured on the routed netlists.
 - The partition's detailed routing does not repeat exactly from one run to the next at the same thread count, so `make lane-eco` gives a partition that differs in detail from an earlier build of the same commit.
 - The transmit-bus nets are not held to M7. At global route of run top-route-4 they ran 21.6 mm on M7, 9.6 mm on M5, 11.5 mm on M3 and 5.0 mm on M2, among other layers.
 - The top's synthesized size is 30,056 cells, about 1.8 times the plan's estimate of 17,000, because of the four 4:1 beat multiplexers, the link's output and skid registers and the two 528-bit transmit rows. It stays inside the bound of 1.5 times the planned 34,000 cells.
