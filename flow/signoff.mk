@@ -47,6 +47,13 @@ own-scan:
 	  $(SIGNOFF_TOP_OUT)/layout/final.v || status=1; \
 	[ $$status -eq 0 ] && echo "own-scan: PASS" || { echo "own-scan: FAIL"; exit 1; }
 
+# Every n-well of the top's GDS, partitions included, reaches a tap. This
+# stands in for sign-off's well check at the top, which does not count the
+# taps inside the partitions' layout.
+.PHONY: own-wells
+own-wells:
+	$(PYTHON_EXE) scripts/well_taps.py $(TOP)/final.gds
+
 # Utilization, aspect and channels of the final databases
 .PHONY: own-floorplan
 own-floorplan:
@@ -57,19 +64,23 @@ own-floorplan:
 .PHONY: own-checks
 own-checks:
 	@status=0; \
-	for check in xcheck own-scan own-timing own-slvt own-floorplan; do \
+	for check in xcheck own-scan own-timing own-slvt own-floorplan own-wells; do \
 	  echo "own-checks: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "own-checks: $$check FAILED"; }; \
 	done; \
 	[ $$status -eq 0 ] && echo "own-checks: PASS" || { echo "own-checks: FAIL"; exit 1; }
 
-# Full sign-off from a clean checkout. Both signoff runs and the own checks
+# Full sign-off from a clean checkout. Each step is a make of its own,
+# because make reads the partition's newest stage and the hashes of its
+# views when it starts. Both signoff runs and the own checks
 # run even when one of them fails, so that a single run shows every miss.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(OWN)
-	$(MAKE) --no-print-directory lane-eco lane-views
-	$(MAKE) --no-print-directory top-final top-views
+	$(MAKE) --no-print-directory lane-eco
+	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-views
 	@status=0; \
 	signoff run signoff/fecrx_lane.toml --out $(SIGNOFF_LANE_OUT) -j $(THREADS) > $(OWN)/signoff_lane.log 2>&1; \
 	tail -1 $(OWN)/signoff_lane.log; grep -q "^SIGNOFF PASS" $(OWN)/signoff_lane.log || status=1; \

@@ -1,7 +1,7 @@
 # fecrx clock trees
 
 source $::env(FECRX_ROOT)/flow/fecrx/corners.tcl
-source $root/flow/fecrx_lane/clocks.tcl
+source $root/flow/fecrx/clock_tree.tcl
 read_stage 4_1_scan
 read_constraints $root/flow/fecrx/func.sdc
 set_parasitics
@@ -45,27 +45,6 @@ foreach corner {slow fast} {
   }
   dict set lane_insertion $corner [expr {($early + $late) / 2}]
   puts [format "clocks: partition %s view, core_clk insertion %.1f to %.1f ps" $corner $early $late]
-}
-
-proc cell_centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Place a clock buffer centred on a point, fed from a net, with a new output
-# net. The net gets a name of its own, because a net named like an instance
-# loses its parasitics in extraction and is refused by Icarus.
-proc clock_buffer {master_name name x y input} {
-  global db block
-  set master [$db findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  return $net
 }
 
 # Take the SRAM and partition clock pins off core_clk, so that the tree
@@ -143,28 +122,15 @@ check_placement -verbose
 # Move the port budgets to the built tree.
 set ::clock_tree_built 1
 read_constraints $root/flow/fecrx/func.sdc
+
+# Balance and repair with M7 wires on the clock nets. On the routed top of
+# run top-route-4 this estimate gave 236.7 ps at the partition pins and
+# 446.7 ps at the top's registers against 225.5 and 441.5 ps extracted,
+# where M5 wires gave 286.2 and 473.3 ps and so left the partitions early.
+set_wire_rc -clock -layer M7
 estimate_parasitics -placement
 
-# Mean arrival of a clock's rising edge at a set of pins, at one corner.
-proc mean_arrival {pins clock corner} {
-  set arrivals [clock_arrivals $pins $clock $corner]
-  if {[llength $arrivals] == 0} {
-    error "clocks: no $clock arrival at the $corner corner"
-  }
-  expr {[tcl::mathfunc::sum {*}$arrivals] / [llength $arrivals]}
-}
-proc tcl::mathfunc::sum {args} {
-  set total 0.0
-  foreach value $args { set total [expr {$total + $value}] }
-  return $total
-}
-set register_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"]
-set core_registers {}
-foreach pin $register_clocks {
-  if {![string match u_ring_stage.* [get_full_name $pin]]} {
-    lappend core_registers $pin
-  }
-}
+set core_registers [core_register_pins]
 set lane_pins [get_pins u_lane*/core_clk]
 
 # The tree builder balances the clock gates as sinks, so registers behind a
@@ -280,11 +246,6 @@ estimate_parasitics -placement
 
 # Balance the top's registers against the partitions' registers at the slow
 # corner. Each pass puts one more LVT buffer ahead of whichever side is early.
-set roots [lmap iterm [$core_clock getITerms] {
-  set inst [$iterm getInst]
-  if {[$inst getName] eq "lane_clk_trunk" || [[$inst getMaster] getName] eq "AO22x2_ASAP7_75t_L"} continue
-  set iterm
-}]
 # On a stale view the top is left as built, and this stage must run again
 # on the new views.
 set passes [expr {$stale_view ? 0 : 16}]
@@ -293,29 +254,13 @@ if {$stale_view} {
 }
 set delay_count 0
 for {set pass 0} {$pass < $passes} {incr pass} {
-  set top [mean_arrival $core_registers core_clk slow]
-  set lane [expr {[mean_arrival $lane_pins core_clk slow] + [dict get $lane_insertion slow]}]
-  set gap [expr {$lane - $top}]
+  lassign [hierarchy_gap [dict get $lane_insertion slow]] top lane gap
   puts [format "clocks: pass %d top registers %.1f ps, partition registers %.1f ps, gap %.1f ps" $pass $top $lane $gap]
   if {abs($gap) < 12.0} break
   if {$gap > 0} {
-    set loads $roots
-    set name core_clk_delay_$delay_count
+    delay_hierarchy_side top core_clk_delay_$delay_count
   } else {
-    set loads [list [[$block findInst lane_clk_trunk] findITerm A]]
-    set name lane_clk_delay_$delay_count
-  }
-  set net [[lindex $loads 0] getNet]
-  lassign [cell_centre [[lindex $loads 0] getInst]] x y
-  foreach iterm $loads {
-    $iterm disconnect
-  }
-  set delayed [clock_buffer BUFx4_ASAP7_75t_L $name $x $y $net]
-  foreach iterm $loads {
-    $iterm connect $delayed
-  }
-  if {$gap > 0} {
-    set roots [list [[$block findInst $name] findITerm A]]
+    delay_hierarchy_side lane lane_clk_delay_$delay_count
   }
   incr delay_count
   detailed_placement
@@ -340,7 +285,9 @@ save_stage 4_2_cts_tree
 # Keep repair from cloning the ring stage's clock mux, which it takes for a
 # clock gate on func_mode.
 set_dont_touch [get_cells u_ring_stage.u_clock_mux.u_mux]
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 if {$stale_view} {
   set lane_inputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == input"]
   set lane_outputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"]
@@ -349,7 +296,9 @@ if {$stale_view} {
   puts "timing: paths to and from the partitions left out of repair on the stale view"
 }
 
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
+# Global routing costs the top's worst paths over 100 ps against the
+# placement estimate, so setup is repaired here with 40 ps in hand.
+repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 10000
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose

@@ -22,6 +22,8 @@ foreach inst [$block getInsts] {
 set moved 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  # The lane port buffers belong in the rows under their partition.
+  if {[string match lane*_buffer [$inst getName]]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]

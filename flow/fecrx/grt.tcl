@@ -42,9 +42,35 @@ report_slack global_route_top
 # stage's clock mux stays as it is, as in the clock tree stage.
 set_dont_touch [get_cells u_ring_stage.u_clock_mux.u_mux]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+
+# Extracted wires run up to a fifth slower than the global route's estimate,
+# so slew is repaired with that much in hand. Case analysis is lifted from
+# scan_en for this, as in the placement repair, or its tree keeps the wires
+# that routing lengthened. test_mode keeps it, since it also selects the
+# ring stage's clock mux, which repair must leave as it is.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+# The extracted wires cost the top's worst paths another 20 ps against this
+# estimate, so setup is repaired with that margin.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10000
+# This estimate puts the partition pins about 40 ps later than extraction
+# does (273 against 226 ps at SS on run top-route-4), so hold from the
+# partitions' outputs reads that much better than it is. The registers that
+# those paths reach get 40 ps more hold uncertainty for the repair.
+set lane_outputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"]
+set lane_captures {}
+foreach path [find_timing_paths -through $lane_outputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+  set cell [get_cells -quiet -of_objects [$path pin]]
+  if {[llength $cell] == 1 && [$path slack] < 100e-12} {
+    dict set lane_captures [get_full_name $cell] $cell
+  }
+}
+set capture_clocks [get_pins -of_objects [dict values $lane_captures] -filter "name == CLK"]
+puts "timing: [llength $capture_clocks] registers behind the partitions get 40 ps more hold uncertainty"
+set_clock_uncertainty -hold 50 $capture_clocks
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+set_clock_uncertainty -hold 10 $capture_clocks
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -21,8 +21,10 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # The default via arrays in the M5 to M8 stack and between M8 and M9 break
-# the deck's cut spacing, so their cuts get an explicit pitch.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# the deck's cut spacing, so their cuts get an explicit pitch. A stack under
+# a whole 1.6 um M8 strap leaves M6 pads wider than the deck's 0.64 um M6
+# limit, so the M5 to M8 stacks take at most six rows of cuts.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The SRAM supplies are M4 rails across the macro, so M5 straps cross them
@@ -32,14 +34,58 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 \
   -halo {2.0 0.54 2.0 0.54}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 # The partitions bring their supplies up on M5, and via stacks from M8 land on them.
 define_pdn_grid -name lane -voltage_domains CORE -macro -cells fecrx_lane \
   -halo {2.0 0.54 2.0 0.54}
-add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 pdngen
+
+# The generated M7 to M8 arrays end their M7 pad flush with the outer cuts,
+# and the deck wants 11 nm of M7 past a V7 cut on two opposite sides.
+# Replace each such via by a copy whose M7 pad reaches 11 nm past its cuts
+# along M7, and point the grid's vias at the copies.
+set enclosure [ord::microns_to_dbu 0.011]
+set m7 [[$block getTech] findLayer M7]
+set padded {}
+foreach via [$block getVias] {
+  set cuts [lmap box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] ne "V7"} continue
+    set box
+  }]
+  if {[llength $cuts] == 0} continue
+  set bottom [tcl::mathfunc::min {*}[lmap box $cuts {$box yMin}]]
+  set top [tcl::mathfunc::max {*}[lmap box $cuts {$box yMax}]]
+  set copy [odb::dbVia_create $block [$via getName]_m7]
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq $m7} {
+      odb::dbBox_create $copy $layer [$box xMin] [expr {min([$box yMin], $bottom - $enclosure)}] \
+        [$box xMax] [expr {max([$box yMax], $top + $enclosure)}]
+    } else {
+      odb::dbBox_create $copy $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  dict set padded [$via getName] $copy
+}
+set swapped 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      set name [[$box getBlockVia] getName]
+      if {![dict exists $padded $name]} continue
+      lassign [$box getViaXY] x y
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire [dict get $padded $name] $x $y $shape
+      incr swapped
+    }
+  }
+}
+puts "pdn: $swapped M7 to M8 vias given M7 enclosure, [dict size $padded] via types"
 
 # Every supply pin must reach the grid.
 check_power_grid -net VDD

@@ -104,6 +104,12 @@ lassign [port_group "ring_out*"] ring_registers ring
 if {$ring_registers != 36} {
   error "place: found $ring_registers ring registers, not 36"
 }
+
+# The reset synchronizer joins the fence, or it lands by its port on the
+# west edge and hangs on the ring registers' clock leaf by a long wire.
+foreach inst [$block getInsts] {
+  if {[string match u_ring_stage.u_reset_sync.* [$inst getName]]} { lappend ring $inst }
+}
 set centre [expr {($core_x0 + $core_x1) / 2}]
 fence ring_stage $ring [list [expr {$centre - 15}] [expr {$sram_top + $halo}] \
                              [expr {$centre + 15}] [expr {$core_y1 - 5.4}]]

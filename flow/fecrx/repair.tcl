@@ -6,9 +6,9 @@ read_constraints $root/flow/fecrx/func.sdc
 set_parasitics
 estimate_parasitics -placement
 
-# A lane port and the partition pin above it are 2 um apart with no rows
-# between them, so a port buffer could only land far away in a channel.
-# Keep those nets as they are; the partition buffers its own inputs.
+# Keep the lane ports out of the generic port buffering, whose buffers land
+# wherever legalization finds room. The forwarded clocks get their buffers
+# with the clock trees, and the other lane inputs get theirs further down.
 set block [ord::get_db_block]
 set lane_nets {}
 foreach bterm [$block getBTerms] {
@@ -25,6 +25,35 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# Give every other lane input a buffer in the three rows between its pin
+# and the partition pin 2 um above it, so that the port drives one cell and
+# the buffer one short wire.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set row_y [[$block getCoreArea] yMin]
+set lane_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match lane* $name] || [string match lane*_fclk $name]} continue
+  set port_net [$bterm getNet]
+  $port_net setDoNotTouch 0
+  set loads [$port_net getITerms]
+  set buffer_name [string map {[ _ ] {}} $name]_buffer
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax] - [$buffer_master getWidth]) / 2}]
+  $buffer setLocation $x $row_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${buffer_name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  incr lane_buffers
+}
+puts "repair: $lane_buffers lane inputs buffered below their partitions"
 
 # An output buffer lands on its pin, and the txb_out pins lie under the
 # partitions, where legalization would push it into a distant channel.

@@ -1,0 +1,81 @@
+# fecrx clock tree helpers
+
+source $root/flow/fecrx_lane/clocks.tcl
+
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Place a clock buffer centred on a point, fed from a net, with a new output
+# net. The net gets a name of its own, because a net named like an instance
+# loses its parasitics in extraction and is refused by Icarus.
+proc clock_buffer {master_name name x y input} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc tcl::mathfunc::sum {args} {
+  set total 0.0
+  foreach value $args { set total [expr {$total + $value}] }
+  return $total
+}
+
+# Mean arrival of a clock's rising edge at a set of pins, at one corner
+proc mean_arrival {pins clock corner} {
+  set arrivals [clock_arrivals $pins $clock $corner]
+  if {[llength $arrivals] == 0} {
+    error "clocks: no $clock arrival at the $corner corner"
+  }
+  expr {[tcl::mathfunc::sum {*}$arrivals] / [llength $arrivals]}
+}
+
+# Clock pins of the top's own registers, and the partitions' core_clk pins
+proc core_register_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] {
+    if {![string match u_ring_stage.* [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Mean slow-corner arrival at the top's registers and at the partitions'
+# registers, and the partitions' lead over the top, in ps
+proc hierarchy_gap {lane_insertion} {
+  set top [mean_arrival [core_register_pins] core_clk slow]
+  set lane [expr {[mean_arrival [get_pins u_lane*/core_clk] core_clk slow] + $lane_insertion}]
+  list $top $lane [expr {$lane - $top}]
+}
+
+# Put one LVT delay buffer ahead of one side of the hierarchy. The lane side
+# is the partitions' feed, whose first cell is named lane_clk_*, and the top
+# side is every other load of core_clk but the ring stage's clock mux.
+proc delay_hierarchy_side {side name} {
+  set block [ord::get_db_block]
+  set core_clock [[$block findBTerm core_clk] getNet]
+  set loads {}
+  foreach iterm [$core_clock getITerms] {
+    set inst [$iterm getInst]
+    set lane_feed [string match lane_clk_* [$inst getName]]
+    if {[[$inst getMaster] getName] eq "AO22x2_ASAP7_75t_L"} continue
+    if {($side eq "lane") == $lane_feed} { lappend loads $iterm }
+  }
+  lassign [cell_centre [[lindex $loads 0] getInst]] x y
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set delayed [clock_buffer BUFx4_ASAP7_75t_L $name $x $y $core_clock]
+  foreach iterm $loads {
+    $iterm connect $delayed
+  }
+}
