@@ -82,9 +82,9 @@ signoff:
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-views
 	@status=0; \
-	signoff run signoff/fecrx_lane.toml --out $(SIGNOFF_LANE_OUT) -j $(THREADS) > $(OWN)/signoff_lane.log 2>&1; \
+	signoff run signoff/fecrx_lane.toml --out $(SIGNOFF_LANE_OUT) -j $(THREADS) > $(OWN)/signoff_lane.log 2>&1 || true; \
 	tail -1 $(OWN)/signoff_lane.log; grep -q "^SIGNOFF PASS" $(OWN)/signoff_lane.log || status=1; \
-	signoff run signoff/fecrx.toml --out $(SIGNOFF_TOP_OUT) -j $(THREADS) > $(OWN)/signoff_top.log 2>&1; \
+	signoff run signoff/fecrx.toml --out $(SIGNOFF_TOP_OUT) -j $(THREADS) > $(OWN)/signoff_top.log 2>&1 || true; \
 	tail -1 $(OWN)/signoff_top.log; grep -q "^SIGNOFF PASS" $(OWN)/signoff_top.log || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	[ $$status -eq 0 ] && echo "signoff: PASS at every level" || { echo "signoff: FAIL"; exit 1; }

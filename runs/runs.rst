@@ -156,6 +156,48 @@ Each row is one run of the flow that decided something. Timing is setup at SS (0
      - \-
      - 34,621
      - 4,921
+   * - top-route-4
+     - fecrx
+     - final database and GDS, sign-off
+     - -45.0 (sign-off)
+     - -1,467
+     - -4.1 (sign-off)
+     - 0
+     - 0 after the 22nd pass, 926 in sign-off's deck
+     - 41,527
+     - 6,402.3
+   * - eco-trial-2
+     - fecrx
+     - ECO detailed route, stopped in the first pass
+     - \-
+     - \-
+     - \-
+     - congested (allowed)
+     - 772,352 at 30% of the first pass
+     - \-
+     - \-
+   * - top-grt-5
+     - fecrx
+     - global route, stopped in repair (RSZ-3006)
+     - -43.2 (before repair)
+     - -3,453.2
+     - +3.8 (before repair)
+     - 0
+     - \-
+     - \-
+     - \-
+   * - top-grt-6
+     - fecrx
+     - global route and repair
+     - -4.6
+     - -29.6
+     - +6.7
+     - 0
+     - \-
+     - 45,122 placed
+     - \-
+SIGNOFF_ROW_PLACEHOLDER
+
 Chase depth from trial synthesis
 --------------------------------
 
@@ -594,3 +636,63 @@ Every lane and placement gives the same capture figures. core_clk has 456.0 ps o
 The final stage of this run ran with the fillers of commit 8d0b32a. The sign-off run then finished with ``SIGNOFF FAIL fecrx_final (not signed off): 22 passed; failed: structure, crossings, drc, lvs, slack, clocks, electrical, record``. DRC found 773 markers of M6.W.2 (M6 wider than 640 nm across its direction) and 153 of V7.M7.EN.1 at the supply via stacks from M5 to M8, whose M6 and M7 pads run 1.5 um under each M8 strap; the deck ran on 160 of the die's 799 windows. The record check had no row for the working copy's name. Levels, goals, mutants, constrained and sdc passed, and static IR drop was 1.31% at 127.9 mW against the top's 2.5% share.
 
 The scan-shift simulation of the top's chains 16 to 19 on the final netlist (``scripts/scan_shift_top.sh``) passed, with 294 bits compared on each chain and no mismatch.
+
+Timing ECO on the routed top (eco-trial-2)
+------------------------------------------
+
+The ECO stage stopped on GRT-0116 in top-route-4. The second trial let the incremental global route finish with congestion (``-allow_congestion``), on the same final database. Repair resized 34 cells and added 2 hold buffers, and hold at SS went from -10.9 to +5.1 ps in the ECO's own timing. The detailed router then read 386,864 guides, one set for every net, not only for the 1,273 rerouted ones, and judged the existing wires against them:
+
+::
+
+   [WARNING GRT-0115] Global routing finished with congestion.
+   [INFO DRT-0157] Number of guides:     386864
+       Completing 20% with 0 violations.
+       Completing 30% with 772352 violations.
+       elapsed time = 00:05:34, memory = 26885.36 (MB).
+
+The first pass of the original route had 6,059 violations at the same point. The run was stopped at 27 GB, since it was rerouting the whole top. The ECO stage stays out of ``make signoff``, and the change was not kept. Setup and hold are instead repaired with margins before detailed routing (next record).
+
+Clock feed of the partitions and the top's repair margins (top-grt-6)
+--------------------------------------------------------------------
+
+Sign-off of top-route-4 put the partitions' ``core_clk`` pins 96 ps earlier than the clock tree stage had (197 against 293 ps at SS on ``u_lane2``), so the hierarchy was balanced to a partition that was late only in the estimate. The long nets that feed the four pins from the trunk and branch buffers route on M6 and M7, while the stage estimated clock wires as M5. The final database of top-route-4 was read with each clock wire layer and then with the sign-off parasitics (SS, mean arrival):
+
+::
+
+   clock wires   partition pins   top registers
+   M4                306.6 ps         487.3 ps
+   M5                286.2 ps         473.3 ps
+   M6                252.3 ps         464.6 ps
+   M7                236.7 ps         446.7 ps
+   extracted         225.5 ps         441.5 ps
+
+The clock tree stage now balances and repairs with M7 clock wires. The global route's own estimate still gives the partition pins about 40 ps late, so hold from the partitions' outputs reads better than it is there. The 664 registers with less than 100 ps of hold slack behind the partitions get 40 ps more hold uncertainty for the hold repair at global route. The same stage repairs slew with a 20% margin, with ``scan_en`` freed from case analysis, since its tree had kept the wires that routing lengthened (415 ps at the ``txb_out`` scan enables), and setup with a 20 ps margin. A first trial (top-grt-5) stopped in repair, since freeing ``test_mode`` as well asked for a buffer ahead of the ring stage's clock mux, which repair must not change (RSZ-3006). ``test_mode`` keeps its case analysis.
+
+The same trial also carried the three layout fixes of this round. Each of the 1,572 lane data and reset inputs gets a BUFx2 in the three rows between the die edge and its partition pin, the M5 to M8 supply stacks take at most six rows of cuts and an M7 pad 11 nm past the end cuts, and the ring stage's reset synchronizer joins the ring stage's fence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route, after repair
+     - top-route-4
+     - top-grt-6
+   * - setup WNS at SS
+     - -25.8 ps
+     - -4.6 ps
+   * - hold WNS at SS
+     - +15.5 ps
+     - +30.0 ps
+   * - hold WNS at FF
+     - +4.9 ps
+     - +6.7 ps
+   * - top registers and partition registers at SS, clock tree stage
+     - 474.5 and 474.3 ps (M5 wires)
+     - 394.5 and 398.3 ps (M7 wires)
+   * - overflow
+     - 0
+     - 0
+
+Well taps at the top
+--------------------
+
+The lvs check's wells item of the top reported 492 n-wells without a tap, all inside the partitions (for example 403.572, 37.386 um in ``u_lane3``). The partition passes the same item on its own. The project's check ``make own-wells`` (``scripts/well_taps.py``) merges the n-wells of the whole GDS hierarchy and looks for a tap cell in each. On the final GDS of top-route-4 it found 2,059 n-wells and 12,230 taps, every well with a tap. The partitions place ``TAPCELL_ASAP7_75t_L`` and the top ``TAPCELL_ASAP7_75t_R``. On a copy of that GDS with every tap cell deleted it failed, with 2,141 of 2,141 n-wells untapped. The command's item counts the n-wells inside a hardened partition but not the taps placed there, while its own note says that the partition is not checked inside, so the item stays open as a fault of the command and ``make own-wells`` stands in for it.

@@ -4,9 +4,7 @@ Milkwort-FECRX is the receive-side PAM4 FEC front end of one 800G switch port, i
 
 The lane partition `fecrx_lane` is hardened once and placed four times under the top `fecrx`.
 
-![placed top level](runs/fecrx_place.png)
-
-![routed lane partition](runs/fecrx_lane_route.png)
+![routed top level with its four partitions](runs/fecrx_route.png)
 
 The design is **not signed off**. The lane partition `fecrx_lane` gives SIGNOFF PASS on its own, rebuilt from a clean checkout with the scripts of commit 66c7291 (run lane-eco-6). The top `fecrx` is placed, scan-stitched, clock-tree built and routed with no violations, and its GDS holds the four partitions (run top-route-4). Its `signoff run` fails on slack, electrical rules, clock-pin slew, DRC at the supply via stacks and well taps, and its timing ECO stage stops in incremental global routing. Every miss stands in `signoff/pending` with its figure.
 
@@ -62,9 +60,11 @@ You need the installed tools: OpenROAD-flow-scripts with the ASAP7 platform, Ope
 | `make ci` | the test command that CI runs: model self-test, testbench, coverage and mutants at both levels, the partition through global placement, signoff's early checks and the floorplan check |
 | `make lane-eco` | the lane partition through routing, its final database and its scripted ECO |
 | `make lane-views` | the partition's abstract and one Liberty view a corner, each corner in a session of its own, from its newest database |
-| `make top-eco` | the top from synthesis through routing, its GDS and its scripted timing ECO (run `make lane-views` first) |
+| `make top-final` | the top from synthesis through routing, its final database and its GDS (run `make lane-views` first) |
+| `make top-eco` | the scripted timing ECO on the routed top, which does not complete yet and is not part of `make signoff` |
 | `make top-views` | the top's abstract, netlist, parasitics and one Liberty view a corner |
 | `make xcheck` | the four-state simulation in which no control output may be unknown after reset |
+| `make own-checks` | the project's own checks: the four-state simulation, scan shift through every chain, flat timing with the capture report, the SLVT share, the floorplan check and the well taps of the top's GDS |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on `fecrx_lane` and `fecrx` and the own checks |
 
 Build results go to `build/`, which you can make a link to a cache folder.
