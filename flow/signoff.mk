@@ -57,8 +57,10 @@ own-wells:
 # Utilization, aspect and channels of the final databases
 .PHONY: own-floorplan
 own-floorplan:
-	FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE)/eco.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl
-	FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP)/final.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl
+	@status=0; \
+	FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE)/eco.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP)/final.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 # Every own check runs, and the target fails at the end if one failed
 .PHONY: own-checks

@@ -196,7 +196,27 @@ Each row is one run of the flow that decided something. Timing is setup at SS (0
      - \-
      - 45,122 placed
      - \-
-SIGNOFF_ROW_PLACEHOLDER
+   * - signoff-1
+     - fecrx
+     - ``make signoff`` from a clean checkout, sign-off
+     - -25.6 (sign-off)
+     - -974.3
+     - -1.3 (sign-off; -14.0 in shift)
+     - 0
+     - 0 after the 31st pass, none in sign-off's deck
+     - 45,686
+     - 6,769.2
+   * - signoff-1
+     - fecrx_lane
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +3.2 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 28,669
+     - 4,195.0
+
 
 Chase depth from trial synthesis
 --------------------------------
@@ -696,3 +716,60 @@ Well taps at the top
 --------------------
 
 The lvs check's wells item of the top reported 492 n-wells without a tap, all inside the partitions (for example 403.572, 37.386 um in ``u_lane3``). The partition passes the same item on its own. The project's check ``make own-wells`` (``scripts/well_taps.py``) merges the n-wells of the whole GDS hierarchy and looks for a tap cell in each. On the final GDS of top-route-4 it found 2,059 n-wells and 12,230 taps, every well with a tap. The partitions place ``TAPCELL_ASAP7_75t_L`` and the top ``TAPCELL_ASAP7_75t_R``. On a copy of that GDS with every tap cell deleted it failed, with 2,141 of 2,141 n-wells untapped. The command's item counts the n-wells inside a hardened partition but not the taps placed there, while its own note says that the partition is not checked inside, so the item stays open as a fault of the command and ``make own-wells`` stands in for it.
+
+Full sign-off from a clean checkout (signoff-1)
+-----------------------------------------------
+
+``make signoff`` ran on a clean clone of commit a37b892, with 6 threads for the partition, 8 for the top and 12 for the top's detailed routing. Its first attempt wrote the partition's views from the placed database. make chose the newest partition stage when it started, before any stage existed, and ``make lane-eco lane-views`` ran as one make. The abstract then held 0 drawn shapes in its edge band, against 1,951 from the routed database. Each step of ``make signoff`` now runs as a make of its own, and the views were written again from the ECO database before the top started.
+
+The partition rebuilt to the same figures as lane-eco-6 (150,580 um of wire, setup +3.2 ps, hold +8.5 ps) and gave ``SIGNOFF PASS fecrx_lane: 26 passed``, with lock not applicable in the clone. The top's global route matched the trial top-grt-6 to the tenth of a picosecond, and its detailed route ended with 0 violations after 31 passes (53 min, 26 GB, 518,629 um of wire). Its sign-off run ended with:
+
+::
+
+   FAIL  ir           fail drop/VSS: 4.2831 % (at most 2.5), 30 mV at lane2_sym_123_buffer (286.281, 0.54)
+   FAIL  drc          pending/* nothing fails under the pending row fecrx:drc: remove the row
+                      fail setup/func/SS: -0.025614 ns, dec3_ready to u_link3.out_fields[111]$_DFFE_PP_/D; 87 of 23479 endpoints miss
+                      fail hold/func/FF: -0.001256 ns, u_link2.skid_fields[192]$_DFFE_PP_/QN to u_link2.out_fields[173]$_DFFE_PP_/SI
+                      fail hold/shift/FF: -0.013954 ns, scan_in[5] to u_lane1/scan_in[1]; 5 of 31908 endpoints miss
+                      fail slew/func/SS: 90 pins over; worst u_link2.out_fields[6]$_DFFE_PP_/SE 0.3483 ns (at most 0.32)
+                      fail slew/func/TT: 82.528 ps (at most 60), scan_lockup_0/CLK; 1 of 9946 pins over
+                      fail wells: 492 n-wells reach no tap (fill every row): 403.572,37.386 um ...
+   SIGNOFF FAIL fecrx (not signed off): 22 passed; failed: ir, drc; open: lvs, slack, clocks, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure of the top
+     - top-route-4
+     - signoff-1
+   * - setup WNS at SS
+     - -45.0 ps, 78 endpoints
+     - -25.6 ps, 87 endpoints
+   * - hold WNS at SS and FF (func)
+     - -10.9 and -4.1 ps
+     - +18.3 and -1.3 ps
+   * - pins over the slew limit at SS
+     - 1,237
+     - 90
+   * - ports without a buffer
+     - 1,572
+     - 0
+   * - clock-pin slew at TT
+     - 181.9 ps (ring reset synchronizer)
+     - 82.5 ps (scan lockup latch)
+   * - DRC markers beyond the stock classes
+     - 926
+     - 0
+   * - static IR drop, VDD and VSS
+     - 1.31% (worst rail)
+     - 1.14% and 4.28%
+   * - core_clk skew across the hierarchy at SS (flat)
+     - 127.9 ps
+     - 124.9 ps
+   * - flat core_clk hold at SS and FF
+     - -65.8 and -31.9 ps
+     - +15.5 and -1.3 ps
+
+The new VSS drop sits in the three rows under the partitions, where the 1,572 lane port buffers switch with the lane data. Those rows get their supply only along their M1 and M2 rails from the channels 114 um apart, since the top's M5 straps stop at the partitions' halo and no M8 strap lies over the rows. VDD has its bumps nearer the south edge and stays at 1.14%. The DRC row is clean on the 160 windows that the deck drew, and the pending row is removed.
+
+``make signoff`` then stopped after the top's verdict, because the recipe's shell ended on the failing command, so the own checks did not run. With that fixed (commit 47edc5a), ``make own-checks`` ran in the same clone on the same results. The four-state simulation, the scan shift of every chain of both levels, the SLVT share (5.6% of 160,362 cells) and ``make own-wells`` (2,059 n-wells, each with a tap) passed. Flat timing and the capture report failed on the figures in ``signoff/pending``. The floorplan check failed on the partition's 59.5% utilization and then skipped the top, since its two steps ran as separate recipe lines. That target now runs both and fails at the end, and the top's check, run by hand on the same database, passed its 20 checks.

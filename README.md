@@ -6,7 +6,7 @@ The lane partition `fecrx_lane` is hardened once and placed four times under the
 
 ![routed top level with its four partitions](runs/fecrx_route.png)
 
-The design is **not signed off**. The lane partition `fecrx_lane` gives SIGNOFF PASS on its own, rebuilt from a clean checkout with the scripts of commit 66c7291 (run lane-eco-6). The top `fecrx` is placed, scan-stitched, clock-tree built and routed with no violations, and its GDS holds the four partitions (run top-route-4). Its `signoff run` fails on slack, electrical rules, clock-pin slew, DRC at the supply via stacks and well taps, and its timing ECO stage stops in incremental global routing. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. One `make signoff` from a clean checkout of commit a37b892 (run signoff-1, with the own checks run after it at commit 47edc5a, whose change only lets them follow a failing verdict) rebuilt both levels to GDS and reached a verdict at each. The lane partition `fecrx_lane` gives SIGNOFF PASS with 26 checks passed, the same figures as run lane-eco-6. The top `fecrx` gives SIGNOFF FAIL with 22 checks passed. It fails on static IR drop (VSS 4.28% at the new lane port buffers under the partitions), on setup and hold, slew, one clock-pin slew, the record and the well-tap item, and on a DRC row in `signoff/pending` that is now clean and is removed. The well-tap item is a fault of the command, and `make own-wells` stands in for it. Every miss stands in `signoff/pending` with its figure.
 
 RTL freeze is declared at commit b2563db: the RTL of both levels is unchanged since then, coverage and mutants pass at both levels, and every later RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
@@ -24,17 +24,18 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | setup and hold, partition routed | no negative slack in either mode at SS and FF | setup +3.2 ps at SS, hold +9.0 ps at FF in func and +8.5 ps in shift | lane-eco-6, 66c7291 |
 | port skew at the capture flops | within 5% of the period (60.2 ps) of the mean `lane_fclk` arrival | 58.1 ps | lane-eco-6, 66c7291 |
 | static IR drop, partition | 0.5% | 0.30% at 11.2 mW | lane-eco-6, 66c7291 |
-| top outline | derived from the partition and SRAMs | die 464.624 x 166.860 um (77,527 um2), core inset by 0.54 um, channels 8.1 um, staging columns 39.6 um | top-route-4, 1906246 |
-| top size | at most 1.5 times 34,000 cells | 30,056 synthesized, 41,527 top-level cells and 6,402.3 um2 routed, 122,400 logic cells over both levels | top-route-4, 1906246 |
-| top routing | no violations, signals to M7 | 0 violations after 22 passes, 511,274 um | top-route-4, 1906246 |
-| core_clk setup, top | no negative slack at SS | -45.0 ps on 78 endpoints (`dec3_ready` to the link's output registers) | signoff on top-route-4, 1906246 |
-| core_clk hold, top | no negative slack at SS and FF | -10.9 ps at SS on 47 endpoints, -4.1 ps at FF on 4 | signoff on top-route-4, 1906246 |
-| static IR drop, top | 2.5% | 1.31% at 127.9 mW | signoff on top-route-4, 1906246 |
-| core_clk insertion and skew across the hierarchy | 600 ps and 100 ps | insertion 456.0 ps and skew 127.9 ps at SS, 267.8 and 77.4 ps at FF in func, at nominal delay; in shift 740.6 and 412.6 ps at SS | flat timing on top-route-4, 1906246 |
-| forwarded-clock insertion and skew | 140 ps and 35 ps in every placement | 150.0 ps and 32.4 ps at SS, 91.1 and 19.9 ps at FF, the same in every lane and placement | flat timing on top-route-4, 1906246 |
-| capture window per lane and placement | inside 170 to 430 ps at SS and FF | setup +722.4 ps and hold +70.3 ps at SS, +752.3 and +94.6 ps at FF, in every lane and placement | flat timing on top-route-4, 1906246 |
-| SLVT share | at most 35% of cells | 5.8% of 156,203 cells over both routed levels (9,016 SLVT) | own-slvt on top-route-4 and lane-eco-6, 1906246 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 25 checks passed on the clean rebuild (lock passes in CI); top: SIGNOFF FAIL with 22 checks passing; it fails on slack, electrical, clocks, drc and lvs, and on structure and crossings, which the configuration now lists and which pass on a rerun | lane-eco-6, 66c7291; top-route-4, 1906246 |
+| top outline | derived from the partition and SRAMs | die 464.624 x 166.860 um (77,527 um2), core 463.536 x 165.780 um (76,845 um2), channels 8.1 um, staging columns 39.6 um; the floorplan check passes (20 checks) | signoff-1, a37b892 |
+| top size | at most 1.5 times 34,000 cells | 30,044 synthesized, 45,686 top-level cells and 6,769.2 um2 routed, 122,400 logic cells over both levels | signoff-1, a37b892 |
+| top routing | no violations, signals to M7 | 0 violations after 31 passes, 518,629 um; sign-off's deck finds no violation beyond the stock classes (160 of 799 windows) | signoff-1, a37b892 |
+| core_clk setup, top | no negative slack at SS | -25.6 ps on 87 endpoints (`dec3_ready` to the link's output registers) | signoff-1, a37b892 |
+| core_clk hold, top | no negative slack at SS and FF | +18.3 ps at SS; -1.3 ps at FF on 1 endpoint in func, -14.0 ps at FF on 5 in shift (`scan_in[5]` to a partition scan input) | signoff-1, a37b892 |
+| static IR drop, top | 2.5% | VDD 1.14%, VSS 4.28% at the lane port buffers, at 129.8 mW | signoff-1, a37b892 |
+| slew, top | 320 ps | 90 pins over at SS, worst 348 ps on the scan_en tree; every port has a buffer | signoff-1, a37b892 |
+| core_clk insertion and skew across the hierarchy | 600 ps and 100 ps | insertion 386.5 ps and skew 124.9 ps at SS, 247.4 and 93.0 ps at FF in func; in shift 612.4 and 350.9 ps at SS | flat timing on signoff-1, a37b892 |
+| forwarded-clock insertion and skew | 140 ps and 35 ps in every placement | 150.0 ps and 32.4 ps at SS, 91.1 and 19.9 ps at FF, the same in every lane and placement | flat timing on signoff-1, a37b892 |
+| capture window per lane and placement | inside 170 to 430 ps at SS and FF | setup +694.3 ps and hold +94.9 ps at SS, +740.1 and +105.8 ps at FF, in every lane and placement | flat timing on signoff-1, a37b892 |
+| SLVT share | at most 35% of cells | 5.6% of 160,362 cells over both routed levels (9,016 SLVT) | own-slvt on signoff-1, a37b892 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 26 checks passed (lock passes in CI); top: SIGNOFF FAIL, 22 checks passed, failing ir, drc (a stale pending row), lvs (a fault of the command), slack, clocks, electrical and record | signoff-1, a37b892 |
 
 ## Layout of the repository
 
@@ -73,13 +74,14 @@ Build results go to `build/`, which you can make a link to a cache folder.
 
 The open items of both levels stand in `signoff/pending`, each with its figure. The main ones are these:
 
-- The top's sign-off misses: setup -45.0 ps at SS on the decoder ready paths, hold -10.9 ps at SS on the partitions' metadata paths into the slot registers, 1,237 pins over the slew limit at SS (worst 415 ps on the scan_en tree of the second transmit row), 1,572 lane ports that reach the partition pins without a buffer at the top, a clock-pin slew of 181.9 ps at TT on the ring stage's reset synchronizer, 492 n-wells reported without a tap inside the partitions' outline, and 926 DRC markers (M6.W.2 and V7.M7.EN.1) at the supply via stacks from M5 to M8.
-- The top's timing ECO stage stops in incremental global routing (GRT-0116) after it resizes 36 cells, so the sign-off configuration reads the routed database before the ECO.
-- Flat timing across both levels (make own-timing) misses: core_clk setup -25.9 ps and hold -65.8 ps at SS, core_clk skew 127.9 ps across the hierarchy, and a forwarded-clock insertion of 150.0 ps in every lane and placement.
-- The partition's detailed routing does not repeat exactly from one run to the next at the same thread count, so `make lane-eco` gives a partition that differs in detail from an earlier build of the same commit.
+- Static IR drop of the top: VSS drops 4.28% at the 1,572 lane port buffers in the three rows under the partitions, against the top's 2.5% share. Those rows get their supply only along their M1 and M2 rails from the channels, since the M5 straps stop at the partitions' halo and no M8 strap lies over them. The grid needs straps that reach these rows.
+- The top's timing: setup -25.6 ps at SS on the decoder ready paths, hold -1.3 ps at FF in func and -14.0 ps in shift at the partitions' scan inputs, 90 pins over the slew limit on the scan_en tree, and 82.5 ps of clock-pin slew at TT on the scan lockup latch. The timing ECO stage on the routed top does not complete. After incremental global routing its router judges the wires of every net against fresh guides (772,352 violations at 30% of its first pass), so it is not part of `make signoff` (run eco-trial-2).
+- The well-tap item of the top's lvs check counts the n-wells inside the partitions but not their taps. This is a fault of the command, and `make own-wells` stands in for it, with a tap in each of the top GDS's 2,059 n-wells.
+- Flat timing across both levels (make own-timing): core_clk setup -33.8 ps at SS, hold -1.3 ps at FF in func and -15.5 ps in shift, core_clk skew 124.9 ps across the hierarchy at SS, and a forwarded-clock insertion of 150.0 ps in every lane and placement.
+- The partition's ECO meets the port-skew limit by clocking 29 capture flops about 25 ps later, which puts the partition's capture insertion over the 140 ps budget. Pulling the FIFO entries' clocks earlier would meet both.
+- The partition fills 59.5% of its core after clock trees, repair and ECO, outside the 52 to 56% window of the floorplan check, against 54.1% at the floorplan.
 - The transmit-bus nets are not held to M7. At global route of run top-route-4 they ran 21.6 mm on M7, 9.6 mm on M5, 11.5 mm on M3 and 5.0 mm on M2, among other layers.
-- The top's synthesized size is 30,056 cells, about 1.8 times the plan's estimate of 17,000, because of the four 4:1 beat multiplexers, the link's output and skid registers and the two 528-bit transmit rows. It stays inside the bound of 1.5 times the planned 34,000 cells.
-- The partition's ECO meets the port-skew limit by clocking 29 capture flops about 25 ps later, which puts the partition's capture insertion at 144.3 ps with the 5% derates, over the 140 ps budget. Pulling the FIFO entries' clocks earlier would meet both.
+- The top's synthesized size is 30,044 cells, about 1.8 times the plan's estimate of 17,000, because of the four 4:1 beat multiplexers, the link's output and skid registers and the two 528-bit transmit rows. It stays inside the bound of 1.5 times the planned 34,000 cells.
 - The partition's clock tree script leaves the tree builder's dummy loads on one write-side leaf. The ECO removes the nine stray ones, but the script itself is not fixed.
 - `flow/fecrx/scan.tcl` and `flow/fecrx_lane/scan_stitch.tcl` share code that is not yet merged.
 
