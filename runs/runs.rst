@@ -773,3 +773,5 @@ The partition rebuilt to the same figures as lane-eco-6 (150,580 um of wire, set
 The new VSS drop sits in the three rows under the partitions, where the 1,572 lane port buffers switch with the lane data. Those rows get their supply only along their M1 and M2 rails from the channels 114 um apart, since the top's M5 straps stop at the partitions' halo and no M8 strap lies over the rows. VDD has its bumps nearer the south edge and stays at 1.14%. The DRC row is clean on the 160 windows that the deck drew, and the pending row is removed.
 
 ``make signoff`` then stopped after the top's verdict, because the recipe's shell ended on the failing command, so the own checks did not run. With that fixed (commit 47edc5a), ``make own-checks`` ran in the same clone on the same results. The four-state simulation, the scan shift of every chain of both levels, the SLVT share (5.6% of 160,362 cells) and ``make own-wells`` (2,059 n-wells, each with a tap) passed. Flat timing and the capture report failed on the figures in ``signoff/pending``. The floorplan check failed on the partition's 59.5% utilization and then skipped the top, since its two steps ran as separate recipe lines. That target now runs both and fails at the end, and the top's check, run by hand on the same database, passed its 20 checks.
+
+A second ``signoff run`` of the top on the same results, with ``--record`` and the configuration and pending list of commit 44bdc1a, wrote the top's row in ``runs/signoff.csv`` and ended with ``SIGNOFF FAIL fecrx (not signed off): 23 passed; failed: record; open: ir, lvs, slack, clocks, electrical``. Its record item failed only on the pending row for the missing record, which is now removed.

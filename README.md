@@ -6,7 +6,7 @@ The lane partition `fecrx_lane` is hardened once and placed four times under the
 
 ![routed top level with its four partitions](runs/fecrx_route.png)
 
-The design is **not signed off**. One `make signoff` from a clean checkout of commit a37b892 (run signoff-1, with the own checks run after it at commit 47edc5a, whose change only lets them follow a failing verdict) rebuilt both levels to GDS and reached a verdict at each. The lane partition `fecrx_lane` gives SIGNOFF PASS with 26 checks passed, the same figures as run lane-eco-6. The top `fecrx` gives SIGNOFF FAIL with 22 checks passed. It fails on static IR drop (VSS 4.28% at the new lane port buffers under the partitions), on setup and hold, slew, one clock-pin slew, the record and the well-tap item, and on a DRC row in `signoff/pending` that is now clean and is removed. The well-tap item is a fault of the command, and `make own-wells` stands in for it. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. One `make signoff` from a clean checkout of commit a37b892 (run signoff-1, with the own checks run after it at commit 47edc5a, whose change only lets them follow a failing verdict) rebuilt both levels to GDS and reached a verdict at each. The lane partition `fecrx_lane` gives SIGNOFF PASS with 26 checks passed, the same figures as run lane-eco-6. The top `fecrx` gives SIGNOFF FAIL with 22 checks passed. It fails on static IR drop (VSS 4.28% at the new lane port buffers under the partitions), on setup and hold, slew, one clock-pin slew and the well-tap item, on the record, which had no row for the top, and on a DRC row in `signoff/pending` that is now clean and is removed. A second run on the same results with `--record` wrote the top's row in `runs/signoff.csv` and gave 23 passed, with ir, lvs, slack, clocks and electrical open. The well-tap item is a fault of the command, and `make own-wells` stands in for it. Every miss stands in `signoff/pending` with its figure.
 
 RTL freeze is declared at commit b2563db: the RTL of both levels is unchanged since then, coverage and mutants pass at both levels, and every later RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
@@ -35,7 +35,7 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | forwarded-clock insertion and skew | 140 ps and 35 ps in every placement | 150.0 ps and 32.4 ps at SS, 91.1 and 19.9 ps at FF, the same in every lane and placement | flat timing on signoff-1, a37b892 |
 | capture window per lane and placement | inside 170 to 430 ps at SS and FF | setup +694.3 ps and hold +94.9 ps at SS, +740.1 and +105.8 ps at FF, in every lane and placement | flat timing on signoff-1, a37b892 |
 | SLVT share | at most 35% of cells | 5.6% of 160,362 cells over both routed levels (9,016 SLVT) | own-slvt on signoff-1, a37b892 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 26 checks passed (lock passes in CI); top: SIGNOFF FAIL, 22 checks passed, failing ir, drc (a stale pending row), lvs (a fault of the command), slack, clocks, electrical and record | signoff-1, a37b892 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 26 checks passed (lock passes in CI); top: SIGNOFF FAIL, 22 checks passed, failing ir, drc (a stale pending row), lvs (a fault of the command), slack, clocks, electrical and record; 23 passed on the rerun with `--record` (commit 44bdc1a), with ir, lvs, slack, clocks and electrical open | signoff-1, a37b892 |
 
 ## Layout of the repository
 
