@@ -102,3 +102,10 @@ output_ns = [0.0, 3.0]
 [[goal]]
 figure = "bench_codeword_cycles"
 max = 28.0
+
+# outline: four partitions at 54% utilization with channels of at most
+# 12 um, the SRAM band and the link band, as floorplanned at RTL freeze
+# (77,527 um2), with room for the grid and repair changes of closure
+[[goal]]
+figure = "die_area_um2"
+max = 79000.0

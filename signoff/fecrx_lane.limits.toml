@@ -34,3 +34,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# outline: a 3:2 core at 54% utilization of the scan-inserted netlist at
+# the floorplan, with its margins (7,502 um2 at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 7600.0
