@@ -181,6 +181,7 @@ module fecrx
   lane_link u_link0 (
     .core_clk        (core_clk),
     .core_rst        (top_core_rst),
+    .scan_en         (scan_en),
     .beat_valid      (lane0_beat_valid),
     .beat_first      (lane0_beat_first),
     .beat_data       (lane0_beat_data),
@@ -274,6 +275,7 @@ module fecrx
   lane_link u_link1 (
     .core_clk        (core_clk),
     .core_rst        (top_core_rst),
+    .scan_en         (scan_en),
     .beat_valid      (lane1_beat_valid),
     .beat_first      (lane1_beat_first),
     .beat_data       (lane1_beat_data),
@@ -367,6 +369,7 @@ module fecrx
   lane_link u_link2 (
     .core_clk        (core_clk),
     .core_rst        (top_core_rst),
+    .scan_en         (scan_en),
     .beat_valid      (lane2_beat_valid),
     .beat_first      (lane2_beat_first),
     .beat_data       (lane2_beat_data),
@@ -460,6 +463,7 @@ module fecrx
   lane_link u_link3 (
     .core_clk        (core_clk),
     .core_rst        (top_core_rst),
+    .scan_en         (scan_en),
     .beat_valid      (lane3_beat_valid),
     .beat_first      (lane3_beat_first),
     .beat_data       (lane3_beat_data),

@@ -3,6 +3,7 @@
 module lane_link (
   input  logic         core_clk,
   input  logic         core_rst,
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   input  logic         beat_first,
@@ -33,6 +34,10 @@ module lane_link (
   logic                  skid_first;
   logic                  out_open;
   logic                  take_beat;
+  logic                  out_load;
+  logic                  skid_load;
+  logic                  out_clk;
+  logic                  skid_clk;
 
   assign beat_fields = {beat_chase, beat_erase, beat_class, beat_data};
 
@@ -61,20 +66,31 @@ module lane_link (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (out_open) begin
-      if (skid_valid) begin
-        out_fields <= skid_fields;
-      end else if (take_beat) begin
-        out_fields <= beat_fields;
-      end
-    end
+  // Load the data registers through clock gates. dec_ready arrives 400 ps
+  // into the cycle, too late to fan out to the load enables of 600 flops.
+  assign out_load = out_open && (skid_valid || take_beat);
+  assign skid_load = !out_open && take_beat;
+
+  clock_gate u_out_gate (
+    .clk       (core_clk),
+    .enable    (out_load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk       (core_clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_fields <= skid_valid ? skid_fields : beat_fields;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!out_open && take_beat) begin
-      skid_fields <= beat_fields;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_fields <= beat_fields;
   end
 
   assign dec_valid = out_valid;
