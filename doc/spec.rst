@@ -113,6 +113,8 @@ A slot becomes readable once its last row and its metadata are in. Writes win th
 
 The link output computes ``decN_erase`` from the class and the stored threshold, and it sends chase entries 4b to 4b+3 on beat b with 1023 where the list has none. At depth 4 the whole list goes out on beat 0.
 
+Each link clocks its 300-bit output register and its 300-bit skid register through separate ``clock_gate`` instances. The output register loads when it is free or ``decN_ready`` is 1 and a beat waits in the skid register or is taken from the buffer. The skid register loads when a beat is taken while the output register holds. Because ``decN_ready`` arrives 400 ps into the cycle, it drives only these two gate enables and the link's control registers, not the load enables of 600 flops through a buffer tree.
+
 Clocks and modes
 ----------------
 
