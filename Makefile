@@ -46,7 +46,7 @@ $(LANE)/synth.v: $(LANE)/synth.stamp
 	cp $(LANE)/orfs/results/asap7/fecrx_lane/base/1_2_yosys.v $@
 
 # Scan flop swap
-$(eval $(call stage_rule,$(LANE)/scan.stamp,$(LANE)/synth.v $(LANE_FLOW)/setup.tcl $(LANE_FLOW)/scan_swap.tcl))
+$(eval $(call stage_rule,$(LANE)/scan.stamp,$(LANE)/synth.v $(LANE_FLOW)/setup.tcl flow/scan_chains.tcl $(LANE_FLOW)/scan_swap.tcl))
 $(LANE)/scan.odb: $(LANE)/scan.stamp
 	$(OPENROAD) $(LANE_FLOW)/scan_swap.tcl > $(LANE)/logs/scan.log 2>&1 || { tail -20 $(LANE)/logs/scan.log; exit 1; }
 	grep "^scan:" $(LANE)/logs/scan.log
@@ -83,7 +83,7 @@ runs/fecrx_lane_place.png: $(LANE)/image.stamp
 	$(PYTHON_EXE) $(LANE_FLOW)/image.py $(LANE)/place_detail_cells.txt $@
 
 # Scan chains stitched by location, with the scan enable and ports repaired in shift
-$(eval $(call stage_rule,$(LANE)/scan_stitch.stamp,$(LANE)/place_detail.odb $(LANE_SESSION) $(LANE_FLOW)/shift.sdc $(LANE_FLOW)/scan_stitch.tcl))
+$(eval $(call stage_rule,$(LANE)/scan_stitch.stamp,$(LANE)/place_detail.odb $(LANE_SESSION) $(LANE_FLOW)/shift.sdc flow/scan_chains.tcl $(LANE_FLOW)/scan_stitch.tcl))
 $(LANE)/scan_stitch.odb: $(LANE)/scan_stitch.stamp
 	$(OPENROAD) $(LANE_FLOW)/scan_stitch.tcl > $(LANE)/logs/scan_stitch.log 2>&1 || { tail -20 $(LANE)/logs/scan_stitch.log; exit 1; }
 	grep "^scan:\|^check:" $(LANE)/logs/scan_stitch.log

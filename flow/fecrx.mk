@@ -72,7 +72,7 @@ $(TOP)/3_3_placed.odb: $(TOP)/detail.stamp
 	$(call top_stage,detail,placed)
 
 # Scan flop swap and the top's own chains, stitched by location
-$(eval $(call stage_rule,$(TOP)/scan.stamp,$(TOP)/3_3_placed.odb $(TOP_SESSION) $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/scan.tcl,$(TOP_LANE_VIEWS)))
+$(eval $(call stage_rule,$(TOP)/scan.stamp,$(TOP)/3_3_placed.odb $(TOP_SESSION) $(TOP_FLOW)/shift.sdc flow/scan_chains.tcl $(TOP_FLOW)/scan.tcl,$(TOP_LANE_VIEWS)))
 $(TOP)/4_1_scan.odb: $(TOP)/scan.stamp
 	$(call top_stage,scan,scan)
 

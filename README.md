@@ -45,7 +45,7 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | `tb/` | self-checking testbench and the SRAM's simulation model |
 | `model/` | Python reference model and its self-test |
 | `tests/` | case generator (`tests/gen_cases.py`) and the cases it writes (`tests/cases/`) |
-| `flow/` | synthesis settings, SDCs by mode and the Tcl stages of both levels |
+| `flow/` | synthesis settings, SDCs by mode, the Tcl stages of both levels and the scan procedures that they share |
 | `designs/` | design descriptions for the sign-off command |
 | `signoff/` | sign-off configuration of each level, the locked limits and the open items (`signoff/pending`) |
 | `scripts/` | the project's own checks |
@@ -83,6 +83,5 @@ The open items of both levels stand in `signoff/pending`, each with its figure. 
 - The transmit-bus nets are not held to M7. At global route of run top-route-4 they ran 21.6 mm on M7, 9.6 mm on M5, 11.5 mm on M3 and 5.0 mm on M2, among other layers.
 - The top's synthesized size is 30,044 cells, about 1.8 times the plan's estimate of 17,000, because of the four 4:1 beat multiplexers, the link's output and skid registers and the two 528-bit transmit rows. It stays inside the bound of 1.5 times the planned 34,000 cells.
 - The partition's clock tree script leaves the tree builder's dummy loads on one write-side leaf. The ECO removes the nine stray ones, but the script itself is not fixed.
-- `flow/fecrx/scan.tcl` and `flow/fecrx_lane/scan_stitch.tcl` share code that is not yet merged.
 
 The mutants that survive and the other known limits of the testbench are listed in the specification, under Verification.
