@@ -182,9 +182,10 @@ runs/fecrx_lane_route.png: $(LANE)/route_image.stamp
 # Scan shift through every chain of the final netlist, then through a copy
 # with one chain broken, which must fail
 .PHONY: lane-scan-sim
+LANE_SCAN_SIM := scripts/scan_shift.sh --level lane --out $(LANE)/scan_sim --report $(LANE)/reports/scan_chains.txt
 lane-scan-sim: $(LANE)/final.odb
-	$(LANE_FLOW)/scan_shift.sh $(LANE)/final.v $(LANE)/reports/scan_chains.txt $(LANE)/scan_sim
-	if $(LANE_FLOW)/scan_shift.sh $(LANE)/final.v $(LANE)/reports/scan_chains.txt $(LANE)/scan_sim broken; then \
+	$(LANE_SCAN_SIM) $(LANE)/final.v
+	if $(LANE_SCAN_SIM) --break $(LANE)/final.v; then \
 	  echo "scan shift: the broken chain passed"; exit 1; fi
 	echo "scan shift: the broken chain failed as it must"
 

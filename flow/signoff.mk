@@ -37,13 +37,14 @@ own-slvt:
 	grep "^slvt:" $(OWN)/slvt_share.log
 
 # Scan shift through every chain of both final netlists. The partition's four
-# chains use the lane flow's own simulation. The top's chains 16 to 19 run on
-# the top netlist with empty partitions. Both run even when one fails.
+# chains run on its own netlist. The top's chains 16 to 19 run on the top
+# netlist with empty partitions. Both run even when one fails.
 .PHONY: own-scan
 own-scan:
 	@status=0; \
-	flow/fecrx_lane/scan_shift.sh $(SIGNOFF_LANE_OUT)/layout/final.v $(LANE)/reports/scan_chains.txt $(OWN)/scan_lane || status=1; \
-	scripts/scan_shift_top.sh --out $(OWN)/scan_top --lef $(TOP_LANE_LEF) --report $(TOP)/reports/scan_chains.txt \
+	scripts/scan_shift.sh --level lane --out $(OWN)/scan_lane --report $(LANE)/reports/scan_chains.txt \
+	  $(SIGNOFF_LANE_OUT)/layout/final.v || status=1; \
+	scripts/scan_shift.sh --level top --out $(OWN)/scan_top --lef $(TOP_LANE_LEF) --report $(TOP)/reports/scan_chains.txt \
 	  $(SIGNOFF_TOP_OUT)/layout/final.v || status=1; \
 	[ $$status -eq 0 ] && echo "own-scan: PASS" || { echo "own-scan: FAIL"; exit 1; }
 

@@ -1,18 +1,21 @@
-// Top scan shift testbench
+// Scan shift testbench
 
 `timescale 1ns/1ps
 
-module scan_shift_top_tb;
+module scan_shift_tb;
 
-  localparam int FIRST = 16;
+  parameter int FIRST = 0;
   localparam int CHAINS = 4;
+  localparam int PORTS = FIRST + CHAINS;
+  localparam int EXTRA = 256;
 
-  logic         core_clk = 1'b0;
-  logic         test_mode = 1'b1;
-  logic         scan_en = 1'b1;
-  logic [19:0]  scan_in = '0;
-  wire  [19:0]  scan_out;
+  logic             core_clk = 1'b0;
+  logic             test_mode = 1'b1;
+  logic             scan_en = 1'b1;
+  logic [PORTS-1:0] scan_in = '0;
+  wire  [PORTS-1:0] scan_out;
 
+`ifdef TOP_LEVEL
   fecrx dut (
     .core_clk    (core_clk),
     .core_rst_n  (1'b1),
@@ -59,6 +62,32 @@ module scan_shift_top_tb;
     .ring_out    (),
     .txb_out     ()
   );
+`else
+  fecrx_lane dut (
+    .core_clk       (core_clk),
+    .core_rst       (1'b0),
+    .lane_fclk      (1'b0),
+    .lane_rst_n     (1'b1),
+    .lane_sym       ('0),
+    .lane_flag      ('0),
+    .lane_start     ('0),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .word_valid     (),
+    .word_first     (),
+    .word_last      (),
+    .word_data      (),
+    .word_class     (),
+    .meta_valid     (),
+    .meta_threshold (),
+    .meta_chase     (),
+    .abort_current  (),
+    .abort_all      (),
+    .realign        ()
+  );
+`endif
 
   // Shift clock at 100 MHz
   always #5 core_clk = ~core_clk;
@@ -79,17 +108,15 @@ module scan_shift_top_tb;
       int value;
       if (!$value$plusargs($sformatf("length%0d=%%d", FIRST + chain), flops) ||
           !$value$plusargs($sformatf("invert%0d=%%d", FIRST + chain), value)) begin
-        $display("scan top: FAIL, +length%0d or +invert%0d is missing", FIRST + chain, FIRST + chain);
-        $fatal(1);
+        $fatal(1, "scan shift: FAIL, +length%0d or +invert%0d is missing", FIRST + chain, FIRST + chain);
       end
       length[chain] = flops;
       invert[chain] = value[0];
       if (length[chain] < 1) begin
-        $display("scan top: FAIL, chain %0d has length %0d", FIRST + chain, length[chain]);
-        $fatal(1);
+        $fatal(1, "scan shift: FAIL, chain %0d has length %0d", FIRST + chain, length[chain]);
       end
       longest = length[chain] > longest ? length[chain] : longest;
-      $display("scan top: chain %0d holds %0d flops, inversion parity %0d", FIRST + chain,
+      $display("scan shift: chain %0d holds %0d flops, inversion parity %0d", FIRST + chain,
                length[chain], invert[chain]);
     end
     void'($value$plusargs("seed=%d", seed));
@@ -99,16 +126,16 @@ module scan_shift_top_tb;
     test_mode = 1'b0;
     scan_in = '1;
     repeat (4) @(negedge core_clk);
-    if (scan_out[19:16] !== 4'b0000) begin
-      $display("scan top: scan_out[19:16] is %b with test_mode at 0", scan_out[19:16]);
+    if (scan_out[FIRST +: CHAINS] !== '0) begin
+      $display("scan shift: scan_out[%0d:%0d] is %b with test_mode at 0", PORTS - 1, FIRST, scan_out[FIRST +: CHAINS]);
       failures++;
     end
     test_mode = 1'b1;
 
-    // Shift 256 cycles past the longest chain. Every bit that leaves a full
+    // Shift EXTRA cycles past the longest chain. Every bit that leaves a full
     // chain has crossed each of its links, so a broken link shows in all of them.
-    pattern = new[longest + 256];
-    for (int cycle = 0; cycle < longest + 256; cycle++) begin
+    pattern = new[longest + EXTRA];
+    for (int cycle = 0; cycle < longest + EXTRA; cycle++) begin
       @(negedge core_clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= length[chain]) begin
@@ -119,7 +146,7 @@ module scan_shift_top_tb;
           compared[chain]++;
           if (scan_out[FIRST + chain] !== expected) begin
             if (mismatches[chain] < 5)
-              $display("scan top: chain %0d cycle %0d scan_out %b, expected %b",
+              $display("scan shift: chain %0d cycle %0d scan_out %b, expected %b",
                        FIRST + chain, cycle, scan_out[FIRST + chain], expected);
             mismatches[chain]++;
           end
@@ -127,16 +154,16 @@ module scan_shift_top_tb;
       end
       pattern[cycle] = CHAINS'($urandom);
       scan_in[FIRST +: CHAINS] = pattern[cycle];
-      if (cycle % 1000 == 999) $display("scan top: %0d cycles shifted", cycle + 1);
+      if (cycle % 1000 == 999) $display("scan shift: %0d cycles shifted", cycle + 1);
     end
 
     // Report each chain
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("scan top: chain %0d, %0d bits compared, %0d mismatches",
+      $display("scan shift: chain %0d, %0d bits compared, %0d mismatches",
                FIRST + chain, compared[chain], mismatches[chain]);
-      if (mismatches[chain] > 0 || compared[chain] < 256) failures++;
+      if (mismatches[chain] > 0 || compared[chain] < EXTRA) failures++;
     end
-    $display("scan top: %0d passed, %0d failed", CHAINS + 1 - failures, failures);
+    $display("scan shift: %0d passed, %0d failed", CHAINS + 1 - failures, failures);
     $finish;
   end
 

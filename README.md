@@ -44,7 +44,7 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbench and the SRAM's simulation model |
 | `model/` | Python reference model and its self-test |
-| `tests/` | case generator (`tests/gen_cases.py`) and the cases it writes (`tests/cases/`) |
+| `tests/` | case generator (`tests/gen_cases.py`), the cases it writes (`tests/cases/`) and the scan-shift testbench of both levels |
 | `flow/` | synthesis settings, SDCs by mode, the Tcl stages of both levels and the scan procedures that they share |
 | `designs/` | design descriptions for the sign-off command |
 | `signoff/` | sign-off configuration of each level, the locked limits and the open items (`signoff/pending`) |
