@@ -86,6 +86,23 @@ proc clock_root {net} {
   }
 }
 
+# Sort the scan flops into one list for each tree root, in database order
+proc flops_by_tree {roots} {
+  set trees {}
+  foreach root $roots {
+    dict set trees $root {}
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {![dict exists $trees $root]} {
+      error "scan: [$inst getName] is clocked from [$root getName], which roots no chain"
+    }
+    dict lappend trees $root $inst
+  }
+  return [lmap root $roots {dict get $trees $root}]
+}
+
 # Order flops as a serpentine through bands of ten rows, west to east in even
 # bands and back in odd ones
 proc serpentine {flops} {

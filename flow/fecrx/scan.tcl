@@ -27,19 +27,7 @@ swap_scan_flops $scan_enable 0
 set core_clock [[$block findBTerm core_clk] getNet]
 set ring_mux [$block findInst u_ring_stage.u_clock_mux.u_mux]
 set ring_clock [[$ring_mux findITerm Y] getNet]
-set core_flops {}
-set ring_flops {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set tree [clock_root [[$inst findITerm CLK] getNet]]
-  if {$tree eq $core_clock} {
-    lappend core_flops $inst
-  } elseif {$tree eq $ring_clock} {
-    lappend ring_flops $inst
-  } else {
-    error "scan: [$inst getName] is clocked from [$tree getName], which is neither tree"
-  }
-}
+lassign [flops_by_tree [list $core_clock $ring_clock]] core_flops ring_flops
 puts "scan: [llength $core_flops] flops on the core tree, [llength $ring_flops] behind the ring clock mux"
 
 # split the core flops into four chains

@@ -17,19 +17,7 @@ set core_clock [[$block findBTerm core_clk] getNet]
 puts "scan: lane tree starts at [$mux getName] on net [$lane_clock getName]"
 
 # Sort the scan flops by the tree that clocks them
-set lane_flops {}
-set core_flops {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set root [clock_root [[$inst findITerm CLK] getNet]]
-  if {$root eq $lane_clock} {
-    lappend lane_flops $inst
-  } elseif {$root eq $core_clock} {
-    lappend core_flops $inst
-  } else {
-    error "scan: [$inst getName] is clocked from [$root getName], which is neither tree"
-  }
-}
+lassign [flops_by_tree [list $lane_clock $core_clock]] lane_flops core_flops
 puts "scan: [llength $lane_flops] flops on the lane tree, [llength $core_flops] on the core tree"
 
 # Give the lane tree one chain and split the core flops into three
