@@ -237,6 +237,13 @@ ci-lane: $(LANE)/place_global.odb
 # Top level
 -include flow/fecrx.mk
 
+# Cells and area of each unit at both levels, from a synthesis that keeps every
+# module, set against the flat synthesis of each level
+.PHONY: unit-cost
+unit-cost:
+	rm -rf build/unit_cost
+	$(PYTHON) scripts/unit_cost.py --flow-home $(FLOW_HOME) --dont-use '$(ASAP7_DONT_USE)' --out build/unit_cost
+
 # Continuous integration
 .PHONY: ci
 ci:
