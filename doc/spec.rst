@@ -3,7 +3,7 @@ Milkwort-FECRX design specification
 
 Milkwort-FECRX is the receive-side FEC front end of one 800G switch port. It takes the four PAM4 lanes of the port from their DSPs on the south edge, undoes the 1/(1+D) mod 4 precoding, realigns each lane to RS(544,514) codewords of 10-bit symbols and grades each RS symbol. Each codeword then goes to its decoder on the north edge with its erasure flags and chase list. The block also carries the crossbar's 528-bit transmit bus from north to south and one stage of the configuration ring from west to east. It is built in ASAP7 for a 1.125 GHz core clock. Timing closes at SS (0.63 V, 100 C) with 5% OCV, and hold closes at FF as well.
 
-The design has two levels. The lane partition ``fecrx_lane`` (about 24,000 cells, estimated) is hardened once and placed four times as ``u_lane0`` to ``u_lane3``. The top ``fecrx`` (about 17,000 cells of its own, estimated) holds the four partitions, eight SRAMs, the link outputs, the transmit pipe and the ring stage.
+The design has two levels. The lane partition ``fecrx_lane`` (25,748 cells at synthesis, against the customer's estimate of about 24,000) is hardened once and placed four times as ``u_lane0`` to ``u_lane3``. The top ``fecrx`` (25,774 cells at synthesis, counting its eight SRAMs and the four partitions, against the customer's estimate of about 17,000 cells of its own) holds the four partitions, eight SRAMs, the link outputs, the transmit pipe and the ring stage.
 
 You will find all ports, the bit order of the data, and the outcome wherever two events meet on one resource in the Interface specification. That document is normative. This one describes how the design meets it and derives its sizes and margins.
 
@@ -55,30 +55,53 @@ Data flows from south to north through the partition.
    * - unit
      - clock
      - function
+     - cells
+     - area (um2)
    * - ``lane_capture``
      - ``lane_fclk``
      - 392-bit capture register (256 decision bits, 128 flags, 8 start bits) in a band along the south edge
+     - 784
+     - 142.9
    * - ``lane_fifo``
      - ``lane_fclk`` to ``core_clk``
      - four entries of 392 bits with Gray-coded pointers, each entry written through a ``clock_gate``
+     - 5,488
+     - 846.2
    * - ``lane_deprecode``
      - ``core_clk``
      - Gray decode of each decision, ``(y[n] + y[n-1]) mod 4`` with symbol 127 and its flag carried to the next word, Gray demap and suspect marking
+     - 1,500
+     - 145.7
    * - ``lane_gearbox``
      - ``core_clk``
      - realigns the de-precoded 128-symbol words to 100-symbol words, with each codeword starting a word, and counts 2720 symbols a codeword once locked
+     - 12,726
+     - 1,593.9
    * - ``lane_classify``
      - ``core_clk``
      - suspect count and class of each RS symbol, the codeword's counts of class 1 or more, 2 or more and 3, and the erasure threshold at its end
+     - 1,059
+     - 131.6
    * - ``lane_chase``
      - ``core_clk``
      - the K least reliable positions of each word in a pipeline, then a one-cycle merge into the codeword's sorted list
+     - 3,947
+     - 484.4
    * - output registers
      - ``core_clk``
      - all outputs of the partition, along its north edge, together with the abort and realign logic
+     - 1,487
+     - 183.8
    * - ``lane_reset``
      - all
      - reset synchronizers and the reset bridge between ``lane_fclk`` and ``core_clk``
+     - 25
+     - 3.9
+   * - ``clock_mux``
+     - ``lane_fclk``, ``core_clk``
+     - puts the ``lane_fclk`` registers on ``core_clk`` when ``test_mode`` is 1
+     - 2
+     - 0.2
 
 The FIFO needs no full flag, because the core side does not hold back a word. A word is read at most 4 core cycles (3.6 ns) after it was written, counting the cycle in which its pointer is sampled, two synchronizer stages and the read. Its entry is written again 4 lane cycles (4.8 ns) later, which leaves more than one core cycle of margin.
 
@@ -88,6 +111,8 @@ The chase key is the 3-bit suspect count. Because a list entry beats a newer can
 
 The output registers and the abort logic are cleared by ``core_rst`` alone. A lane reset therefore cannot clear the ``abort_all`` pulse that it causes.
 
+The cells and area of each unit come from ``make unit-cost`` at commit 8998920, with ``CHASE_DEPTH`` at 3. The target synthesizes the partition with its flow's settings but keeps every module. The units then add up to 27,018 cells and 3,532.5 um2. The flow's flat synthesis gives 25,748 cells and 3,425.6 um2, 7% above the customer's estimate. The flat netlist has 1,270 fewer cells, nearly all of them inverters (1,400 fewer, against 280 more buffers). The flops that the flow maps to (DFFHQNx1) have only an inverted output, and flat synthesis folds the inverter after a flop into the logic that it drives, which it cannot do across the port of a kept module.
+
 Top level
 ---------
 
@@ -96,14 +121,36 @@ Top level
 
    * - unit
      - function
+     - cells
+     - area (um2)
    * - ``lane_buffer`` (four)
      - two ``sram_64x256`` wrappers of fakeram7_64x256 on one address, with the write side and the read side
-   * - link output (four)
+     - 17,169
+     - 2,762.1
+   * - link output, ``lane_link`` (four)
      - registered ``decN_*`` outputs with a skid register, the erase flags, the chase entries by beat, and the ``decN_drop`` and ``decN_realign`` pulses
+     - 6,376
+     - 1,031.9
    * - ``tx_pipe``
      - ``txb_in`` to ``txb_out`` through two ``core_clk`` register stages with no reset
+     - 2,112
+     - 354.1
    * - ``ring_stage``
      - one ``ring_clk`` register stage from ``ring_in`` to ``ring_out``, cleared by ``ring_rst_n``
+     - 117
+     - 18.4
+   * - ``synchronizer``
+     - the ``core_rst_n`` synchronizer
+     - 4
+     - 0.7
+   * - glue
+     - the five core reset registers (one for each partition and one for the top) with their inverters, and a tie cell with four buffers on ``scan_out[19:16]`` before scan stitching
+     - 16
+     - 2.2
+   * - fakeram7_64x256 (eight)
+     - the SRAM macros of the four ``lane_buffer`` instances
+     - 8
+     - 12,139.3
 
 Row r of a codeword slot holds core word 2r in SRAM A and word 2r+1 in SRAM B, 240 of the 256 bits (200 data and 40 class bits). A codeword uses 14 rows, and four slots of 16 rows fill the 64 rows of the macro.
 
@@ -114,6 +161,10 @@ A slot becomes readable once its last row and its metadata are in. Writes win th
 The link output computes ``decN_erase`` from the class and the stored threshold, and it sends chase entries 4b to 4b+3 on beat b with 1023 where the list has none. At depth 4 the whole list goes out on beat 0.
 
 Each link clocks its 300-bit output register and its 300-bit skid register through separate ``clock_gate`` instances. The output register loads when it is free or ``decN_ready`` is 1 and a beat waits in the skid register or is taken from the buffer. The skid register loads when a beat is taken while the output register holds. Because ``decN_ready`` arrives 400 ps into the cycle, it drives only these two gate enables and the link's control registers, not the load enables of 600 flops through a buffer tree.
+
+The cells and area of the top's units come from the same run of ``make unit-cost`` as those of the partition, and a unit with four instances is given for all four. The units add up to 25,794 standard cells and 4,169.5 um2. The flow's flat synthesis gives 25,774 cells, which are 25,762 standard cells (4,152.7 um2), the eight SRAMs and the four partitions. The two differ by 32 cells. Flat synthesis removes the fourth chase entry, which is always empty at depth 3, from each link's output and skid registers (80 flops), because a kept ``lane_link`` cannot see that those bits are constant. Its other logic comes out 71 cells larger.
+
+The top has about 1.5 times the customer's estimate of 17,000 cells because it consists mostly of registers. Its flat netlist has 9,945 flops and 5,662 inverters, nearly all of them on flop outputs. Each ``lane_buffer`` holds 1,627 flops, mainly the 480-bit staging of an even and an odd word and the 960-bit two-row read queue. Each link holds 584, which are its two 300-bit registers and four control flops less the empty chase entry. The transmit pipe holds the 528-bit bus in two stages, which are 1,056 flops and with their inverters 2,112 cells.
 
 Clocks and modes
 ----------------
