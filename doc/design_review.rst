@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the design now carries, and the test or run that shows the fix. Rows R10 to R12 come from a second reading of the plan, and their fixes are in the Interface specification.
+The plan was checked against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the design now carries, and the test or run that shows the fix. Rows R10 to R12 come from a second reading of the plan, and their fixes are in the Interface specification. Row R13 comes from a reading of a later change to the link against its rules.
 
 The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 are covered by layout runs instead, which so far cover the partition alone.
 
@@ -74,3 +74,8 @@ The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 a
      - medium
      - Registered per-lane event outputs ``decN_drop`` and ``decN_realign`` at the top, fed by the partition's ``realign`` output. There are no internal counters.
      - ``test=overflow``, ``test=relock``
+   * - R13
+     - Putting the link's 300-bit output and skid registers behind clock gates (for the ``decN_ready`` setup path) was read against the link rules. No functional fault was found. The specification's description of the change said that ``decN_ready`` drove only the gate enables and the link's control registers, but it also reaches the buffer's read decision through the link's room signal, and its load rule for the output register could be read as loading an empty register with no beat.
+     - low
+     - The description now names the room signal's path and states the load rule as "a beat waits or is taken, and the register is free or ``decN_ready`` is 1".
+     - all testbench runs on the gated RTL, coverage and mutants (29 of 30 and 20 of 20), and a cycle-by-cycle comparison of the old and new link over 200,000 random cycles with resets (no mismatch)

@@ -107,7 +107,7 @@ The FIFO needs no full flag, because the core side does not hold back a word. A 
 
 De-precoding runs ahead of the gearbox on the continuous lane stream. The symbol before the first symbol of a codeword is therefore always the one received before it, also at lock and relock. Placing it after the gearbox would carry a padding slot of word 27 into the next codeword.
 
-The chase key is the 3-bit suspect count. Because a list entry beats a newer candidate of equal count, the merge compares keys alone and needs no position compare. The merge of each word needs the result for the previous word, so it is fixed at one core cycle. ``CHASE_DEPTH`` (K) is 4 and may be set from 3 to 5 after trial synthesis. It changes the partition's area but not its throughput, and the decoder link carries 40 chase bits at any depth.
+The chase key is the 3-bit suspect count. Because a list entry beats a newer candidate of equal count, the merge compares keys alone and needs no position compare. The merge of each word needs the result for the previous word, so it is fixed at one core cycle. ``CHASE_DEPTH`` (K) was planned at 4 and may be set from 3 to 5 after trial synthesis. It is 3, the depth that synthesized nearest the planned size. It changes the partition's area but not its throughput, and the decoder link carries 40 chase bits at any depth.
 
 The output registers and the abort logic are cleared by ``core_rst`` alone. A lane reset therefore cannot clear the ``abort_all`` pulse that it causes.
 
@@ -160,7 +160,7 @@ A slot becomes readable once its last row and its metadata are in. Writes win th
 
 The link output computes ``decN_erase`` from the class and the stored threshold, and it sends chase entries 4b to 4b+3 on beat b with 1023 where the list has none. At depth 4 the whole list goes out on beat 0.
 
-Each link clocks its 300-bit output register and its 300-bit skid register through separate ``clock_gate`` instances. The output register loads when it is free or ``decN_ready`` is 1 and a beat waits in the skid register or is taken from the buffer. The skid register loads when a beat is taken while the output register holds. Because ``decN_ready`` arrives 400 ps into the cycle, it drives only these two gate enables and the link's control registers, not the load enables of 600 flops through a buffer tree.
+Each link clocks its 300-bit output register and its 300-bit skid register through separate ``clock_gate`` instances. The output register loads when a beat waits in the skid register or is taken from the buffer, and the register is free or ``decN_ready`` is 1. The skid register loads when a beat is taken while the output register holds. Because ``decN_ready`` arrives 400 ps into the cycle, it drives these two gate enables, the link's control registers and, through the link's room signal, the buffer's read decision, not the load enables of 600 flops through a buffer tree.
 
 The cells and area of the top's units come from the same run of ``make unit-cost`` as those of the partition, and a unit with four instances is given for all four. The units add up to 25,794 standard cells and 4,169.5 um2. The flow's flat synthesis gives 25,774 cells, which are 25,762 standard cells (4,152.7 um2), the eight SRAMs and the four partitions. The two differ by 32 cells. Flat synthesis removes the fourth chase entry, which is always empty at depth 3, from each link's output and skid registers (80 flops), because a kept ``lane_link`` cannot see that those bits are constant. Its other logic comes out 71 cells larger.
 
@@ -247,7 +247,7 @@ A lane FIFO is held in reset on both sides until both ``laneN_rst_n`` and ``core
 Floorplan
 ---------
 
-The partitions stand in a row along the south edge, lane 0 at the west, each under its DSP, 2 um above the die edge and in R0. All four placements are therefore the same layout at the same height, and only the top's wiring to the lane pins differs between lanes.
+The partitions stand in a row along the south edge, lane 0 at the west, each under its DSP, 2.3 um above the die edge and in R0. All four placements are therefore the same layout at the same height, and only the top's wiring to the lane pins differs between lanes.
 
 The sizes follow from the partition's cell area. The 3,800 um2 below is an estimate made before synthesis, and you should replace it, and the sizes derived from it, by the area measured after the first placement. The die width and height are therefore estimates too.
 
@@ -291,8 +291,8 @@ At the estimate the partition sets the pitch, and the slice only takes over if t
      - height
      - contents
    * - edge gap
-     - 2 um
-     - lane pins
+     - 2.3 um
+     - lane pins, and three rows of lane port buffers above a row that is left out
    * - partitions
      - 68.5 um
      - capture band and forwarded-clock tree along the south edge, FIFO above it, core pipeline, output registers along the north edge
@@ -347,6 +347,8 @@ The transmit-bus pins are on M7. The other pins are on M5 at the north and south
 
 Transmit bit k has the same x at both edges, and the 528 bits are spread over the die width on M7, the only vertical routing layer that is free over both the SRAMs and the partitions. At 427 um that is one bit in 0.81 um, or about one M7 track in 12 (0.064 um pitch), so the bus takes under a tenth of M7 and leaves the rest for the via stacks and the lanes' staging. The top cannot place buffers over a partition, so the last stage drives about 75 um of M7 to its south pin unbuffered. With the kit's M7 resistance and capacitance that wire adds about 5 ps.
 
+The router is free to take the bus off M7 where M7 is not needed. Over the partitions it stays on M7, 20.0 mm of its 20.6 mm there. North of the partitions, between the first register row and the second, it takes mostly M3 (18.8 mm) and M5 (9.8 mm) through the channels and staging columns, and only 3.6 mm of M7, and in the three rows under the partitions it jogs 5.3 mm on the horizontal layers M2, M4 and M6 to reach its pins (``scripts/bus_layers.py`` on the routed top of run signoff-1). That costs nothing that the design needs. The top routed with no overflow and no violation, the lane inputs under the partitions run mostly on the vertical layers M5 and M3 (2.3 of their 2.6 mm there) beside the bus's horizontal jogs, and the bus's worst setup slack at SS is 87.2 ps from ``txb_in`` and 121.3 ps between and after its register rows (flat timing of run signoff-1). The global router offers layer ranges for all signal nets and for clock nets only, so holding the bus alone to M6 and M7 would need a rule that the tool does not give.
+
 Clocking plan
 -------------
 
@@ -370,7 +372,7 @@ Each lane's capture flops sit in a band along the partition's south edge, next t
 
 The data pins change between 170 and 430 ps after the launching edge at the pins and are captured on the next edge. With insertion L, data path delay D, and the 30 ps setup and 10 ps hold uncertainty, the capture flop must meet D_max + t_setup <= 744.5 ps + L and D_min >= L + t_hold - 160 ps. Setup has more than 600 ps to spare, so each data input is delayed by about the tree's insertion. The hold margin then stays near 160 ps less the hold time at both corners, whatever the insertion.
 
-At the top, every lane input passes one port buffer in the three rows between the die edge and its partition, right under its pin. The forwarded clock's buffer is an LVT BUFx4 and the data and reset buffers are BUFx2, so data and clock gain about the same delay before the partition pins.
+At the top, every lane input passes one port buffer in the three rows between the die edge and its partition, right under its pin. The core's bottom row, whose rail lies on the core's edge, is removed, because the M5 straps end at the core and cannot drop a via onto that rail. The forwarded clock's buffer is an LVT BUFx4 and the data and reset buffers are BUFx2, so data and clock gain about the same delay before the partition pins.
 
 The ``core_clk`` pin is at the centre of the north edge, and its root is in the link band. The top's tree drives the four partitions' ``core_clk`` pins at the centres of their north edges and the top's registers. Its leaves are balanced against the partition pins plus the partition's internal insertion, which the partition's timing model carries.
 
@@ -389,6 +391,10 @@ The ``core_clk`` pin is at the centre of the north edge, and its root is in the 
    * - across the hierarchy
      - 600 ps
      - 100 ps
+
+The skew across the hierarchy is read over every register and latch that ``core_clk`` clocks in both levels, in each mode, at SS. The eight SRAMs are not counted, because the top clocks them about 60 ps ahead of the registers on purpose, for the 50 ps hold time of their inputs, and their lead is reported beside the figure. In ``shift`` the ring stage's registers take ``core_clk`` through their clock mux, after the mux and the ring tree, so the mux's ``core_clk`` input is fed from the tree net that brings them in line with the other registers.
+
+Clock insertion and skew, of ``core_clk`` and of the forwarded clocks, are clock-tree figures read without the 5% OCV derate, which applies to the setup and hold checks, including the capture window's.
 
 The port budgets leave this much of the cycle inside the block.
 
@@ -423,6 +429,8 @@ The static drop limit is 3% per rail for the whole block. The partition is fed a
 
 The top is fed from bumps on a 50 um pitch for each rail. Each bump is given to the drop analysis as source points over its 16 um pad on the M9 straps. A single point per bump concentrates the current in a few vias and, at the estimated power, gives about 2.4% at the top, nearly the whole share.
 
+The lane port buffers in the three rows under each partition switch with the lane data, 393 of them a lane. The top grid's M5 straps reach these rows only as stubs between the core's edge and the partitions' halo, so one M8 pair runs across the die over them, VSS 0.36 um and VDD 0.2 um wide, fed from every M9 strap it crosses and dropping a via stack onto each stub. The mesh's own M8 straps start 0.8 um higher to leave room for the pair.
+
 Each SRAM is taken at 4 mW, 32 mW for the eight, which is an estimate until a characterised SRAM model is available. The whole block is estimated at 95 to 115 mW on about 0.07 mm2 (427 x 165 um), or 1.35 to 1.65 W/mm2. Both figures are estimates to be replaced by the power from the workload run on the final netlist.
 
 Scan
@@ -447,6 +455,8 @@ All flops are scan flops. ASAP7's scan flop has only an inverted output, so each
      - ``core_clk``, and the ring stage's tree through its ``clock_mux``
 
 A chain stays on one clock tree and has a lockup latch wherever it must change trees. No chain ends on the first stage of a synchronizer. Chain 4N is the longest of a lane, since the FIFO entries and the capture register alone hold 1,960 bits, and the three core chains are balanced. ``scan_in`` is gated by ``test_mode``, and ``scan_out`` is held at 0 in ``func``. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with SE on ``scan_en``, so gated registers shift too.
+
+At the top, ``scan_en`` is a tree of its own, built once the scan flops exist. The enable pins are split into clusters of at most 24 pins within 30 um, each driven by a BUFx4 at its centre, and those buffers are grouped the same way by BUFx8, BUFx12 and BUFx16f cells up to the port buffer. Each lockup latch gets a clock buffer beside it, fed from the nearest tree net that arrives with its launching flop's clock.
 
 Verification
 ------------

@@ -14,7 +14,7 @@ CORE_SKEW_LIMIT = 100.0
 
 def read_summary(path):
     """Return the rows of one session's summary, keyed by their first word."""
-    rows = {"clock": [], "capture": [], "fclk": [], "core_clk": []}
+    rows = {"clock": [], "capture": [], "fclk": [], "core_clk": [], "sram": []}
     for line in path.read_text().splitlines():
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -81,14 +81,19 @@ def main():
             if float(tree["insertion"]) > FCLK_INSERTION_LIMIT or float(tree["skew"]) > FCLK_SKEW_LIMIT:
                 misses.append(f"{corner} lane {row['lane']} forwarded clock {tree['insertion']}/{tree['skew']}")
 
-    # core_clk over every register of both levels
-    lines += ["", "core_clk at every register of both levels", ""]
-    lines.append(f"{'mode':6} {'corner':6} {'registers':>10} {'insertion':>10} {'skew':>6}")
+    # core_clk over every register and latch of both levels, with the SRAMs,
+    # which are clocked early on purpose, apart
+    lines += ["", "core_clk at every register and latch of both levels, and at the SRAMs", ""]
+    lines.append(f"{'mode':6} {'corner':6} {'registers':>10} {'insertion':>10} {'skew':>6} "
+                 f"{'SRAM pins':>10} {'SRAM latest':>12} {'SRAM spread':>12}")
     for (mode, corner), rows in sorted(sessions.items()):
-        for row in rows["core_clk"]:
-            lines.append(f"{mode:6} {corner:6} {row['registers']:>10} {row['insertion']:>10} {row['skew']:>6}")
+        for row, sram in zip(rows["core_clk"], rows["sram"]):
+            lines.append(f"{mode:6} {corner:6} {row['registers']:>10} {row['insertion']:>10} {row['skew']:>6} "
+                         f"{sram['pins']:>10} {sram['latest']:>12} {sram['spread']:>12}")
             if float(row["insertion"]) > CORE_INSERTION_LIMIT or float(row["skew"]) > CORE_SKEW_LIMIT:
                 misses.append(f"{mode} {corner} core_clk {row['insertion']}/{row['skew']}")
+        if len(rows["core_clk"]) != 1 or len(rows["sram"]) != 1:
+            misses.append(f"{mode} {corner} core_clk or SRAM figure missing")
 
     # Write the report and the verdict
     lines += ["", f"{len(misses)} misses"] + [f"  {miss}" for miss in misses]

@@ -217,15 +217,30 @@ if {$mode eq "func"} {
   }
 }
 
-# Every register of both levels on core_clk
-set core_pins [all_registers -data_pins -clock core_clk]
+# Every register and latch of both levels on core_clk. The SRAMs are left
+# out of the skew, because the top clocks them about 60 ps ahead of the
+# registers on purpose, for the hold time of their inputs, and their lead
+# is reported on its own.
+set core_pins {}
+set sram_pins {}
+foreach pin [all_registers -data_pins -clock core_clk] {
+  if {[string match fakeram7_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend sram_pins $pin
+  } else {
+    lappend core_pins $pin
+  }
+}
 set range [arrival_range $core_pins]
-if {$range eq ""} {
-  fail "no clock arrival at the core_clk registers"
+set sram_range [arrival_range $sram_pins]
+if {$range eq "" || $sram_range eq ""} {
+  fail "no clock arrival at the core_clk registers or SRAMs"
 }
 lassign $range insertion skew
-puts $summary "core_clk registers [llength [all_registers -cells -clock core_clk]] insertion $insertion skew $skew"
-puts "flat: $tag core_clk insertion $insertion ps (limit 600), skew $skew ps (limit 100)"
+lassign $sram_range sram_latest sram_spread
+puts $summary "core_clk registers [llength $core_pins] insertion $insertion skew $skew"
+puts $summary "sram pins [llength $sram_pins] latest $sram_latest spread $sram_spread"
+puts "flat: $tag core_clk insertion $insertion ps (limit 600), skew $skew ps (limit 100) over [llength $core_pins] register and latch pins"
+puts "flat: $tag core_clk SRAM pins latest $sram_latest ps, spread $sram_spread ps, not counted in the skew"
 if {$insertion > 600 || $skew > 100} {
   incr misses
 }

@@ -79,3 +79,99 @@ proc delay_hierarchy_side {side name} {
     $iterm connect $delayed
   }
 }
+
+# Count the buffers between core_clk and a clock net, or return -1 for a net
+# behind a clock gate or a mux.
+proc buffer_depth {net} {
+  set depth 0
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return -1 }
+    set net [[$inst findITerm A] getNet]
+    incr depth
+  }
+  expr {[buffered_port $net] eq "core_clk" ? $depth : -1}
+}
+
+# The port whose net reaches a net through buffers alone, or an empty string
+proc buffered_port {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  set bterms [$net getBTerms]
+  expr {[llength $bterms] == 1 ? [[lindex $bterms 0] getName] : ""}
+}
+
+# Buffers of the free core_clk tree whose output arrives between low and high
+# ps at a corner, each as {x y net arrival}
+proc tree_taps {corner low high} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [buffer_depth $output] < 0} continue
+    set arrival [lindex [clock_arrivals [get_pins [$inst getName]/Y] core_clk $corner] 0]
+    if {$arrival eq "" || $arrival < $low || $arrival > $high} continue
+    lappend taps [list {*}[cell_centre $inst] $output $arrival]
+  }
+  return $taps
+}
+
+# The tap nearest to a point, as {net arrival distance}
+proc nearest_tap {taps x y} {
+  set best inf
+  foreach tap $taps {
+    lassign $tap tap_x tap_y net arrival
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest [list $net $arrival $distance]
+    }
+  }
+  if {$best == inf} {
+    error "clocks: no core_clk tap to choose from"
+  }
+  return $nearest
+}
+
+# Remove the buffers that drive nothing any more, from a net upward
+proc remove_dead_buffers {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
+
+# The buffers below a net, and the pins that they and the net drive beyond
+# buffers, as two lists
+proc loads_through_buffers {root} {
+  set buffers {}
+  set sinks {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  list $buffers $sinks
+}

@@ -47,6 +47,81 @@ foreach corner {slow fast} {
   puts [format "clocks: partition %s view, core_clk insertion %.1f to %.1f ps" $corner $early $late]
 }
 
+# Rebuild scan_en as a tree of its own. Placement repair buffered it before
+# the scan flops existed, so the swapped flops hang on its first net. Take
+# every buffer below the port buffer out, split the enable pins into
+# clusters of a few tens of pins and microns with a buffer at each centre,
+# and group those buffers the same way up to the port buffer.
+proc split_sinks {sinks size span} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_sinks [lrange $sorted $half end] $size $span]
+}
+
+set enable_port [[$block findBTerm scan_en] getNet]
+set port_buffer ""
+foreach iterm [$enable_port getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set port_buffer [$iterm getInst]
+  }
+}
+if {$port_buffer eq ""} {
+  error "scan: scan_en has no port buffer"
+}
+set enable_root [[$port_buffer findITerm Y] getNet]
+lassign [loads_through_buffers $enable_root] buffers enable_pins
+set sinks {}
+foreach iterm $enable_pins {
+  set box [$iterm getBBox]
+  lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  $iterm disconnect
+}
+foreach buffer $buffers {
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+set removed [llength $buffers]
+
+# Cluster sizes and buffers for each level, pins first
+set level 0
+foreach {size span master} {24 30 BUFx4_ASAP7_75t_R 12 90 BUFx8_ASAP7_75t_R 6 250 BUFx12_ASAP7_75t_R 4 1000 BUFx16f_ASAP7_75t_R} {
+  set clusters [split_sinks $sinks $size [ord::microns_to_dbu $span]]
+  set next {}
+  foreach cluster $clusters {
+    set x [expr {[tcl::mathfunc::sum {*}[lmap sink $cluster {lindex $sink 0}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathfunc::sum {*}[lmap sink $cluster {lindex $sink 1}]] / [llength $cluster]}]
+    set name scan_enable_${level}_[llength $next]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $net
+    foreach sink $cluster {
+      [lindex $sink 2] connect $net
+    }
+    lappend next [list [expr {round($x)}] [expr {round($y)}] [$buffer findITerm A]]
+  }
+  puts "scan: scan_en level $level, [llength $sinks] loads in [llength $clusters] clusters on $master"
+  set sinks $next
+  incr level
+  if {[llength $sinks] <= 4} break
+}
+foreach sink $sinks {
+  [lindex $sink 2] connect $enable_root
+}
+puts "scan: scan_en tree of $level levels under [$port_buffer getName], $removed earlier buffers removed"
+detailed_placement
+
 # Take the SRAM and partition clock pins off core_clk, so that the tree
 # builder sees only registers and clock gates.
 set core_clock [[$block findBTerm core_clk] getNet]
@@ -81,22 +156,8 @@ foreach {lane pin} $fclk_pins {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set port_net [[$block findBTerm lane${lane}_fclk] getNet]
-  set net [clock_buffer BUFx4_ASAP7_75t_L lane${lane}_fclk_buffer $x [[$block getCoreArea] yMin] $port_net]
+  set net [clock_buffer BUFx4_ASAP7_75t_L lane${lane}_fclk_buffer $x [lowest_row] $port_net]
   $pin connect $net
-}
-
-# Count the buffers between core_clk and a clock net, or return -1 for a net
-# behind a clock gate.
-proc buffer_depth {net} {
-  global core_clock
-  set depth 0
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} { return -1 }
-    set net [[$inst findITerm A] getNet]
-    incr depth
-  }
-  expr {$net eq $core_clock ? $depth : -1}
 }
 
 # Feed the four partition pins from core_clk through a trunk buffer at the
@@ -133,75 +194,139 @@ estimate_parasitics -placement
 set core_registers [core_register_pins]
 set lane_pins [get_pins u_lane*/core_clk]
 
+# The tree builder takes each clock gate for a sink at the depth of the free
+# leaves, so the registers behind a gate come as late as the gate's own
+# subtree is deep, and the leaf balancing below would then delay every free
+# leaf to match. Feed each gate instead from the tree net that arrives
+# earlier by its lateness, nearest to the gate.
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pins {}
+  foreach iterm [lindex [loads_through_buffers [[$inst findITerm GCLK] getNet]] 1] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $pins] > 0} {
+    dict set gated $inst $pins
+  }
+}
+set gated_names {}
+foreach pin [concat {*}[dict values $gated]] {
+  dict set gated_names [get_full_name $pin] 1
+}
+set free_pins [lmap pin $core_registers {
+  if {[dict exists $gated_names [get_full_name $pin]]} continue
+  set pin
+}]
+set free_mean [mean_arrival $free_pins core_clk slow]
+set taps [tree_taps slow 0.0 1e9]
+set moved 0
+dict for {inst pins} $gated {
+  set late [expr {[mean_arrival $pins core_clk slow] - $free_mean}]
+  if {$late < 10.0} continue
+  set clock_pin [$inst findITerm CLK]
+  set target [expr {[mean_arrival [get_pins [$inst getName]/CLK] core_clk slow] - $late}]
+  set window [lmap tap $taps {
+    if {[lindex $tap 3] < $target - 10.0 || [lindex $tap 3] > $target + 5.0} continue
+    set tap
+  }]
+  if {[llength $window] == 0} {
+    puts [format "clocks: no tree net near %.1f ps for %s, left as built" $target [$inst getName]]
+    continue
+  }
+  lassign [cell_centre $inst] x y
+  lassign [nearest_tap $window $x $y] net arrival distance
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  remove_dead_buffers $old_net
+  incr moved
+  puts [format "clocks: %s, %d registers %.1f ps late, fed from %s (%.1f ps slow), %.1f um away" [$inst getName] \
+    [llength $pins] $late [$net getName] $arrival [ord::dbu_to_microns [expr {round($distance)}]]]
+}
+puts "clocks: [dict size $gated] clock gates, $moved fed earlier"
+detailed_placement
+estimate_parasitics -placement
+set core_registers [core_register_pins]
+
 # The tree builder balances the clock gates as sinks, so registers behind a
 # gate come as late as the subtree below it is deep, and the free leaves
-# differ by their wires. Bring every leaf to the arrival of the late ones
-# with LVT delay buffers ahead of the cell that drives it, a tree buffer or
-# a clock gate. A driver that also feeds other tree cells is left alone.
-set leaf_step 25.0
-set added_at {}
-for {set pass 0} {$pass < 4} {incr pass} {
-  set groups {}
-  foreach pin $core_registers {
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    dict lappend groups [[$driver getInst] getName] $pin
-  }
-  set means {}
-  dict for {leaf pins} $groups {
-    set inst [$block findInst $leaf]
-    set other_loads 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isOutputSignal] || [[[$load getInst] getMaster] isSequential]} continue
-        foreach pin [[$load getInst] getITerms] {
-          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { incr other_loads }
+# differ by their wires. Bring every leaf to a target arrival with LVT delay
+# buffers ahead of the cell that drives it, a tree buffer or a clock gate. A
+# driver that also feeds other tree cells is left alone. The target is the
+# 95th percentile of the leaves' mean arrivals unless one is given.
+proc balance_leaves {pins prefix {target ""}} {
+  set block [ord::get_db_block]
+  set leaf_step 25.0
+  set added_at {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set groups {}
+    foreach pin $pins {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      dict lappend groups [[$driver getInst] getName] $pin
+    }
+    set means {}
+    dict for {leaf leaf_pins} $groups {
+      set inst [$block findInst $leaf]
+      set other_loads 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isOutputSignal] || [[[$load getInst] getMaster] isSequential]} continue
+          foreach pin [[$load getInst] getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { incr other_loads }
+          }
         }
       }
+      if {$other_loads == 0} {
+        dict set means $leaf [mean_arrival $leaf_pins core_clk slow]
+      }
     }
-    if {$other_loads == 0} {
-      dict set means $leaf [mean_arrival $pins core_clk slow]
-    }
-  }
 
-  # Fix the target on the first pass, and take the delay of one buffer
-  # from what the previous pass achieved.
-  if {$pass == 0} {
-    set sorted [lsort -real [dict values $means]]
-    set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
-  } elseif {[dict size $added_at] > 0} {
-    set shift 0.0
-    set count_total 0
-    dict for {leaf entry} $added_at {
-      lassign $entry before count
-      set shift [expr {$shift + [dict get $means $leaf] - $before}]
-      incr count_total $count
+    # Fix the target on the first pass, and take the delay of one buffer
+    # from what the previous pass achieved.
+    if {$target eq ""} {
+      set sorted [lsort -real [dict values $means]]
+      set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
     }
-    set leaf_step [expr {max(10.0, $shift / $count_total)}]
-  }
+    if {[dict size $added_at] > 0} {
+      set shift 0.0
+      set count_total 0
+      dict for {leaf entry} $added_at {
+        lassign $entry before count
+        set shift [expr {$shift + [dict get $means $leaf] - $before}]
+        incr count_total $count
+      }
+      set leaf_step [expr {max(10.0, $shift / $count_total)}]
+    }
 
-  set added_at {}
-  set added 0
-  dict for {leaf mean} $means {
-    set count [expr {min(6, int(floor(($target - $mean) / $leaf_step + 0.3)))}]
-    if {$count <= 0} continue
-    set inst [$block findInst $leaf]
-    set clock_pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-    lassign [cell_centre $inst] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set net [$clock_pin getNet]
-      $clock_pin disconnect
-      $clock_pin connect [clock_buffer BUFx4_ASAP7_75t_L leaf_delay_${pass}_$added $x $y $net]
-      incr added
+    set added_at {}
+    set added 0
+    dict for {leaf mean} $means {
+      set count [expr {min(6, int(floor(($target - $mean) / $leaf_step + 0.3)))}]
+      if {$count <= 0} continue
+      set inst [$block findInst $leaf]
+      set clock_pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+      lassign [cell_centre $inst] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set net [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect [clock_buffer BUFx4_ASAP7_75t_L ${prefix}_${pass}_$added $x $y $net]
+        incr added
+      }
+      dict set added_at $leaf [list $mean $count]
     }
-    dict set added_at $leaf [list $mean $count]
+    puts [format "clocks: leaf pass %d, %d of %d leaves, target %.1f ps, %.1f ps a buffer, %d delay buffers" \
+      $pass [dict size $means] [dict size $groups] $target $leaf_step $added]
+    if {$added == 0} break
+    detailed_placement
+    estimate_parasitics -placement
   }
-  puts [format "clocks: leaf pass %d, %d of %d leaves, target %.1f ps, %.1f ps a buffer, %d delay buffers" \
-    $pass [dict size $means] [dict size $groups] $target $leaf_step $added]
-  if {$added == 0} break
-  detailed_placement
-  estimate_parasitics -placement
+  return $target
 }
+set leaf_target [balance_leaves $core_registers leaf_delay]
 report_insertion top core_clk $core_registers
 
 # Clock each SRAM about 60 ps ahead of the registers, from a buffer at its
@@ -209,37 +334,17 @@ report_insertion top core_clk $core_registers
 # inputs need 50 ps of hold, and the early clock saves about 2,000 hold
 # buffers against write paths with 600 ps of setup slack.
 set target [expr {[mean_arrival $core_registers core_clk fast] - 60.0}]
-set candidates {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || [buffer_depth $output] < 0} continue
-  set arrival [lindex [clock_arrivals [get_pins [$inst getName]/Y] core_clk fast] 0]
-  if {$arrival eq "" || $arrival > $target || $arrival < $target - 40.0} continue
-  lappend candidates [list {*}[cell_centre $inst] $output $arrival]
-}
-if {[llength $candidates] == 0} {
-  error "clocks: no free tree net arrives within 40 ps before [format %.1f $target] ps for the SRAMs"
-}
+set taps [tree_taps fast [expr {$target - 40.0}] $target]
 foreach iterm $sram_clocks {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best inf
-  foreach candidate $candidates {
-    lassign $candidate buffer_x buffer_y net arrival
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $net
-      set nearest_arrival $arrival
-    }
-  }
+  lassign [nearest_tap $taps $x $y] net arrival distance
   set name [[$iterm getInst] getName]
   regsub -all {[^A-Za-z0-9]+} $name _ name
-  $iterm connect [clock_buffer BUFx4_ASAP7_75t_L ${name}_clock $x $y $nearest]
+  $iterm connect [clock_buffer BUFx4_ASAP7_75t_L ${name}_clock $x $y $net]
   puts [format "clocks: %s fed from %s (%.1f ps fast), %.1f um away" [[$iterm getInst] getName] \
-    [$nearest getName] $nearest_arrival [ord::dbu_to_microns [expr {round($best)}]]]
+    [$net getName] $arrival [ord::dbu_to_microns [expr {round($distance)}]]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -269,6 +374,55 @@ for {set pass 0} {$pass < $passes} {incr pass} {
 }
 puts "clocks: $delay_count delay buffers added to balance the hierarchy"
 check_placement -verbose
+
+# In shift the ring stage's registers take core_clk through their clock mux,
+# after the mux and the ring tree. Feed the mux's core_clk input from the
+# tree net that brings those registers in line with the rest, in place of
+# the chain of delay buffers that the tree builder put there.
+set mux [$block findInst u_ring_stage.u_clock_mux.u_mux]
+set mux_input ""
+set ring_input ""
+foreach iterm [$mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  switch [buffered_port [$iterm getNet]] {
+    core_clk { set mux_input $iterm }
+    ring_clk { set ring_input [get_pins [$mux getName]/[[$iterm getMTerm] getName]] }
+  }
+}
+if {$mux_input eq "" || $ring_input eq ""} {
+  error "clocks: [$mux getName] is not fed from both core_clk and ring_clk"
+}
+set ring_pins [get_pins u_ring_stage.*/CLK]
+set behind_mux [expr {[mean_arrival $ring_pins ring_clk slow] - [mean_arrival $ring_input ring_clk slow]}]
+set target [expr {[mean_arrival $core_registers core_clk slow] - $behind_mux}]
+lassign [cell_centre $mux] x y
+lassign [nearest_tap [tree_taps slow [expr {$target - 15.0}] [expr {$target + 5.0}]] $x $y] net arrival distance
+set old_net [$mux_input getNet]
+$mux_input disconnect
+$mux_input connect $net
+set removed [remove_dead_buffers $old_net]
+puts [format "clocks: ring clock mux fed from %s (%.1f ps slow, target %.1f ps, %.1f ps behind the mux), %d buffers removed" \
+  [$net getName] $arrival $target $behind_mux $removed]
+
+# Give each scan lockup latch a clock buffer of its own beside it, fed from
+# the nearest tree net that arrives with its present clock.
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set present [mean_arrival [get_pins [$inst getName]/CLK] core_clk slow]
+  lassign [cell_centre $inst] x y
+  lassign [nearest_tap [tree_taps slow [expr {$present - 40.0}] $present] $x $y] net arrival distance
+  $clock_pin disconnect
+  $clock_pin connect [clock_buffer BUFx4_ASAP7_75t_L [$inst getName]_clock $x $y $net]
+  puts [format "clocks: %s clocked from %s (%.1f ps slow against %.1f ps), %.1f um away" [$inst getName] \
+    [$net getName] $arrival $present [ord::dbu_to_microns [expr {round($distance)}]]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The feeds above move some leaves, so bring every leaf to the first target
+# once more.
+balance_leaves $core_registers leaf_late $leaf_target
 
 # insertion and skew before repair
 report_insertion top core_clk $core_registers

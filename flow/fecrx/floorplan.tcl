@@ -21,4 +21,17 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
 
+# Drop the bottom row. The rail on the core's edge gets no via from the M5
+# straps, which end at the core, so the cells on it drew their ground along
+# the rail from the channels. One row up, the lowest rail is reached.
+set bottom [[$block getCoreArea] yMin]
+set dropped 0
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == $bottom} {
+    odb::dbRow_destroy $row
+    incr dropped
+  }
+}
+puts "floorplan: $dropped rows dropped along the south edge"
+
 save_stage 2_1_floorplan

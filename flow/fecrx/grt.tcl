@@ -68,9 +68,16 @@ foreach path [find_timing_paths -through $lane_outputs -path_delay min -group_pa
 }
 set capture_clocks [get_pins -of_objects [dict values $lane_captures] -filter "name == CLK"]
 puts "timing: [llength $capture_clocks] registers behind the partitions get 40 ps more hold uncertainty"
+
+# The extra uncertainty is meant for the data inputs alone, so the scan
+# inputs of those registers are left out of that repair and repaired with
+# the others after it.
+set_disable_timing -from CLK -to SI [dict values $lane_captures]
 set_clock_uncertainty -hold 50 $capture_clocks
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set_clock_uncertainty -hold 10 $capture_clocks
+unset_disable_timing -from CLK -to SI [dict values $lane_captures]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -16,8 +16,17 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.8
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+
+# One M8 pair over the three rows under the partitions, where the lane port
+# buffers sit. The M5 straps in these rows are stubs between the core's edge
+# and the partitions' halo, so only a strap across the rows can feed them.
+# The mesh above starts 0.8 um higher to leave room for the pair, and the
+# VDD strap is as wide as the M8 spacing to its neighbours allows.
+add_pdn_stripe -grid top -layer M8 -width 0.2 -pitch 8.0 -offset 0.776 -number_of_straps 1 -nets VDD
+add_pdn_stripe -grid top -layer M8 -width 0.36 -pitch 8.0 -offset 0.24 -number_of_straps 1 -nets VSS
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # The default via arrays in the M5 to M8 stack and between M8 and M9 break

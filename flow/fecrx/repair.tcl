@@ -30,7 +30,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 # and the partition pin 2 um above it, so that the port drives one cell and
 # the buffer one short wire.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set row_y [[$block getCoreArea] yMin]
+set row_y [lowest_row]
 set lane_buffers 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

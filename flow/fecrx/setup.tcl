@@ -50,15 +50,22 @@ proc slice_plan {} {
   # Line the SRAMs' outer edges up with the partition below, as long as the
   # staging column keeps its 30 um.
   set inset [expr {min(($pitch - $lane_width) / 2, ($pitch - 2 * $sram_width - $column_min) / 2)}]
-  # Stack the bands from the south edge: partitions 2 um up, the second
-  # transmit row, the SRAMs, then the link registers and first transmit row.
-  set lane_y 2.0
+  # Stack the bands from the south edge: partitions 2.27 um up, which leaves
+  # three rows under them for the lane port buffers above the dropped edge
+  # row, then the second transmit row, the SRAMs, and the link registers and
+  # first transmit row.
+  set lane_y 2.27
   set sram_y [expr {$lane_y + $lane_height + 12.0}]
   set die_height [expr {ceil(($sram_y + $sram_height + 35.0) / 0.54) * 0.54}]
   return [dict create lane_width $lane_width lane_height $lane_height sram_width $sram_width \
     sram_height $sram_height pitch $pitch edge [expr {$channel / 2}] inset $inset \
     column [expr {$pitch - 2 * $inset - 2 * $sram_width}] lane_y $lane_y sram_y $sram_y \
     die_width [expr {4 * $pitch + $channel}] die_height $die_height]
+}
+
+# Lowest row of the core, in database units
+proc lowest_row {} {
+  tcl::mathfunc::min {*}[lmap row [[ord::get_db_block] getRows] {lindex [$row getOrigin] 1}]
 }
 
 # Read an SDC and stop on any object that it names and the design lacks.

@@ -14,6 +14,12 @@ estimate_parasitics -placement
 # stage's registers behind its clock mux see a skew that func never has.
 report_slack shift_before
 set_dont_touch [get_cells u_ring_stage.u_clock_mux.u_mux]
+
+# The partitions' scan inputs are fed straight from the scan_in ports, and
+# their hold at FF came out 14 ps short after routing on run signoff-1
+# where this estimate had passed. Give the partitions' clock pins 30 ps
+# more hold uncertainty for this repair.
+set_clock_uncertainty -hold 40 [get_pins u_lane*/core_clk]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
