@@ -221,7 +221,24 @@ lane-route-global: $(LANE)/route_global.odb
 lane-route: $(LANE)/route.odb
 lane-final: $(LANE)/final.odb $(LANE)/final.gds $(LANE)/reports/final.txt runs/fecrx_lane_route.png
 lane-eco: $(LANE)/eco.odb $(LANE)/eco.gds $(LANE)/reports/eco.txt runs/fecrx_lane_route.png
-lane-views: $(LANE)/fecrx_lane.lef
+lane-views: $(LANE)/fecrx_lane.lef $(LANE)/model/fecrx_lane.lef
+
+# Copies of the abstract and timing models, each under a comment that names
+# its target. make lane-model commits them, and signoff compares the two.
+LANE_MODEL := views/fecrx_lane
+$(LANE)/model/fecrx_lane.lef: $(LANE)/fecrx_lane.lef
+	@mkdir -p $(@D)
+	for corner in slow typ fast; do \
+	  { echo "/* fecrx_lane timing model, $$corner corner, written by make lane-views */"; \
+	    cat $(LANE)/fecrx_lane_$$corner.lib; } > $(@D)/fecrx_lane_$$corner.lib; \
+	done
+	{ echo "# fecrx_lane abstract, written by make lane-views"; cat $<; } > $@
+
+.PHONY: lane-model
+lane-model: $(LANE)/model/fecrx_lane.lef
+	@mkdir -p $(LANE_MODEL)
+	cp $(LANE)/model/fecrx_lane.lef $(LANE)/model/fecrx_lane_*.lib $(LANE_MODEL)/
+	sha256sum $(LANE_MODEL)/*
 
 # Constraints and taps of the placed partition, judged by signoff
 lane-early: $(LANE)/place_detail.odb

@@ -84,5 +84,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is inserted in the layout flow, and scan_en is 0 in functional operation"
 
+# Committed abstract and timing models, against those of make lane-views
+[[rebuilt]]
+committed = "views/fecrx_lane/fecrx_lane.lef"
+built = "build/fecrx_lane/model/fecrx_lane.lef"
+
+[[rebuilt]]
+committed = "views/fecrx_lane/fecrx_lane_*.lib"
+built = "build/fecrx_lane/model/fecrx_lane_*.lib"
+
 [power]
 mode = "func"
