@@ -259,3 +259,5 @@ ci:
 	scripts/ci.sh
 
 -include flow/signoff.mk
+
+-include flow/handoff.mk
