@@ -15,19 +15,39 @@ xcheck:
 # netlists and parasitics. Each corner and mode runs in a session of its own.
 OWN_STA := sta -no_init -no_splash -threads $(OWN_THREADS) -exit
 
+# One flat session in a shell loop: $(call flat_session,CORNER,MODE,FOLDER)
+flat_session = OWN_CORNER=$(1) OWN_MODE=$(2) OWN_REPORTS=$(3) OWN_LANE_OUT=$(SIGNOFF_LANE_OUT) \
+  OWN_TOP_OUT=$(SIGNOFF_TOP_OUT) $(OWN_STA) scripts/flat_timing.tcl > $(3)/flat_$(2)_$(1).log 2>&1
+
 .PHONY: own-timing
 own-timing:
 	@mkdir -p $(OWN)
 	@status=0; \
 	for corner in slow fast; do \
 	  for mode in func shift; do \
-	    OWN_CORNER=$$corner OWN_MODE=$$mode OWN_REPORTS=$(OWN) OWN_LANE_OUT=$(SIGNOFF_LANE_OUT) OWN_TOP_OUT=$(SIGNOFF_TOP_OUT) \
-	      $(OWN_STA) scripts/flat_timing.tcl > $(OWN)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	    $(call flat_session,$${corner},$${mode},$(OWN)) || status=1; \
 	    grep "^flat:" $(OWN)/flat_$${mode}_$$corner.log || status=1; \
 	  done; \
 	done; \
 	$(PYTHON) scripts/capture_report.py $(OWN) | grep "^capture:" || status=1; \
 	exit $$status
+
+# Capture report of each lane and placement at SS and FF, written as a
+# document that names the run: make capture-report RUN=NAME. Each session's
+# own verdict also counts core_clk, so only the capture rows are judged here.
+# Old summaries are removed first, so that a session that stops leaves its
+# rows missing, which fails the report.
+CAPTURE := $(OWN)/capture
+CAPTURE_RST ?= doc/capture_report.rst
+.PHONY: capture-report
+capture-report:
+	@mkdir -p $(CAPTURE)
+	rm -f $(CAPTURE)/flat_func_*.txt
+	for corner in slow fast; do \
+	  $(call flat_session,$${corner},func,$(CAPTURE)) || true; \
+	  grep "^flat:" $(CAPTURE)/flat_func_$$corner.log || true; \
+	done
+	$(PYTHON) scripts/capture_report.py $(CAPTURE) --rst $(CAPTURE_RST) --run '$(RUN)'
 
 .PHONY: own-slvt
 own-slvt:

@@ -18,6 +18,7 @@ set top_netlist [setting OWN_TOP_NETLIST $top_out/layout/final.v]
 set process [dict get {slow SS fast FF} $corner]
 set lane_spef [setting OWN_LANE_SPEF $lane_out/parasitics/$process.spef]
 set top_spef [setting OWN_TOP_SPEF $top_out/parasitics/$process.spef]
+set sdc [setting OWN_SDC flow/fecrx/$mode.sdc]
 set tag ${mode}_$corner
 set core_period 888.9
 set lanes {0 1 2 3}
@@ -28,7 +29,7 @@ proc fail {message} {
 }
 
 # Check the inputs
-foreach file [list $lane_netlist $top_netlist $lane_spef $top_spef flow/fecrx/$mode.sdc] {
+foreach file [list $lane_netlist $top_netlist $lane_spef $top_spef $sdc] {
   if {![file exists $file]} {
     fail "missing $file"
   }
@@ -62,7 +63,7 @@ puts "flat: linked, [llength [get_cells -hierarchical *]] instances"
 # The clock trees are built, so the port budgets count from the mean
 # clock arrival, as in sign-off.
 set ::clock_tree_built 1
-read_sdc flow/fecrx/$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Add the partition's internal exceptions for each placement
@@ -90,7 +91,7 @@ foreach lane $lanes {
 
 # Write the worst paths of each clock
 set summary [open $reports/flat_$tag.txt w]
-puts $summary "# flat timing, mode $mode, corner $corner, ps"
+puts $summary "# flat timing, mode $mode, corner $corner, constraints $sdc, ps"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $reports/flat_${tag}_setup.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $reports/flat_${tag}_hold.rpt
 check_setup -verbose > $reports/flat_${tag}_check_setup.rpt
@@ -171,6 +172,17 @@ proc pins_under {pins prefix} {
   return $kept
 }
 
+# Give the start and end pins of a path as summary fields
+proc path_ends {check path_end} {
+  set end [get_full_name [[$path_end vertex] pin]]
+  set pins [[$path_end path] pins]
+  set start [get_full_name [lindex $pins 0]]
+  if {$start eq $end} {
+    set start [get_full_name [lindex $pins end]]
+  }
+  return "${check}_from $start ${check}_to $end"
+}
+
 # Judge the capture flops of each placement
 if {$mode eq "func"} {
   foreach lane $lanes {
@@ -184,11 +196,16 @@ if {$mode eq "func"} {
     if {[llength $data_pins] == 0} {
       fail "no capture flops under $prefix"
     }
-    set setup [expr {[[lindex [find_timing_paths -path_delay max -to $data_pins -group_path_count 1] 0] slack] * 1e12}]
-    set hold [expr {[[lindex [find_timing_paths -path_delay min -to $data_pins -group_path_count 1] 0] slack] * 1e12}]
+    # Read each worst path before the next search, which frees it.
+    set path_end [lindex [find_timing_paths -path_delay max -to $data_pins -group_path_count 1] 0]
+    set setup [expr {[$path_end slack] * 1e12}]
+    set setup_ends [path_ends setup $path_end]
+    set path_end [lindex [find_timing_paths -path_delay min -to $data_pins -group_path_count 1] 0]
+    set hold [expr {[$path_end slack] * 1e12}]
+    set hold_ends [path_ends hold $path_end]
     report_checks -path_delay min_max -to $data_pins -format full_clock_expanded > $reports/capture_lane${lane}_$corner.rpt
-    puts $summary [format "capture lane %d placement u_lane%d flops %d setup %.1f hold %.1f" \
-      $lane $lane [llength $data_pins] $setup $hold]
+    puts $summary [format "capture lane %d placement u_lane%d flops %d setup %.1f hold %.1f %s %s" \
+      $lane $lane [llength $data_pins] $setup $hold $setup_ends $hold_ends]
     puts [format "flat: %s lane %d capture setup %.1f hold %.1f over %d flops" $tag $lane $setup $hold [llength $data_pins]]
     if {$setup < 0 || $hold < 0} {
       incr misses
