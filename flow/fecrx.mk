@@ -139,7 +139,12 @@ runs/fecrx_route.png: $(TOP)/final.gds $(TOP_FLOW)/route_image.py
 runs/fecrx_place.png: $(TOP)/3_3_placed.odb $(TOP_FLOW)/image.py
 	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP)/reports/placed_boxes.tsv $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-image top-early top-scan top-cts top-shift top-route top-final top-eco top-views top-route-image
+# Pin plan of the top, from its abstract and the placed partitions and SRAMs
+doc/fecrx_pins.png: $(TOP)/views/fecrx.lef $(TOP)/final.gds $(TOP_FLOW)/pin_image.py
+	$(PYTHON_EXE) $(TOP_FLOW)/pin_image.py $(TOP)/views/fecrx.lef $(TOP)/final.def $(TOP_LANE_LEF) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $@
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-image top-early top-scan top-cts top-shift top-route top-final top-eco top-views top-route-image top-pin-image
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_3_pins.odb
 top-pdn: $(TOP)/2_4_pdn.odb
@@ -153,6 +158,7 @@ top-eco: $(TOP)/eco.gds
 top-views: $(TOP)/views/fecrx.lef
 top-route-image: runs/fecrx_route.png
 top-image: runs/fecrx_place.png
+top-pin-image: doc/fecrx_pins.png
 
 # Constraints and taps of the placed top, judged by signoff
 top-early: $(TOP)/3_3_placed.odb

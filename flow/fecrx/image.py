@@ -3,7 +3,8 @@
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+import picture
 
 boxes_file, image = sys.argv[1:3]
 
@@ -32,20 +33,5 @@ with open(boxes_file) as boxes:
 print(f"image: {count} boxes from {boxes_file}")
 
 # Show the layers with solid fills and save the picture.
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-index = view.create_layout(False)
-view.cellview(index).layout().assign(layout)
-view.cellview(index).cell_name = "fecrx"
-for number, kind in enumerate(colours, start=1):
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{number}/0@1"
-    properties.fill_color = int(colours[kind][1:], 16)
-    properties.frame_color = 0x000000 if kind in ("die", "lane", "sram") else int(colours[kind][1:], 16)
-    properties.dither_pattern = 0
-    view.insert_layer(view.end_layers(), properties)
-view.max_hier()
-view.zoom_fit()
-view.save_image(image, 1200, 460)
+picture.save(layout, "fecrx", colours, ("die", "lane", "sram"), image, (1200, 460))
 print(f"image: wrote {image}")
