@@ -1,35 +1,123 @@
 Milkwort-FECRX integration notes
 ================================
 
-Milkwort-FECRX is one port's receive-side PAM4 FEC front end, and the switch places one ``fecrx`` for each of its 64 ports. Each instance sits between the port's four lane DSPs to the south and its four RS decoders to the north. The crossbar's transmit bus for the port passes through it from north to south, and the configuration ring passes through it from west to east. You connect it as a hard macro with its own power mesh on M8 and M9. Its ports and their behaviour are defined in the Interface specification, and this page covers what you need in order to place, clock, reset and time it.
+Milkwort-FECRX is one port's receive-side PAM4 FEC front end, and the switch places one ``fecrx`` for each of its 64 ports. Each instance sits between the port's four lane DSPs to the south and its four RS decoders to the north. The crossbar's transmit bus for the port passes through it from north to south, and the configuration ring passes through it from west to east. You place it as a hard macro with its own power mesh on M8 and M9. Its ports and their behaviour are defined in the Interface specification, and this guide covers what you need in order to place, power, clock, reset, test and time it.
+
+The design is not signed off yet. The partition ``fecrx_lane`` passes sign-off, and the top ``fecrx`` fails it on the items listed under Known limits.
 
 Placement
 ---------
 
-Inside ``fecrx`` the lane partition ``fecrx_lane`` is placed four times, as ``u_lane0`` to ``u_lane3`` from west to east. All four stand in R0 along the south edge, 2 um above the die edge, and partition N lies directly under the DSP of lane N. The capture window is defined at the block's pins, so the route from each DSP must keep its forwarded clock and data matched up to those pins.
+The die is 464.624 by 166.860 um. It follows from the partition's measured outline and the SRAM slice, as derived in the design specification. Inside ``fecrx`` the lane partition ``fecrx_lane`` (106.056 by 70.740 um) is placed four times in R0 along the south edge, 2.016 um above the die edge, and partition N lies directly under the DSP of lane N.
 
-The die is 464.624 by 166.860 um. It follows from the partition's measured outline of 106.056 by 70.740 um and the SRAM slice, as derived in the design specification.
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - carries
+     - origin (um)
+   * - ``u_lane0``
+     - lane 0
+     - 8.064, 2.016
+   * - ``u_lane1``
+     - lane 1
+     - 122.208, 2.016
+   * - ``u_lane2``
+     - lane 2
+     - 236.400, 2.016
+   * - ``u_lane3``
+     - lane 3
+     - 350.544, 2.016
+
+The capture window is defined at the block's pins, so the route from each DSP must keep its forwarded clock and data matched up to those pins.
+
+Pin plan
+--------
+
+.. figure:: fecrx_pins.png
+
+   Signal pins of ``fecrx`` by group, with the number of pins and their layer, drawn from the top's abstract over the placed partitions and SRAMs (``make top-pin-image``).
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - layer
      - ports
      - neighbour
    * - south
-     - ``laneN_fclk``, ``laneN_rst_n``, ``laneN_sym``, ``laneN_flag``, ``laneN_start`` under partition N, and ``txb_out``
-     - lane DSPs, and the transmit bus towards the lanes
+     - M5
+     - ``laneN_fclk``, ``laneN_rst_n``, ``laneN_sym``, ``laneN_flag`` and ``laneN_start`` under partition N, 394 a lane
+     - lane DSPs
+   * - south
+     - M7
+     - ``txb_out``, 528 pins across the whole width
+     - transmit bus towards the lanes
    * - north
-     - ``decN_*`` over lane N, ``txb_in``, and ``core_clk`` and ``core_rst_n`` at the centre
-     - decoders, crossbar, core clock and reset
+     - M5
+     - ``decN_*`` over lane N, 305 a lane, and ``core_clk`` and ``core_rst_n`` at the centre
+     - decoders, core clock and reset
+   * - north
+     - M7
+     - ``txb_in``, 528 pins across the whole width
+     - crossbar
    * - west
+     - M4
      - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``test_mode``, ``scan_en``, ``scan_in``
      - previous port of the ring, test controller
    * - east
+     - M4
      - ``ring_out``, ``scan_out``
      - next port of the ring, test controller
 
-Transmit bit k has the same x position at the north and south edges, so the bus continues straight through the block. Its pins are on M7. The other pins are on M5 at the north and south edges and on M4 at the west and east edges.
+Every signal pin is drawn at its layer's minimum width. Transmit bit k has the same x position at the north and south edges, so the bus continues straight through the block. The supply pins ``VDD`` and ``VSS`` are the M9 straps of the mesh.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+No routing layer is left free over the block. Its signals use M1 to M7, and the power mesh covers M8 and M9 with straps 1.6 um wide, alternating between ``VDD`` and ``VSS`` every 4 um. The abstract blocks every layer that the block occupies, so you route other nets around it.
+
+Power
+-----
+
+The block takes its supply at bumps over its own M9 straps. Each rail has a bump every 50 um in both axes, with the first ``VDD`` bump at (25, 25) um and the ``VSS`` bumps offset by half a pitch in both axes, at (50, 50) um and every 50 um from there. That gives 27 bumps a rail. The drop analysis takes each bump as a 16 um pad that feeds the M9 straps under it, so you must place the bumps at those points or feed the M9 straps at least as densely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - supply structure
+   * - ``fecrx``
+     - M1, M2
+     - standard-cell rails along every row
+   * - ``fecrx``
+     - M5
+     - straps 0.12 um wide on a 5.4 um pitch, and on a 2.7 um pitch over the SRAMs for their M4 supply rails
+   * - ``fecrx``
+     - M8, M9
+     - mesh of 1.6 um straps on an 8 um pitch for each rail, with via stacks down to M5
+   * - ``fecrx_lane``
+     - M1 to M5
+     - own grid, with its supply pins on M5, which the top reaches by via stacks from M8
+
+The static drop limit is 3% of the supply on each rail for the whole block. It is split as 0.5% inside a partition and 2.5% at the top, since the partition is fed at its M5 pins, which sit at the top's drop. The power figures count each SRAM at 4 mW (32 mW for the eight), because the SRAM has no characterised model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - measured
+     - run, commit
+   * - ``fecrx_lane``
+     - 0.5%
+     - 0.30% at 11.2 mW
+     - lane-eco-6, 66c7291
+   * - ``fecrx``
+     - 2.5%
+     - ``VDD`` 1.14%, ``VSS`` 4.28% at the lane port buffers, at 129.8 mW
+     - signoff-1, a37b892
 
 Clocks
 ------
@@ -38,33 +126,92 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - source
+     - source and pin
      - frequency
-     - relation
+     - budget inside the block
    * - ``core_clk``
-     - switch core PLL
+     - switch core PLL, north edge at the centre
      - 1.125 GHz, and up to 100 MHz in scan shift
-     - the reference for the decoder links, the transmit bus and scan
+     - insertion at most 600 ps and skew at most 100 ps across both levels (250 and 40 ps inside a partition, 350 and 60 ps at the top)
    * - ``lane0_fclk`` to ``lane3_fclk``
-     - forwarded by each lane's DSP with its data
-     - 830.08 MHz +/-100 ppm
-     - asynchronous to ``core_clk`` and to each other
+     - forwarded by each lane's DSP with its data, south edge at the centre of partition N
+     - 830.08 MHz +/-100 ppm, timed at a period of 1.2045 ns
+     - insertion at most 140 ps to the lane's capture flops, and skew at most 35 ps among them, in every placement
    * - ``ring_clk``
-     - configuration ring
+     - configuration ring, west edge
      - 200 MHz
-     - asynchronous
+     - no limit of its own
 
-Each forwarded clock must run whenever its lane carries data, and also while any reset that clears its lane is asserted. A stopped lane clock stops its lane alone. The core clock insertion inside the block is at most 600 ps, and the skew across its registers at most 100 ps.
+The lane clocks are asynchronous to ``core_clk``, to ``ring_clk`` and to each other. The constraints add 25 ps of setup and 10 ps of hold uncertainty on ``core_clk`` and ``ring_clk``, and 30 and 10 ps on each lane clock. Each forwarded clock must run whenever its lane carries data, and also while any reset that clears its lane is asserted. A stopped lane clock stops its lane alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock figure
+     - limit
+     - measured, flat timing
+     - run, commit
+   * - ``core_clk`` insertion and skew across the hierarchy
+     - 600 and 100 ps
+     - 386.5 and 124.9 ps at SS, 247.4 and 93.0 ps at FF
+     - signoff-1, a37b892
+   * - forwarded-clock insertion and skew, every lane and placement
+     - 140 and 35 ps
+     - 150.0 and 32.4 ps at SS, 91.1 and 19.9 ps at FF
+     - signoff-1, a37b892
 
 Resets
 ------
 
-The three kinds of reset are independent and active low. You may assert any of them at any time, also in mid-traffic, and release them in any order. Each must stay low for its minimum length from the Interface specification, with each clock that it clears running. The core reset and the lane resets both clear the lane FIFOs, so ``laneN_fclk`` must run during a core reset as well as during a lane reset.
+The three kinds of reset are independent and active low. Each is asynchronous and enters every domain that it clears through a two-stage synchronizer. You may assert any of them at any time, also in mid-traffic, and release them in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length, with these clocks running
+   * - ``core_rst_n``
+     - the core logic, every lane's core side and every lane FIFO
+     - 40 ns, with ``core_clk`` and every ``laneN_fclk``
+   * - ``laneN_rst_n``
+     - lane N's capture, FIFO and core side
+     - 40 ns, with ``laneN_fclk`` and ``core_clk``
+   * - ``ring_rst_n``
+     - the ring stage
+     - 160 ns, with ``ring_clk``
 
 After power-up, assert all resets together with the clocks running and release them once the minimum lengths have passed. A lane accepts input again within 16 ``laneN_fclk`` cycles after the later of its own and the core reset's release, and then locks on the first valid start field. The decoder link accepts ``decN_ready`` from the first cycle after the core reset ends.
 
-Modes and constraints
----------------------
+Scan
+----
+
+The block has 20 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. To enter test mode, you hold ``test_mode`` at 1 for the whole test, which puts every register on ``core_clk`` through the clock muxes. The lane and ring clock pins then carry no clock. ``scan_en`` at 1 shifts each chain by one bit a cycle at up to 100 MHz, and ``scan_en`` at 0 gives a capture cycle. Outside test mode ``scan_out`` is 0 and ``scan_in`` is ignored. Each chain inverts along its length, because the kit's scan flop has only an inverted output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - registers
+     - length
+     - run
+   * - 4N
+     - lane N's ``laneN_fclk`` registers
+     - 1,976
+     - lane-eco-6
+   * - 4N+1 to 4N+3
+     - lane N's core registers
+     - 1,119, 1,120 and 1,120
+     - lane-eco-6
+   * - 16 to 19
+     - the top's registers
+     - 2,476, 2,477, 2,515 and 2,477, with one lockup latch in chain 18 ahead of the ring stage
+     - signoff-1
+
+Timing constraints
+------------------
+
+Each level has one SDC per mode, and both are part of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -72,75 +219,136 @@ Modes and constraints
    * - mode
      - pin settings
      - clocks
-     - port budgets
+     - use it for
    * - ``func``
-     - ``test_mode`` and ``scan_en`` at 0
+     - ``test_mode`` and ``scan_en`` at 0 by case analysis
      - ``core_clk``, the four lane clocks, ``ring_clk``
-     - as listed under Neighbours
+     - every functional timing run, and the capture report
    * - ``shift``
-     - ``test_mode`` at 1
+     - ``test_mode`` at 1 by case analysis, ``scan_en`` timed as a port
      - ``core_clk`` at 10 ns
-     - 3.0 ns on all ports
+     - scan shift and capture at up to 100 MHz
 
-Each level has one SDC per mode, and both are part of the hand-off. Each timing exception in them carries its reason. All inputs are taken as driven by a BUFx4_ASAP7_75t_R, and all outputs as loaded with 5 fF. If your drivers or loads differ, time the block again with your own.
+The constraints take every input as driven by a BUFx4_ASAP7_75t_R and every output as loaded with 5 fF. If your drivers or loads differ, you should time the block again with your own. Each timing exception carries its reason in the SDC.
 
-Neighbours
-----------
+The SDCs source the sign-off environment's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``. That procedure names the register whose clock arrival is nearest the mean as the ``-reference_pin`` of each core and ring budget, so the budgets below count from the mean clock arrival inside the block. Outside that environment you must supply an equivalent procedure.
+
+Port budgets of ``fecrx``
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - neighbour
-     - what the block expects
-   * - lane DSP N
-     - A lane word on every rising edge of ``laneN_fclk``, with data that changes between 170 and 430 ps after that edge at the block's pins and is held until the next edge. The forwarded clock runs without a gap and within 100 ppm of 830.08 MHz. Start fields follow the Interface specification.
-   * - decoder N
-     - A valid/ready link on ``core_clk``. The decoder's input path may take 400 ps of the cycle after the block's outputs, and ``decN_ready`` must arrive within 400 ps of the clock edge. To avoid dropped codewords the decoder must take one codeword every 28.8 cycles on average, which is about 97% of cycles. The four slots of each lane absorb a stall of a few codewords. ``decN_drop`` and ``decN_realign`` pulse once an event whatever ``decN_ready`` does, and the block counts neither.
-   * - crossbar
-     - ``txb_in`` arriving at most 490 ps after the ``core_clk`` edge. ``txb_out`` is the same bus two cycles later, leaves 355 ps for the next stage, and is not reset.
-   * - ring
-     - ``ring_in`` from the previous port's ``ring_out``, with 2.0 ns on each side of the block. ``ring_out`` follows ``ring_in`` one ``ring_clk`` cycle later and is 0 during the ring reset. The block does not decode the ring.
-   * - test controller
-     - ``test_mode`` held static, 1 for scan and 0 otherwise, and 20 chains shifted at up to 100 MHz on ``core_clk``. The build's scan report gives the chain lengths.
+   * - ports
+     - reference
+     - budget outside the block in ``func``
+   * - ``laneN_sym``, ``laneN_flag``, ``laneN_start``
+     - ``laneN_fclk`` at its pin
+     - data changes 170 to 430 ps after the rising edge and is captured on the next rising edge
+   * - ``decN_*`` outputs
+     - mean ``core_clk`` arrival
+     - output delay 400 ps, minimum 0
+   * - ``decN_ready``
+     - mean ``core_clk`` arrival
+     - input delay 400 ps, minimum 0
+   * - ``txb_in``
+     - mean ``core_clk`` arrival
+     - input delay 490 ps, minimum 0
+   * - ``txb_out``
+     - mean ``core_clk`` arrival
+     - output delay 355 ps, minimum 0
+   * - ``ring_in``, ``ring_out``
+     - mean ``ring_clk`` arrival
+     - 2.0 ns each way, minimum 0
+   * - ``scan_in``, ``scan_out``
+     - mean ``core_clk`` arrival
+     - input delay 250 ps and output delay 500 ps, minimum 0
+   * - ``core_rst_n``, ``ring_rst_n``
+     - asynchronous
+     - wire bounded to one period of the fastest clock that the reset clears (888.9 ps and 5.0 ns), no hold check
+   * - ``laneN_rst_n``
+     - asynchronous
+     - wire to the partition pin bounded to 888.9 ps, no hold check
+
+In ``shift`` every port except the clock pins has 3.0 ns each way against the mean ``core_clk`` arrival, with a minimum of 0. Neither mode relies on the neighbour for hold, since every minimum delay is 0.
+
+Budgets at the partition's pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is timed alone against these budgets, and the top is built to meet them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins of ``fecrx_lane``
+     - reference
+     - budget outside the partition in ``func``
+   * - ``lane_sym``, ``lane_flag``, ``lane_start``
+     - ``lane_fclk`` at its pin
+     - data changes 160 to 440 ps after the edge, the block's window widened by 10 ps on each side for the mismatch of the top's clock and data paths
+   * - ``core_rst``, ``scan_in``
+     - mean ``core_clk`` arrival
+     - input delay 300 ps, minimum 0
+   * - ``word_*``, ``meta_*``, ``abort_*``, ``realign``, ``scan_out``
+     - mean ``core_clk`` arrival
+     - output delay 550 ps, minimum 0
+   * - ``lane_rst_n``
+     - asynchronous
+     - wire to the synchronizers bounded to 888.9 ps, no hold check
+
+In ``shift`` the partition's ports have 3.0 ns each way. The FIFO pointers, FIFO words and reset bridge cross between ``lane_fclk`` and ``core_clk`` with one core period (888.9 ps) of data path in each direction and no hold check.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout, with ``make lane-views`` for the partition and ``make top-views`` for the top.
+``make handoff RUN=NAME`` writes every view into ``build/handoff``, a folder for each level, from the final databases and from the sign-off runs of the same build. It fails when a view is missing, and when any file that the sign-off runs read has changed since. Its ``MANIFEST`` gives the run name, the commit and whether the tree was clean, the sign-off verdict of each level, and the sha256 and origin of every file.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - level
-     - corners or modes
+     - ``fecrx_lane``
+     - ``fecrx``
+     - how it is made
    * - GDS
-     - ``fecrx``, with the four partitions
-     - 
+     - ``fecrx_lane.gds``
+     - ``fecrx.gds``, with the four partitions merged
+     - ``make lane-eco`` and ``make top-final``
    * - LEF abstract
-     - ``fecrx_lane`` and ``fecrx``
-     - 
+     - ``fecrx_lane.lef``, the one that the top was built with
+     - ``fecrx.lef``
+     - ``make lane-views`` and ``make top-views``
    * - Liberty timing model
-     - ``fecrx_lane`` and ``fecrx``
-     - SS, TT and FF
-   * - final netlist
-     - ``fecrx_lane`` and ``fecrx``
-     - 
+     - ``fecrx_lane_slow.lib``, ``_typ.lib``, ``_fast.lib`` for SS, TT and FF
+     - ``fecrx_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``make lane-views`` and ``make top-views``, one corner a session
+   * - netlist
+     - ``fecrx_lane.v``
+     - ``fecrx.v``, which instantiates ``fecrx_lane``
+     - the sign-off run, from the final database without physical-only cells
    * - SPEF
-     - ``fecrx_lane`` and ``fecrx``
-     - one extraction, since the kit has one set of RC rules
+     - ``fecrx_lane_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - ``fecrx_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the sign-off run's extraction, the same at every corner since the kit has one set of RC rules
    * - SDC
-     - ``fecrx_lane`` and ``fecrx``
-     - ``func`` and ``shift``
-   * - capture report
-     - each lane and placement, from flat timing
-     - SS and FF
+     - ``fecrx_lane_func.sdc``, ``fecrx_lane_shift.sdc``
+     - ``fecrx_func.sdc``, ``fecrx_shift.sdc``
+     - committed with the design
 
-The partition's timing model for each corner joins two extractions. Its scan pins carry the arcs of the shift mode and every other pin those of the functional mode, because the functional mode holds the scan pins off by case analysis. The top's functional SDC therefore declares the paths through the partitions' scan pins false. The partition's abstract blocks M1 to M5 except for a 1 um band along its edges, where it carries the drawn shapes widened by one spacing, so that you can reach its M5 edge pins without breaking the wide-metal spacing.
+Each timing model is written in a session with one corner loaded, from a copy of the functional SDC without ``set_driving_cell``, so that no arc carries the driving cell's delay. The partition's model joins two extractions for each corner. Its scan pins carry the arcs of the shift mode and every other pin those of the functional mode, because the functional mode holds the scan pins off by case analysis. The top's functional SDC therefore declares the paths through the partitions' scan pins false. The top's model is functional alone, so its scan pins have no arcs. The partition's abstract blocks M1 to M5 except for a 1 um band along its edges, where it carries the drawn shapes widened by one spacing, so that the top can reach its M5 edge pins without breaking the wide-metal spacing.
 
-The SRAM has only a typical timing view. Its arcs are therefore derated by 10% at all corners, and figures on SRAM paths are estimates until a characterised model is available.
+The partition's abstract and timing models are also committed under ``views/fecrx_lane``, and the sign-off run of the partition fails if they differ from those just built. ``make lane-model`` refreshes them from the build.
 
-Open items
-----------
+The capture report gives the setup and hold slack against the lane window, and the forwarded clock's insertion and skew, for every lane, placement and corner. ``make capture-report RUN=NAME`` writes it from flat timing of both levels' final netlists with their sign-off parasitics at SS and FF.
 
-The open items, each with its figure, stand in ``signoff/pending`` and in the README. Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
+Known limits
+------------
+
+Every open item stands in the pending list of the sign-off configuration and in the README, each with its figure.
+
+- Static IR drop of the top: ``VSS`` drops 4.28% at the lane port buffers in the three rows under the partitions, against the top's 2.5% share (signoff-1, a37b892).
+- The top's timing: setup -25.6 ps at SS on the decoder ready paths (``dec3_ready`` to the link's output registers), hold -1.3 ps at FF in ``func`` and -14.0 ps at FF in ``shift`` at the partitions' scan inputs, 90 pins over the 320 ps slew limit on the ``scan_en`` tree, and 82.5 ps of clock-pin slew at TT on the scan lockup latch (signoff-1, a37b892).
+- Flat timing across both levels: ``core_clk`` setup -33.8 ps at SS, hold -1.3 ps at FF in ``func`` and -15.5 ps in ``shift``, and ``core_clk`` skew of 124.9 ps across the hierarchy at SS (signoff-1, a37b892).
+- The forwarded clock reaches the capture flops 150.0 ps after its pin at SS in every lane and placement, over the 140 ps limit (signoff-1, a37b892). The capture window itself holds, with setup +694.3 ps and hold +94.9 ps at SS, and +740.1 and +105.8 ps at FF.
+- The transmit-bus nets are not held to M7. At global route of run top-route-4 they ran 21.6 mm on M7, 9.6 mm on M5, 11.5 mm on M3 and 5.0 mm on M2, among other layers.
+- The SRAM has only a typical timing view. Its arcs are derated by 10% at all corners, and slack on SRAM paths and the SRAMs' 4 mW each are estimates until a characterised model is available.
