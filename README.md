@@ -48,8 +48,9 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | `flow/` | synthesis settings, SDCs by mode and the Tcl stages of both levels |
 | `designs/` | design descriptions for the sign-off command |
 | `signoff/` | sign-off configuration of each level, the locked limits and the open items (`signoff/pending`) |
+| `views/` | the partition's committed abstract and timing models |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface specification, design review and integration notes |
+| `doc/` | specification, interface specification, design review, integration notes and capture report |
 | `runs/` | run table, run records and layout pictures |
 
 ## Building
@@ -61,12 +62,16 @@ You need the installed tools: OpenROAD-flow-scripts with the ASAP7 platform, Ope
 | `make ci` | the test command that CI runs: model self-test, testbench, coverage and mutants at both levels, the partition through global placement, signoff's early checks and the floorplan check |
 | `make lane-eco` | the lane partition through routing, its final database and its scripted ECO |
 | `make lane-views` | the partition's abstract and one Liberty view a corner, each corner in a session of its own, from its newest database |
+| `make lane-model` | copies the partition's abstract and Liberty views from the build to `views/fecrx_lane`, which signoff compares with the build |
 | `make top-final` | the top from synthesis through routing, its final database and its GDS (run `make lane-views` first) |
 | `make top-eco` | the scripted timing ECO on the routed top, which does not complete yet and is not part of `make signoff` |
 | `make top-views` | the top's abstract, netlist, parasitics and one Liberty view a corner |
+| `make top-pin-image` | the picture of the top's pin plan in the integration notes |
 | `make xcheck` | the four-state simulation in which no control output may be unknown after reset |
 | `make own-checks` | the project's own checks: the four-state simulation, scan shift through every chain, flat timing with the capture report, the SLVT share, the floorplan check and the well taps of the top's GDS |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on `fecrx_lane` and `fecrx` and the own checks |
+| `make capture-report RUN=NAME` | the capture report of each lane and placement at SS and FF from flat timing, as a document in `doc/` |
+| `make handoff RUN=NAME` | every hand-off view of both levels in `build/handoff`, with a manifest of hashes, run and commit |
 
 Build results go to `build/`, which you can make a link to a cache folder.
 
