@@ -141,6 +141,7 @@ def main():
     for level, report in reports.items():
         header.append(f"sign-off of {level}: {report['verdict']}, on {databases[level]}")
     header.append("")
+    lines.insert(0, ("sha256", "file", "corner", "sign-off", "made by", "source"))
     widths = [max(len(line[index]) for line in lines) for index in range(5)]
     table = ["  ".join(field.ljust(width) for field, width in zip(line, widths)).rstrip() + f"  {line[5]}"
              for line in lines]
@@ -148,7 +149,7 @@ def main():
 
     shutil.rmtree(out, ignore_errors=True)
     staging.rename(out)
-    print(f"handoff: {len(lines)} views and MANIFEST in {out}, run {args.run}, commit {commit[:7]} {clean}")
+    print(f"handoff: {len(table) - 1} views and MANIFEST in {out}, run {args.run}, commit {commit[:7]} {clean}")
     return 0
 
 
