@@ -40,7 +40,7 @@ puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um
 source flow/fecrx_lane/pins.tcl
 
 # Taps and end caps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # Power grid
 source flow/fecrx_lane/pdn.tcl
