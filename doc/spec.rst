@@ -196,7 +196,7 @@ Floorplan
 
 The partitions stand in a row along the south edge, lane 0 at the west, each under its DSP, 2 um above the die edge and in R0. All four placements are therefore the same layout at the same height, and only the top's wiring to the lane pins differs between lanes.
 
-The sizes follow from the partition's cell area. The 3,800 um2 below is an estimate made before synthesis, and you should replace it, and the sizes derived from it, by the area measured after the first placement. The die width and height are therefore estimates too.
+The sizes follow from the partition's cell area. Its utilization is the cell area of the synthesized, scan-inserted netlist over the core area at the floorplan, before clock trees and repair, as in ORFS's core utilization. The 3,800 um2 below is an estimate made before synthesis, and you should replace it, and the sizes derived from it, by the area measured after the first placement. The die width and height are therefore estimates too.
 
 .. list-table::
    :header-rows: 1

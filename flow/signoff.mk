@@ -54,11 +54,13 @@ own-scan:
 own-wells:
 	$(PYTHON_EXE) scripts/well_taps.py $(TOP)/final.gds
 
-# Utilization, aspect and channels of the final databases
+# Outline, pins and channels of the final databases. The partition's
+# utilization is judged at its floorplan and reported after the ECO.
 .PHONY: own-floorplan
 own-floorplan:
 	@status=0; \
-	FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE)/eco.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE)/eco.odb FLOORPLAN_SIZED_DB=$(LANE)/floorplan.odb \
+	  $(OWN_OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP)/final.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 

@@ -81,9 +81,9 @@ proc check_side {patterns edge top_layer} {
     "$count ports [join $patterns {, }] on the $edge edge at M$top_layer or below[expr {[llength $wrong] ? ", wrong: [lrange $wrong 0 4]" : ""}]"
 }
 
-# Area of the placed standard cells, taps included
-proc cell_area {} {
-  global block micron
+# Area of a block's standard cells, without taps and fillers
+proc cell_area {block} {
+  set micron [$block getDbUnitsPerMicron]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -91,6 +91,13 @@ proc cell_area {} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
   }
   return $area
+}
+
+# Cell area of a block over its core area, in percent
+proc utilization {block} {
+  set micron [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  return [expr {100.0 * [cell_area $block] * $micron * $micron / (double([$core dx]) * [$core dy])}]
 }
 
 # Highest layer that carries supply wiring
@@ -120,8 +127,30 @@ if {$level eq "lane"} {
   # Check the outline and the utilization
   set aspect [expr {double([$die dx]) / [$die dy]}]
   verdict [expr {abs($aspect - 1.5) <= 0.015}] [format "die %.3f x %.3f um, aspect %.3f against 3:2" [um [$die dx]] [um [$die dy]] $aspect]
-  set utilization [expr {100.0 * [cell_area] / ([um [$core dx]] * [um [$core dy]])}]
-  verdict [expr {$utilization >= 52.0 && $utilization <= 56.0}] [format "utilization %.1f%% against 54%%" $utilization]
+
+  # Judge the utilization at the floorplan stage, whose database holds the
+  # scan netlist before clock trees and repair. The judged database must have
+  # the same core, and its own figure is only reported.
+  set sized_path build/fecrx_lane/floorplan.odb
+  if {[info exists ::env(FLOORPLAN_SIZED_DB)]} {
+    set sized_path $::env(FLOORPLAN_SIZED_DB)
+  }
+  if {![file exists $sized_path]} {
+    verdict 0 "floorplan database $sized_path is missing"
+  } else {
+    set sized_db [odb::dbDatabase_create]
+    odb::read_db $sized_db $sized_path
+    set sized [[$sized_db getChip] getBlock]
+    set sized_core [$sized getCoreArea]
+    set percent [utilization $sized]
+    verdict [expr {$percent >= 52.0 && $percent <= 56.0}] \
+      [format "utilization %.1f%% at the floorplan (%s) against 54%%" $percent $sized_path]
+    set same [expr {[$sized_core xMin] == [$core xMin] && [$sized_core yMin] == [$core yMin] &&
+                    [$sized_core xMax] == [$core xMax] && [$sized_core yMax] == [$core yMax]}]
+    verdict $same [format "core %.3f x %.3f um at the floorplan, %.3f x %.3f um in %s" \
+      [um [$sized_core dx]] [um [$sized_core dy]] [um [$core dx]] [um [$core dy]] $database]
+  }
+  puts [format "floorplan check: info: the cells of %s fill %.1f%% of the core, not judged" $database [utilization $block]]
 
   # Check the pin sides and layers
   check_side {lane_sym* lane_flag* lane_start* lane_fclk lane_rst_n} south 5
