@@ -30,7 +30,8 @@ proc report_insertion {label clock pins} {
     }
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
-    puts [format "clocks: %s %s %s insertion %.1f ps, earliest %.1f ps, skew %.1f ps, %d registers" \
-      $label $clock $corner $high $low [expr {$high - $low}] [llength $arrivals]]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "clocks: %s %s %s insertion %.1f ps, earliest %.1f ps, mean %.1f ps, skew %.1f ps, %d registers" \
+      $label $clock $corner $high $low $mean [expr {$high - $low}] [llength $arrivals]]
   }
 }

@@ -30,7 +30,9 @@ foreach corner {slow fast} {
 set flop_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"]
 if {$mode eq "func"} {
   set capture_clocks [get_pins -of_objects [get_cells u_capture.*] -filter "name == CLK"]
+  set entry_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" u_fifo.g_entry*] -filter "name == CLK"]
   report_insertion capture lane_fclk $capture_clocks
+  report_insertion entries lane_fclk $entry_clocks
   report_insertion lane lane_fclk $flop_clocks
 }
 report_insertion all core_clk $flop_clocks
