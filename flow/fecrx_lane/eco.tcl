@@ -2,13 +2,11 @@
 
 source flow/fecrx_lane/setup.tcl
 source flow/fecrx_lane/checks.tcl
-source flow/fecrx_lane/clocks.tcl
 read_lane_database final
 set ::clock_tree_built 1
 read_checked_sdc flow/fecrx_lane/func.sdc
 set_lane_parasitics
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set eco build/fecrx_lane/eco
@@ -45,7 +43,6 @@ set placement {}
 foreach inst [$block getInsts] {
   dict set placement [$inst getName] [$inst getPlacementStatus]
 }
-set touched_nets {}
 set moved_cells {}
 
 proc cell_centre {inst} {
@@ -76,47 +73,10 @@ remove_fillers
 set_global_routing_layer_adjustment M2-M5 0.25
 global_route -start_incremental
 
-# Drop the stranded dummy loads on the write-side leaf. The tree builder put
-# them on leaves of the first lane tree, and the rebuilt tree left them on
-# lane_clk_leaf_20, whose wire then crossed the die. Loads next to the
-# write-side flops are kept so that their insertion stays close.
-set leaf [$block findNet lane_clk_leaf_20]
-set flops {}
-set dummies {}
-foreach iterm [$leaf getITerms] {
-  if {[$iterm isOutputSignal]} continue
-  set inst [$iterm getInst]
-  if {[string match clkload* [$inst getName]]} {
-    lappend dummies $inst
-  } else {
-    lappend flops $inst
-  }
-}
-lassign [centroid $flops] flop_x flop_y
-set removed {}
-foreach inst $dummies {
-  lassign [cell_centre $inst] x y
-  if {abs($x - $flop_x) + abs($y - $flop_y) > 15 * $micron} {
-    lappend removed [$inst getName]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        $iterm disconnect
-        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-          odb::dbNet_destroy $net
-        }
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
-}
-lappend touched_nets $leaf
-puts "eco: [llength $removed] dummy loads removed from lane_clk_leaf_20 ([join $removed {, }]), [expr {[llength $dummies] - [llength $removed]}] kept"
-
 # Split a weak repair net into runs of loads sorted by x, each driven by its
 # own buffer at the centroid of its run, all fed from the original input
 proc split_net {name count master_name} {
-  global db block touched_nets moved_cells
+  global block moved_cells
   set net [$block findNet $name]
   set driver [[$net getFirstOutput] getInst]
   set input [[$driver findITerm A] getNet]
@@ -126,9 +86,8 @@ proc split_net {name count master_name} {
     lappend loads [list [lindex [cell_centre [$iterm getInst]] 0] $iterm]
   }
   set loads [lmap entry [lsort -integer -index 0 $loads] {lindex $entry 1}]
-  set master [$db findMaster $master_name]
+  set master [[ord::get_db] findMaster $master_name]
   $driver swapMaster $master
-  lappend touched_nets $net $input
   for {set run 0} {$run < $count} {incr run} {
     set first [expr {($run * [llength $loads]) / $count}]
     set last [expr {(($run + 1) * [llength $loads]) / $count - 1}]
@@ -148,14 +107,14 @@ proc split_net {name count master_name} {
       $iterm disconnect
       $iterm connect $output
     }
-    lappend touched_nets $output
     lappend moved_cells $buffer
   }
   puts "eco: $name ([llength $loads] loads) split over $count $master_name buffers"
 }
 
+# Split the repair net that exceeds the slew limit once routed. With net786
+# split as well, the path from its second buffer lost 16 ps of setup.
 split_net net584 3 BUFx10_ASAP7_75t_L
-split_net net786 2 BUFx8_ASAP7_75t_L
 
 # Delay the data pins that the hold lists of both modes name
 set hold_pins {}
@@ -176,59 +135,14 @@ foreach name $hold_pins {
     error "eco: hold pin $name matches [llength $pin] pins"
   }
   set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  lappend touched_nets $net
   lassign [cell_centre [$iterm getInst]] x y
   insert_buffer -buffer_cell $hold_master -load_pins $pin -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
   set buffer [[[$iterm getNet] getFirstOutput] getInst]
   lappend moved_cells $buffer
-  lappend touched_nets [[$buffer findITerm Y] getNet]
   incr index
 }
 puts "eco: $index $hold_master delay buffers ahead of hold pins under 9 ps"
-
-# The capture flops are clocked early on purpose, and sign-off holds each
-# port register to 5% of the period (60.2 ps) around the mean arrival of all
-# lane_fclk registers, at nominal delay. Give every capture flop that arrives
-# more than 59 ps before that mean its own clock buffer, which delays it by
-# about 25 ps. The derates are lifted while the arrivals are read.
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-set lane_clock_pins [all_registers -clock lane_fclk -clock_pins]
-set arrivals [clock_arrivals $lane_clock_pins lane_fclk slow]
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-set capture_buffers 0
-foreach pin $lane_clock_pins arrival $arrivals {
-  if {![string match u_capture.* [get_full_name $pin]] || $arrival >= $mean - 59.0} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  lappend touched_nets [$iterm getNet]
-  lassign [cell_centre [$iterm getInst]] x y
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
-    -buffer_name eco_capture_clock_$capture_buffers -net_name eco_capture_clock_net_$capture_buffers
-  set buffer [[[$iterm getNet] getFirstOutput] getInst]
-  lappend moved_cells $buffer
-  lappend touched_nets [[$buffer findITerm Y] getNet]
-
-  # The later clock takes its margin from the hold checks of the flop's
-  # inputs: the scan input from an earlier capture flop, and the lane input,
-  # which the tester drives against core_clk in shift. Delay both.
-  foreach input {SI D} {
-    set input_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == $input"]
-    set input_iterm [sta::sta_to_db_pin $input_pin]
-    lappend touched_nets [$input_iterm getNet]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $input_pin -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
-      -buffer_name eco_capture_${input}_$capture_buffers -net_name eco_capture_${input}_net_$capture_buffers
-    set buffer [[[$input_iterm getNet] getFirstOutput] getInst]
-    lappend moved_cells $buffer
-    lappend touched_nets [[$buffer findITerm Y] getNet]
-  }
-  incr capture_buffers
-}
-puts [format "eco: %d capture flops more than 59 ps before the mean lane_fclk arrival of %.1f ps get a clock buffer and two input buffers" \
-  $capture_buffers $mean]
 
 # Legalise the new and moved cells with every other cell locked
 foreach inst [$block getInsts] {
@@ -245,56 +159,17 @@ foreach inst [$block getInsts] {
 }
 check_legal_placement
 
-# Reroute every net whose pins were changed or moved
-set rerouted {}
-foreach net [lsort -unique $touched_nets] {
+# Route every net again. With only the changed nets and the nets of their
+# neighbours rerouted, the router stopped twice on the same pin of a kept
+# wire (DRT-1231), a SI pin 5 um from the nearest new cell.
+set rerouted 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  lappend rerouted [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr rerouted
 }
-foreach inst $moved_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getName] in $rerouted} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    lappend rerouted [$net getName]
-  }
-}
-
-# A new cell can take the access point of a neighbour's pin whose wire is
-# kept, and the router then stops on that pin (DRT-1231). Route the signal
-# nets of every cell within a micron of a new or moved cell again as well.
-set reach [ord::microns_to_dbu 1.0]
-set boxes [lmap inst $moved_cells {
-  set box [$inst getBBox]
-  list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
-}]
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach near $boxes {
-    lassign $near x0 y0 x1 y1
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $rerouted} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      lappend rerouted [$net getName]
-      incr neighbours
-    }
-    break
-  }
-}
-puts "eco: [llength $rerouted] nets rerouted, $neighbours of them for neighbouring pins"
+puts "eco: $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $eco/congestion.rpt
 
 detailed_route -output_drc $eco/route_drc.rpt -verbose 1
