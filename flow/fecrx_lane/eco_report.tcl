@@ -34,5 +34,15 @@ if {$mode eq "func"} {
   report_insertion capture lane_fclk $capture_clocks
   report_insertion entries lane_fclk $entry_clocks
   report_insertion lane lane_fclk $flop_clocks
+
+  # Read the forwarded clock again at nominal delay, as sign-off's port-skew
+  # check and the flat timing do, then restore the 5% derates
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  report_insertion "nominal capture" lane_fclk $capture_clocks
+  report_insertion "nominal entries" lane_fclk $entry_clocks
+  report_insertion "nominal lane" lane_fclk $flop_clocks
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
 }
 report_insertion all core_clk $flop_clocks
