@@ -317,6 +317,8 @@ Each lane's capture flops sit in a band along the partition's south edge, next t
 
 The data pins change between 170 and 430 ps after the launching edge at the pins and are captured on the next edge. With insertion L, data path delay D, and the 30 ps setup and 10 ps hold uncertainty, the capture flop must meet D_max + t_setup <= 744.5 ps + L and D_min >= L + t_hold - 160 ps. Setup has more than 600 ps to spare, so each data input is delayed by about the tree's insertion. The hold margin then stays near 160 ps less the hold time at both corners, whatever the insertion.
 
+The FIFO entries are clocked through their clock gates, so each has a gate and one more buffer between the trunk and its clock pin than a capture flop has. They are 1,568 of the 1,976 ``lane_fclk`` registers and set the mean arrival to which sign-off holds every capture flop, within 5% of the period (60.2 ps). Their trees are kept short for that reason, and no capture flop is delayed to meet the limit.
+
 At the top, every lane input passes one port buffer in the three rows between the die edge and its partition, right under its pin. The forwarded clock's buffer is an LVT BUFx4 and the data and reset buffers are BUFx2, so data and clock gain about the same delay before the partition pins.
 
 The ``core_clk`` pin is at the centre of the north edge, and its root is in the link band. The top's tree drives the four partitions' ``core_clk`` pins at the centres of their north edges and the top's registers. Its leaves are balanced against the partition pins plus the partition's internal insertion, which the partition's timing model carries.

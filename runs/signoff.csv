@@ -14,16 +14,16 @@ fecrx,synth_cells,30044
 fecrx,timed_endpoints,58891
 fecrx,wire_length_um,518629
 fecrx_lane,bench_codeword_cycles,28
-fecrx_lane,cell_area_um2,4195.05
+fecrx_lane,cell_area_um2,4173.66
 fecrx_lane,core_area_um2,7051.12
 fecrx_lane,die_area_um2,7502.4
 fecrx_lane,excepted_endpoints,810
 fecrx_lane,exceptions,13
-fecrx_lane,hold_slack_ns,0.00848
+fecrx_lane,hold_slack_ns,0.008206
 fecrx_lane,max_delays_ns,3.8889
 fecrx_lane,period_ns,0.8889
-fecrx_lane,power_mw,11.2017
-fecrx_lane,setup_slack_ns,0.003175
+fecrx_lane,power_mw,11.0763
+fecrx_lane,setup_slack_ns,0.035861
 fecrx_lane,synth_cells,25748
 fecrx_lane,timed_endpoints,27260
-fecrx_lane,wire_length_um,150581
+fecrx_lane,wire_length_um,147701
