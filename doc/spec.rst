@@ -249,7 +249,7 @@ Floorplan
 
 The partitions stand in a row along the south edge, lane 0 at the west, each under its DSP, 2.3 um above the die edge and in R0. All four placements are therefore the same layout at the same height, and only the top's wiring to the lane pins differs between lanes.
 
-The sizes follow from the partition's cell area. The 3,800 um2 below is an estimate made before synthesis, and you should replace it, and the sizes derived from it, by the area measured after the first placement. The die width and height are therefore estimates too.
+The sizes follow from the partition's cell area. Its utilization is the cell area of the synthesized, scan-inserted netlist over the core area at the floorplan, before clock trees and repair, as in ORFS's core utilization. The 3,800 um2 below is an estimate made before synthesis, and you should replace it, and the sizes derived from it, by the area measured after the first placement. The die width and height are therefore estimates too.
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +371,8 @@ Each lane's capture flops sit in a band along the partition's south edge, next t
      - at most 35 ps
 
 The data pins change between 170 and 430 ps after the launching edge at the pins and are captured on the next edge. With insertion L, data path delay D, and the 30 ps setup and 10 ps hold uncertainty, the capture flop must meet D_max + t_setup <= 744.5 ps + L and D_min >= L + t_hold - 160 ps. Setup has more than 600 ps to spare, so each data input is delayed by about the tree's insertion. The hold margin then stays near 160 ps less the hold time at both corners, whatever the insertion.
+
+The FIFO entries are clocked through their clock gates, so each has a gate and one more buffer between the trunk and its clock pin than a capture flop has. They are 1,568 of the 1,976 ``lane_fclk`` registers and set the mean arrival to which sign-off holds every capture flop, within 5% of the period (60.2 ps). Their trees are kept short for that reason, and no capture flop is delayed to meet the limit.
 
 At the top, every lane input passes one port buffer in the three rows between the die edge and its partition, right under its pin. The core's bottom row, whose rail lies on the core's edge, is removed, because the M5 straps end at the core and cannot drop a via onto that rail. The forwarded clock's buffer is an LVT BUFx4 and the data and reset buffers are BUFx2, so data and clock gain about the same delay before the partition pins.
 
