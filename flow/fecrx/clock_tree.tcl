@@ -105,13 +105,20 @@ proc buffered_port {net} {
 }
 
 # Buffers of the free core_clk tree whose output arrives between low and high
-# ps at a corner, each as {x y net arrival}
-proc tree_taps {corner low high} {
+# ps at a corner, each as {x y net arrival}. Ahead of the leaf balancing,
+# leaf nets, which drive registers or gates, are left out, so that the
+# balancing can still delay them.
+proc tree_taps {corner low high {leaves 1}} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL" || [buffer_depth $output] < 0} continue
+    set leaf 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set leaf 1 }
+    }
+    if {$leaf && !$leaves} continue
     set arrival [lindex [clock_arrivals [get_pins [$inst getName]/Y] core_clk $corner] 0]
     if {$arrival eq "" || $arrival < $low || $arrival > $high} continue
     lappend taps [list {*}[cell_centre $inst] $output $arrival]

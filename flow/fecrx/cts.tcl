@@ -221,8 +221,9 @@ set free_pins [lmap pin $core_registers {
   set pin
 }]
 set free_mean [mean_arrival $free_pins core_clk slow]
-set taps [tree_taps slow 0.0 1e9]
+set taps [tree_taps slow 0.0 1e9 0]
 set moved 0
+set left_nets {}
 dict for {inst pins} $gated {
   set late [expr {[mean_arrival $pins core_clk slow] - $free_mean}]
   if {$late < 10.0} continue
@@ -238,13 +239,21 @@ dict for {inst pins} $gated {
   }
   lassign [cell_centre $inst] x y
   lassign [nearest_tap $window $x $y] net arrival distance
-  set old_net [$clock_pin getNet]
+  dict set left_nets [[$clock_pin getNet] getName] 1
   $clock_pin disconnect
   $clock_pin connect $net
-  remove_dead_buffers $old_net
   incr moved
   puts [format "clocks: %s, %d registers %.1f ps late, fed from %s (%.1f ps slow), %.1f um away" [$inst getName] \
     [llength $pins] $late [$net getName] $arrival [ord::dbu_to_microns [expr {round($distance)}]]]
+}
+
+# Remove the buffers that the moved gates left driving nothing, once no tap
+# is taken from them any more
+dict for {name unused} $left_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_dead_buffers $net
+  }
 }
 puts "clocks: [dict size $gated] clock gates, $moved fed earlier"
 detailed_placement
@@ -254,9 +263,9 @@ set core_registers [core_register_pins]
 # The tree builder balances the clock gates as sinks, so registers behind a
 # gate come as late as the subtree below it is deep, and the free leaves
 # differ by their wires. Bring every leaf to a target arrival with LVT delay
-# buffers ahead of the cell that drives it, a tree buffer or a clock gate. A
-# driver that also feeds other tree cells is left alone. The target is the
-# 95th percentile of the leaves' mean arrivals unless one is given.
+# buffers ahead of the cell that drives it, a tree buffer or a clock gate.
+# The target is the 95th percentile of the leaves' mean arrivals unless one
+# is given.
 proc balance_leaves {pins prefix {target ""}} {
   set block [ord::get_db_block]
   set leaf_step 25.0
@@ -268,6 +277,7 @@ proc balance_leaves {pins prefix {target ""}} {
       dict lappend groups [[$driver getInst] getName] $pin
     }
     set means {}
+    set shared {}
     dict for {leaf leaf_pins} $groups {
       set inst [$block findInst $leaf]
       set other_loads 0
@@ -280,9 +290,10 @@ proc balance_leaves {pins prefix {target ""}} {
           }
         }
       }
-      if {$other_loads == 0} {
-        dict set means $leaf [mean_arrival $leaf_pins core_clk slow]
+      if {$other_loads > 0} {
+        dict set shared $leaf $leaf_pins
       }
+      dict set means $leaf [mean_arrival $leaf_pins core_clk slow]
     }
 
     # Fix the target on the first pass, and take the delay of one buffer
@@ -295,6 +306,7 @@ proc balance_leaves {pins prefix {target ""}} {
       set shift 0.0
       set count_total 0
       dict for {leaf entry} $added_at {
+        if {![dict exists $means $leaf]} continue
         lassign $entry before count
         set shift [expr {$shift + [dict get $means $leaf] - $before}]
         incr count_total $count
@@ -308,13 +320,29 @@ proc balance_leaves {pins prefix {target ""}} {
       set count [expr {min(6, int(floor(($target - $mean) / $leaf_step + 0.3)))}]
       if {$count <= 0} continue
       set inst [$block findInst $leaf]
-      set clock_pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-      lassign [cell_centre $inst] x y
-      for {set index 0} {$index < $count} {incr index} {
-        set net [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect [clock_buffer BUFx4_ASAP7_75t_L ${prefix}_${pass}_$added $x $y $net]
-        incr added
+      if {[dict exists $shared $leaf]} {
+        # A driver that also feeds other tree cells keeps its input, and the
+        # delay buffers go between it and its registers alone.
+        set registers [lmap pin [dict get $shared $leaf] {sta::sta_to_db_pin $pin}]
+        lassign [cell_centre [[lindex $registers 0] getInst]] x y
+        set net [[lindex $registers 0] getNet]
+        for {set index 0} {$index < $count} {incr index} {
+          set net [clock_buffer BUFx4_ASAP7_75t_L ${prefix}_${pass}_$added $x $y $net]
+          incr added
+        }
+        foreach iterm $registers {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      } else {
+        set clock_pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        lassign [cell_centre $inst] x y
+        for {set index 0} {$index < $count} {incr index} {
+          set net [$clock_pin getNet]
+          $clock_pin disconnect
+          $clock_pin connect [clock_buffer BUFx4_ASAP7_75t_L ${prefix}_${pass}_$added $x $y $net]
+          incr added
+        }
       }
       dict set added_at $leaf [list $mean $count]
     }
