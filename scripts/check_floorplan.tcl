@@ -211,13 +211,13 @@ if {$level eq "top"} {
   }
   verdict [expr {[llength $lanes] == 4 && [llength $srams] == 8}] "[llength $lanes] partitions and [llength $srams] SRAMs against 4 and 8"
 
-  # Check the partitions: R0, 2 um above the south edge, channels at most 12 um
+  # Check the partitions: R0, 2.3 um above the south edge, channels at most 12 um
   set lanes [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $lanes]
   set previous_east ""
   foreach inst $lanes {
     set box [$inst getBBox]
     set gap [um [expr {[$box yMin] - [$die yMin]}]]
-    verdict [expr {[$inst getOrient] eq "R0" && abs($gap - 2.0) < 0.3}] \
+    verdict [expr {[$inst getOrient] eq "R0" && abs($gap - 2.3) < 0.3}] \
       [format "%s in %s, %.2f um above the south edge" [$inst getName] [$inst getOrient] $gap]
     if {$previous_east ne ""} {
       set channel [um [expr {[$box xMin] - $previous_east}]]
