@@ -8,7 +8,7 @@ The design is not signed off yet. The partition ``fecrx_lane`` passes sign-off, 
 Placement
 ---------
 
-The die is 464.624 by 166.860 um. It follows from the partition's measured outline and the SRAM slice, as derived in the design specification. Inside ``fecrx`` the lane partition ``fecrx_lane`` (106.056 by 70.740 um) is placed four times in R0 along the south edge, 2.016 um above the die edge, and partition N lies directly under the DSP of lane N.
+The die is 464.624 by 166.860 um. It follows from the partition's measured outline and the SRAM slice, as derived in the design specification. Inside ``fecrx`` the lane partition ``fecrx_lane`` (106.056 by 70.740 um) is placed four times in R0 along the south edge, 2.304 um above the die edge, and partition N lies directly under the DSP of lane N.
 
 .. list-table::
    :header-rows: 1
@@ -18,16 +18,16 @@ The die is 464.624 by 166.860 um. It follows from the partition's measured outli
      - origin (um)
    * - ``u_lane0``
      - lane 0
-     - 8.064, 2.016
+     - 8.064, 2.304
    * - ``u_lane1``
      - lane 1
-     - 122.208, 2.016
+     - 122.208, 2.304
    * - ``u_lane2``
      - lane 2
-     - 236.400, 2.016
+     - 236.400, 2.304
    * - ``u_lane3``
      - lane 3
-     - 350.544, 2.016
+     - 350.544, 2.304
 
 The capture window is defined at the block's pins, so the route from each DSP must keep its forwarded clock and data matched up to those pins.
 
@@ -97,6 +97,9 @@ The block takes its supply at bumps over its own M9 straps. Each rail has a bump
    * - ``fecrx``
      - M8, M9
      - mesh of 1.6 um straps on an 8 um pitch for each rail, with via stacks down to M5
+   * - ``fecrx``
+     - M8
+     - one pair over the three rows under the partitions (``VSS`` 0.36 um, ``VDD`` 0.2 um wide), fed from every M9 strap, for the lane port buffers there
    * - ``fecrx_lane``
      - M1 to M5
      - own grid, with its supply pins on M5, which the top reaches by via stacks from M8
@@ -112,12 +115,12 @@ The static drop limit is 3% of the supply on each rail for the whole block. It i
      - run, commit
    * - ``fecrx_lane``
      - 0.5%
-     - 0.30% at 11.2 mW
-     - lane-eco-6, 66c7291
+     - 0.28% at 11.1 mW
+     - lane-eco-7, 78454d7
    * - ``fecrx``
      - 2.5%
-     - ``VDD`` 1.14%, ``VSS`` 4.28% at the lane port buffers, at 129.8 mW
-     - signoff-1, a37b892
+     - ``VDD`` 1.40%, ``VSS`` 1.50% at the partition pins, at 124.3 mW
+     - signoff-2, 4c84021
 
 Clocks
 ------
@@ -151,14 +154,14 @@ The lane clocks are asynchronous to ``core_clk``, to ``ring_clk`` and to each ot
      - limit
      - measured, flat timing
      - run, commit
-   * - ``core_clk`` insertion and skew across the hierarchy
+   * - ``core_clk`` insertion and skew across the hierarchy, over every register and latch
      - 600 and 100 ps
-     - 386.5 and 124.9 ps at SS, 247.4 and 93.0 ps at FF
-     - signoff-1, a37b892
+     - 403.8 and 49.4 ps at SS, 253.8 and 49.5 ps at FF in ``func``; 411.3 and 66.3 ps at SS in ``shift``
+     - signoff-2, 4c84021
    * - forwarded-clock insertion and skew, every lane and placement
      - 140 and 35 ps
-     - 150.0 and 32.4 ps at SS, 91.1 and 19.9 ps at FF
-     - signoff-1, a37b892
+     - 124.7 and 15.3 ps at SS, 82.7 and 14.0 ps at FF
+     - signoff-2, 4c84021
 
 Resets
 ------
@@ -198,15 +201,15 @@ The block has 20 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. To enter t
    * - 4N
      - lane N's ``laneN_fclk`` registers
      - 1,976
-     - lane-eco-6
+     - lane-eco-7
    * - 4N+1 to 4N+3
      - lane N's core registers
      - 1,119, 1,120 and 1,120
-     - lane-eco-6
+     - lane-eco-7
    * - 16 to 19
      - the top's registers
-     - 2,476, 2,477, 2,515 and 2,477, with one lockup latch in chain 18 ahead of the ring stage
-     - signoff-1
+     - 2,514, 2,477, 2,477 and 2,477, with one lockup latch in chain 16 ahead of the ring stage
+     - signoff-2
 
 Timing constraints
 ------------------
@@ -346,9 +349,7 @@ Known limits
 
 Every open item stands in the pending list of the sign-off configuration and in the README, each with its figure.
 
-- Static IR drop of the top: ``VSS`` drops 4.28% at the lane port buffers in the three rows under the partitions, against the top's 2.5% share (signoff-1, a37b892).
-- The top's timing: setup -25.6 ps at SS on the decoder ready paths (``dec3_ready`` to the link's output registers), hold -1.3 ps at FF in ``func`` and -14.0 ps at FF in ``shift`` at the partitions' scan inputs, 90 pins over the 320 ps slew limit on the ``scan_en`` tree, and 82.5 ps of clock-pin slew at TT on the scan lockup latch (signoff-1, a37b892).
-- Flat timing across both levels: ``core_clk`` setup -33.8 ps at SS, hold -1.3 ps at FF in ``func`` and -15.5 ps in ``shift``, and ``core_clk`` skew of 124.9 ps across the hierarchy at SS (signoff-1, a37b892).
-- The forwarded clock reaches the capture flops 150.0 ps after its pin at SS in every lane and placement, over the 140 ps limit (signoff-1, a37b892). The capture window itself holds, with setup +694.3 ps and hold +94.9 ps at SS, and +740.1 and +105.8 ps at FF.
-- The transmit-bus nets are not held to M7. At global route of run top-route-4 they ran 21.6 mm on M7, 9.6 mm on M5, 11.5 mm on M3 and 5.0 mm on M2, among other layers.
+- The top is not signed off. Its last misses are a few picoseconds each: setup -6.8 ps at SS on one endpoint behind a lane buffer's read select, 26 pins at up to 325.4 ps against the 320 ps slew limit on that select's buffered nets, and one clock pin at 66.4 ps at TT against 60 ps (signoff-2, 4c84021).
+- Flat timing across both levels misses hold at FF in ``shift`` by 4.6 ps from the lane reset ports to the partitions' reset synchronizers, which the top's own sign-off passes with the partition's timing view (signoff-2, 4c84021).
+- The transmit bus leaves M7 north of the partitions and jogs on M2, M4 and M6 under them, which the design specification shows to cost nothing.
 - The SRAM has only a typical timing view. Its arcs are derated by 10% at all corners, and slack on SRAM paths and the SRAMs' 4 mW each are estimates until a characterised model is available.

@@ -135,6 +135,11 @@ $(TOP)/views/fecrx.lef: $(TOP)/views.stamp
 runs/fecrx_route.png: $(TOP)/final.gds $(TOP_FLOW)/route_image.py
 	$(PYTHON_EXE) $(TOP_FLOW)/route_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
 
+# Picture of the routed top with every logic cell, the partitions' own cells
+# taken from their layout
+runs/fecrx_cells.png: $(TOP)/final.gds $(TOP_FLOW)/cells_image.py $(TOP_FLOW)/picture.py
+	cd $(TOP_FLOW) && $(PYTHON_EXE) cells_image.py $(abspath $<) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(abspath $@)
+
 # Picture of the placed top
 runs/fecrx_place.png: $(TOP)/3_3_placed.odb $(TOP_FLOW)/image.py
 	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP)/reports/placed_boxes.tsv $@
@@ -144,7 +149,7 @@ doc/fecrx_pins.png: $(TOP)/views/fecrx.lef $(TOP)/final.gds $(TOP_FLOW)/pin_imag
 	$(PYTHON_EXE) $(TOP_FLOW)/pin_image.py $(TOP)/views/fecrx.lef $(TOP)/final.def $(TOP_LANE_LEF) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-image top-early top-scan top-cts top-shift top-route top-final top-eco top-views top-route-image top-pin-image
+.PHONY: top-synth top-floorplan top-pdn top-place top-image top-early top-scan top-cts top-shift top-route top-final top-eco top-views top-route-image top-pin-image top-cells-image
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_3_pins.odb
 top-pdn: $(TOP)/2_4_pdn.odb
@@ -159,6 +164,7 @@ top-views: $(TOP)/views/fecrx.lef
 top-route-image: runs/fecrx_route.png
 top-image: runs/fecrx_place.png
 top-pin-image: doc/fecrx_pins.png
+top-cells-image: runs/fecrx_cells.png
 
 # Constraints and taps of the placed top, judged by signoff
 top-early: $(TOP)/3_3_placed.odb
