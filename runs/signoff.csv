@@ -1,18 +1,18 @@
 name,figure,value
 fecrx,bench_codeword_cycles,28
-fecrx,cell_area_um2,6769.22
+fecrx,cell_area_um2,6192.93
 fecrx,core_area_um2,76845
 fecrx,die_area_um2,77527.2
 fecrx,excepted_endpoints,46
 fecrx,exceptions,13
-fecrx,hold_slack_ns,-0.013954
+fecrx,hold_slack_ns,0.006407
 fecrx,max_delays_ns,5.8889
 fecrx,period_ns,0.8889
-fecrx,power_mw,129.777
-fecrx,setup_slack_ns,-0.025614
-fecrx,synth_cells,30044
-fecrx,timed_endpoints,58891
-fecrx,wire_length_um,518629
+fecrx,power_mw,124.262
+fecrx,setup_slack_ns,-0.00676
+fecrx,synth_cells,25762
+fecrx,timed_endpoints,58915
+fecrx,wire_length_um,494899
 fecrx_lane,bench_codeword_cycles,28
 fecrx_lane,cell_area_um2,4173.66
 fecrx_lane,core_area_um2,7051.12

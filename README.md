@@ -6,7 +6,7 @@ The lane partition `fecrx_lane` is hardened once and placed four times under the
 
 ![routed top level: the top's logic cells in blue, each partition's own cells in green, the SRAMs in brown](runs/fecrx_cells.png)
 
-The design is **not signed off**. Run signoff-2 rebuilt the top on the partition of run lane-eco-7, with the flow of commit 4c84021, and ran sign-off at both levels and the project's own checks on the results. The partition `fecrx_lane` gives SIGNOFF PASS with 29 checks passed. The top `fecrx` gives SIGNOFF FAIL with 25 checks passed. Its static IR drop now passes (1.50% against 2.5%), and so do lvs, drc, hold in both modes and the lockup latch's clock. Three items remain open, each a few picoseconds over its limit: setup at SS on one endpoint (-6.8 ps), 26 pins at 325 ps against the 320 ps slew limit on one read select, and one clock pin at 66.4 ps against 60 ps at TT. These are the last violations that a routed-database ECO should fix, and the top's ECO stage does not work yet. The partition was built in a separate working tree before the two levels' scan scripts were merged, and no `make signoff` from a clean checkout has been run on this commit (see runs/runs.rst, signoff-2).
+The design is **not signed off**. Run signoff-2 rebuilt the top on the partition of run lane-eco-7, with the flow of commit 4c84021, and ran sign-off at both levels and the project's own checks on the results. The partition `fecrx_lane` gives SIGNOFF PASS with 29 checks passed. The top `fecrx` gives SIGNOFF OPEN with 26 checks passed. Its static IR drop now passes (1.50% against 2.5%), and so do lvs, drc, hold in both modes and the lockup latch's clock. Three items remain open, each a few picoseconds over its limit: setup at SS on one endpoint (-6.8 ps), 26 pins at 325 ps against the 320 ps slew limit on one read select, and one clock pin at 66.4 ps against 60 ps at TT. These are the last violations that a routed-database ECO should fix, and the top's ECO stage does not work yet. The partition was built in a separate working tree before the two levels' scan scripts were merged, and no `make signoff` from a clean checkout has been run on this commit (see runs/runs.rst, signoff-2).
 
 RTL freeze is declared at commit b2563db: the RTL of both levels is unchanged since then, coverage and mutants pass at both levels, and every later RTL change needs a reason from a report, a review or a failing test, written in its commit. The one change since then puts the decoder link's output and skid registers behind clock gates (commit 233c8ec), for the setup miss from `decN_ready` in sign-off of run signoff-1.
 
@@ -37,7 +37,7 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | forwarded-clock insertion and skew | 140 ps and 35 ps in every placement, at nominal delay | 124.7 ps and 15.3 ps at SS, 82.7 and 14.0 ps at FF, the same in every lane and placement | flat timing on signoff-2, 4c84021 |
 | capture window per lane and placement | inside 170 to 430 ps at SS and FF | setup +682.3 ps and hold +111.6 ps at SS, +735.0 and +113.1 ps at FF, in every lane and placement | flat timing on signoff-2, 4c84021 |
 | SLVT share | at most 35% of cells | 5.8% of 152,380 cells over both routed levels (8,792 SLVT) | own-slvt on signoff-2, 4c84021 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks passed; top: SIGNOFF FAIL, 25 checks passed, failing ir and record on stale rows (both fixed, see the rerun in runs/runs.rst), with slack, clocks and electrical open | lane-eco-7, 78454d7; signoff-2, 4c84021 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks passed; top: SIGNOFF OPEN, 26 checks passed, with slack, clocks and electrical open (the first run failed ir and record on rows that the change had made stale; the rerun with `--record` followed their update) | lane-eco-7, 78454d7; signoff-2, 4c84021 |
 
 ## Layout of the repository
 
