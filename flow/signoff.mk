@@ -68,9 +68,9 @@ own-scan:
 	  $(SIGNOFF_TOP_OUT)/layout/final.v || status=1; \
 	[ $$status -eq 0 ] && echo "own-scan: PASS" || { echo "own-scan: FAIL"; exit 1; }
 
-# Every n-well of the top's GDS, partitions included, reaches a tap. This
-# stands in for sign-off's well check at the top, which does not count the
-# taps inside the partitions' layout.
+# Every n-well of the top's GDS, partitions included, reaches a tap of either
+# tap cell. Sign-off's well check at the top also tells the tap cells apart,
+# and failed while the partitions used TAPCELL_ASAP7_75t_L.
 .PHONY: own-wells
 own-wells:
 	$(PYTHON_EXE) scripts/well_taps.py $(TOP)/final.gds
