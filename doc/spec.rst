@@ -398,6 +398,8 @@ The skew across the hierarchy is read over every register and latch that ``core_
 
 Clock insertion and skew, of ``core_clk`` and of the forwarded clocks, are clock-tree figures read without the 5% OCV derate, which applies to the setup and hold checks, including the capture window's.
 
+The tree builder can leave a register far from its leaf buffer when the register stands apart from its cluster. At the top, every register more than 40 um from its leaf buffer therefore gets a clock buffer of its own beside it, fed from the nearest tree net that arrives 20 to 50 ps before the leaf target, and the leaves are balanced again afterwards. Each scan lockup latch is clocked the same way.
+
 The port budgets leave this much of the cycle inside the block.
 
 .. list-table::
@@ -421,6 +423,8 @@ The port budgets leave this much of the cycle inside the block.
    * - all ports in ``shift``
      - 3.0 ns
      - 6.975 ns
+
+In ``shift`` the reset ports are tester inputs like the others, timed against ``core_clk``, while each partition's own constraints treat ``lane_rst_n`` as asynchronous and give its view no hold arc. The top's flow therefore cannot see the hold of a lane reset at the partition's synchronizer, which flat timing found 4.6 ps short at FF (run signoff-2). Each ``laneN_rst_n`` port buffer is therefore followed by two more BUFx2 cells in the rows under the partition, which add about 20 ps at FF.
 
 The SRAM has a single typical timing view, so its arcs are derated by 10% at all corners in place of the 5% of the characterised cells. Slack on SRAM paths is an estimate until a characterised model is available.
 
@@ -496,6 +500,8 @@ The self-checking top-level testbench is written from the Interface specificatio
      - ``test_mode`` at 1 with lane input driven from ``core_clk``, so every register runs on ``core_clk``; the lanes must lock and relock, and the ring is checked on ``core_clk``
 
 Each run must also pass on the synthesized and on the final netlists. Mutants are run from the first landing whose testbench passes, and coverage from RTL freeze. A mutant that survives is answered with a better test.
+
+The last timing and slew misses of the routed top are fixed by a scripted ECO on its database (``make top-eco``, part of ``make signoff``). It extracts the routed wires with the kit's rules, as sign-off does, and changes only threshold flavours. In ASAP7 a cell's RVT, LVT and SLVT layouts differ only in their threshold implant, so a swap moves no cell and no wire, and only the GDS changes. In ``func`` the ECO moves the driver of each net with a pin over the slew limit at SS one flavour faster, at most twice, and then repairs setup at SS path by path, trying each cell of the worst path and keeping the swap that gains most, until 5 ps are in hand. A swap that takes hold at FF through the cell below 3 ps, or below what it was, is taken back. Hold at FF is then repaired the same way with swaps to slower flavours, in ``func`` and again in ``shift``. Each swap is listed in ``build/fecrx/eco/swaps_MODE.txt``. A miss that needs a new cell, such as a hold buffer, is repaired before routing instead. A routing ECO that rerouted only the touched nets was tried and left 12 to 38 violations after each 40 to 60 minute round, so the flow does not use one.
 
 Sign-off is the installed ``signoff`` command, run on ``fecrx_lane`` and then on ``fecrx``, each with a configuration that includes its locked limits. The project's scripts cover what the command does not measure: a scan-shift simulation through each chain, a four-state simulation in which no control output is unknown after reset, and flat timing of the final netlists across the hierarchy. That flat timing gives the capture report per lane and per placement at SS and FF, the forwarded-clock insertion and skew, the ``core_clk`` insertion and skew across the hierarchy, and the SLVT share (at most 35% of cells). A floorplan check in CI holds the placed design and the flow's settings to the utilization, channel widths, staging column, pin sides, macro orientation, scan chains and routing layers given here.
 

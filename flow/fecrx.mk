@@ -109,18 +109,25 @@ $(TOP)/final.gds: $(TOP)/final.stamp
 	  || { tail -20 $(TOP)/logs/merge.log; exit 1; }
 	grep "^merge:\|ERROR" $(TOP)/logs/merge.log
 
-# Setup and hold repair on the extracted routed top, with the touched nets
-# routed again, then its GDS
-$(eval $(call stage_rule,$(TOP)/eco.stamp,$(TOP)/final.gds $(TOP_CORNERS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/merge.sh,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
+# Timing ECO on the extracted routed top, by threshold swaps that leave every
+# cell and wire in place, then its GDS
+$(eval $(call stage_rule,$(TOP)/eco.stamp,$(TOP)/final.gds $(TOP_CORNERS) $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/merge.sh,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
 $(TOP)/eco.gds: $(TOP)/eco.stamp
-	$(call top_stage,eco,\(eco\|timing\))
+	@mkdir -p $(TOP)/logs
+	for mode in func shift; do \
+	  ECO_MODE=$$mode FECRX_ROOT=$(CURDIR) FECRX_BUILD=$(CURDIR)/$(TOP) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
+	    LANE_LIB=$(abspath $(TOP_LANE_LIB)) LANE_CLOCKS=$(abspath $(TOP_LANE_CLOCKS)) \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP)/logs/eco_$$mode.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/eco_$$mode.log; exit 1; }; \
+	  grep "^\(eco\|timing\):" $(TOP)/logs/eco_$$mode.log; \
+	done
 	$(TOP_FLOW)/merge.sh $(TOP) eco $(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_LANE_GDS)) > $(TOP)/logs/merge_eco.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/merge_eco.log; exit 1; }
 	grep "^merge:\|ERROR" $(TOP)/logs/merge_eco.log
 
 # Hand-off views of the top: a timing model for each corner, each in a
 # session of its own, and the abstract, netlist and parasitics
-$(eval $(call stage_rule,$(TOP)/views.stamp,$(TOP)/final.gds $(TOP_SESSION) $(TOP_FLOW)/func.sdc $(TOP_FLOW)/views.tcl,$(TOP_LANE_VIEWS)))
+$(eval $(call stage_rule,$(TOP)/views.stamp,$(TOP)/eco.gds $(TOP_SESSION) $(TOP_FLOW)/func.sdc $(TOP_FLOW)/views.tcl,$(TOP_LANE_VIEWS)))
 $(TOP)/views/fecrx.lef: $(TOP)/views.stamp
 	@mkdir -p $(TOP)/logs
 	for corner in fast typ slow; do \
@@ -132,12 +139,12 @@ $(TOP)/views/fecrx.lef: $(TOP)/views.stamp
 	done
 
 # Picture of the routed top
-runs/fecrx_route.png: $(TOP)/final.gds $(TOP_FLOW)/route_image.py
+runs/fecrx_route.png: $(TOP)/eco.gds $(TOP_FLOW)/route_image.py
 	$(PYTHON_EXE) $(TOP_FLOW)/route_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
 
 # Picture of the routed top with every logic cell, the partitions' own cells
 # taken from their layout
-runs/fecrx_cells.png: $(TOP)/final.gds $(TOP_FLOW)/cells_image.py $(TOP_FLOW)/picture.py
+runs/fecrx_cells.png: $(TOP)/eco.gds $(TOP_FLOW)/cells_image.py $(TOP_FLOW)/picture.py
 	cd $(TOP_FLOW) && $(PYTHON_EXE) cells_image.py $(abspath $<) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(abspath $@)
 
 # Picture of the placed top
@@ -145,8 +152,8 @@ runs/fecrx_place.png: $(TOP)/3_3_placed.odb $(TOP_FLOW)/image.py
 	$(PYTHON_EXE) $(TOP_FLOW)/image.py $(TOP)/reports/placed_boxes.tsv $@
 
 # Pin plan of the top, from its abstract and the placed partitions and SRAMs
-doc/fecrx_pins.png: $(TOP)/views/fecrx.lef $(TOP)/final.gds $(TOP_FLOW)/pin_image.py
-	$(PYTHON_EXE) $(TOP_FLOW)/pin_image.py $(TOP)/views/fecrx.lef $(TOP)/final.def $(TOP_LANE_LEF) \
+doc/fecrx_pins.png: $(TOP)/views/fecrx.lef $(TOP)/eco.gds $(TOP_FLOW)/pin_image.py
+	$(PYTHON_EXE) $(TOP_FLOW)/pin_image.py $(TOP)/views/fecrx.lef $(TOP)/eco.def $(TOP_LANE_LEF) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $@
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-image top-early top-scan top-cts top-shift top-route top-final top-eco top-views top-route-image top-pin-image top-cells-image

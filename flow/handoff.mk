@@ -8,5 +8,5 @@ RUN ?=
 .PHONY: handoff
 handoff: lane-views top-views $(LANE)/eco.gds
 	$(PYTHON) scripts/handoff.py --run '$(RUN)' --out $(HANDOFF) --lane $(LANE) --top $(TOP) \
-	  --lane-lef $(TOP_LANE_LEF) --lane-gds $(TOP_LANE_GDS) --lane-odb $(LANE)/eco.odb --top-odb $(TOP)/final.odb \
+	  --lane-lef $(TOP_LANE_LEF) --lane-gds $(TOP_LANE_GDS) --lane-odb $(LANE)/eco.odb --top-odb $(TOP)/eco.odb \
 	  --lane-signoff $(SIGNOFF_LANE_OUT) --top-signoff $(SIGNOFF_TOP_OUT)

@@ -73,7 +73,7 @@ own-scan:
 # and failed while the partitions used TAPCELL_ASAP7_75t_L.
 .PHONY: own-wells
 own-wells:
-	$(PYTHON_EXE) scripts/well_taps.py $(TOP)/final.gds
+	$(PYTHON_EXE) scripts/well_taps.py $(TOP)/eco.gds
 
 # Outline, pins and channels of the final databases. The partition's
 # utilization is judged at its floorplan and reported after the ECO.
@@ -82,7 +82,7 @@ own-floorplan:
 	@status=0; \
 	FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE)/eco.odb FLOORPLAN_SIZED_DB=$(LANE)/floorplan.odb \
 	  $(OWN_OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP)/final.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP)/eco.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
 # Every own check runs, and the target fails at the end if one failed
@@ -97,19 +97,23 @@ own-checks:
 
 # Full sign-off from a clean checkout. Each step is a make of its own,
 # because make reads the partition's newest stage and the hashes of its
-# views when it starts. Both signoff runs and the own checks
-# run even when one of them fails, so that a single run shows every miss.
+# views when it starts. The partition's sign-off runs while the top is
+# built. Both sign-off runs and the own checks run even when one of them
+# fails, so that a single run shows every miss. SIGNOFF_FLAGS passes a flag
+# such as --record to both sign-off runs.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@mkdir -p $(OWN)
 	$(MAKE) --no-print-directory lane-eco
 	$(MAKE) --no-print-directory lane-views
-	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory top-views
 	@status=0; \
-	signoff run signoff/fecrx_lane.toml --out $(SIGNOFF_LANE_OUT) -j $(THREADS) > $(OWN)/signoff_lane.log 2>&1 || true; \
+	signoff run signoff/fecrx_lane.toml --out $(SIGNOFF_LANE_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) > $(OWN)/signoff_lane.log 2>&1 & \
+	lane_run=$$!; \
+	$(MAKE) --no-print-directory top-eco top-views || { echo "signoff: the top did not build"; status=1; }; \
+	wait $$lane_run; \
 	tail -1 $(OWN)/signoff_lane.log; grep -q "^SIGNOFF PASS" $(OWN)/signoff_lane.log || status=1; \
-	signoff run signoff/fecrx.toml --out $(SIGNOFF_TOP_OUT) -j $(THREADS) > $(OWN)/signoff_top.log 2>&1 || true; \
+	signoff run signoff/fecrx.toml --out $(SIGNOFF_TOP_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) > $(OWN)/signoff_top.log 2>&1 || true; \
 	tail -1 $(OWN)/signoff_top.log; grep -q "^SIGNOFF PASS" $(OWN)/signoff_top.log || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	[ $$status -eq 0 ] && echo "signoff: PASS at every level" || { echo "signoff: FAIL"; exit 1; }

@@ -28,8 +28,8 @@ def views(args):
          "make lane-views, one corner a session, scan arcs from shift", Path(args.lane_gds), "make lane-eco",
          Path(args.lane_signoff)),
         ("fecrx", Path(args.top) / "views/fecrx.lef", "make top-views", Path(args.top) / "views",
-         "make top-views, one corner a session, func mode", Path(args.top) / "final.gds",
-         "make top-final, partitions merged", Path(args.top_signoff)),
+         "make top-views, one corner a session, func mode", Path(args.top) / "eco.gds",
+         "make top-eco, partitions merged", Path(args.top_signoff)),
     )
     rows = []
     for level, lef, lef_origin, libraries, library_origin, gds, gds_origin, signoff in levels:
@@ -74,7 +74,7 @@ def main():
     parser.add_argument("--lane-lef", default="build/fecrx_lane/fecrx_lane.lef")
     parser.add_argument("--lane-gds", default="build/fecrx_lane/eco.gds")
     parser.add_argument("--lane-odb", default="build/fecrx_lane/eco.odb")
-    parser.add_argument("--top-odb", default="build/fecrx/final.odb")
+    parser.add_argument("--top-odb", default="build/fecrx/eco.odb")
     parser.add_argument("--lane-signoff", default="build/signoff/fecrx_lane")
     parser.add_argument("--top-signoff", default="build/signoff/fecrx")
     args = parser.parse_args()

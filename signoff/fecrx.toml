@@ -10,8 +10,8 @@ lane_views = "build/fecrx_lane"
 
 [files]
 synth = "build/fecrx/synth.v"
-odb = "build/fecrx/final.odb"
-gds = "build/fecrx/final.gds"
+odb = "build/fecrx/eco.odb"
+gds = "build/fecrx/eco.gds"
 
 [[mode]]
 name = "func"

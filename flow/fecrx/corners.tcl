@@ -16,7 +16,7 @@ rename read_liberty_any read_liberty
 suppress_message STA 1111
 
 # fast corner Liberty
-foreach vt {RVT LVT} {
+foreach vt $flavours {
   read_liberty -corner fast $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
   read_liberty -corner fast $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
   read_liberty -corner fast $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz

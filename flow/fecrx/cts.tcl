@@ -433,15 +433,45 @@ puts [format "clocks: ring clock mux fed from %s (%.1f ps slow, target %.1f ps, 
   [$net getName] $arrival $target $behind_mux $removed]
 
 # Give each scan lockup latch a clock buffer of its own beside it, fed from
-# the nearest tree net that arrives with its present clock.
+# the nearest tree net that arrives with its present clock. So does any
+# register more than 40 um from its leaf buffer, fed from the nearest net
+# that arrives between 50 ps before the leaf target and 5 ps after it. The
+# tree builder left u_buffer2.head_half 70 um from its leaf on run
+# signoff-2, at 66.4 ps of clock-pin slew at TT against 60 ps.
+set own_clock {}
 foreach inst [$block getInsts] {
-  if {![string match scan_lockup_* [$inst getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  set present [mean_arrival [get_pins [$inst getName]/CLK] core_clk slow]
+  if {[string match scan_lockup_* [$inst getName]]} {
+    lappend own_clock [get_pins [$inst getName]/CLK] latch
+  }
+}
+set far_reach [ord::microns_to_dbu 40.0]
+set far_count 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] {
+  set clock_pin [sta::sta_to_db_pin $pin]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [cell_centre [$clock_pin getInst]] x y
+  lassign [cell_centre [$driver getInst]] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
+    lappend own_clock $pin far
+    incr far_count
+  }
+}
+puts "clocks: $far_count registers more than 40 um from their leaf buffer"
+set far_taps [tree_taps slow [expr {$leaf_target - 50.0}] [expr {$leaf_target + 5.0}]]
+foreach {pin kind} $own_clock {
+  set clock_pin [sta::sta_to_db_pin $pin]
+  set inst [$clock_pin getInst]
+  set present [mean_arrival $pin core_clk slow]
+  set taps $far_taps
+  if {$kind eq "latch"} {
+    set taps [tree_taps slow [expr {$present - 40.0}] $present]
+  }
   lassign [cell_centre $inst] x y
-  lassign [nearest_tap [tree_taps slow [expr {$present - 40.0}] $present] $x $y] net arrival distance
+  lassign [nearest_tap $taps $x $y] net arrival distance
   $clock_pin disconnect
-  $clock_pin connect [clock_buffer BUFx4_ASAP7_75t_L [$inst getName]_clock $x $y $net]
+  regsub -all {[^A-Za-z0-9]+} [$inst getName] _ name
+  $clock_pin connect [clock_buffer BUFx4_ASAP7_75t_L ${name}_clock $x $y $net]
   puts [format "clocks: %s clocked from %s (%.1f ps slow against %.1f ps), %.1f um away" [$inst getName] \
     [$net getName] $arrival $present [ord::dbu_to_microns [expr {round($distance)}]]]
 }

@@ -1,126 +1,218 @@
 # fecrx timing ECO on the routed top
 
+# Both corners, with the super-low threshold among the flavours
+set flavours {RVT LVT SLVT}
 source $::env(FECRX_ROOT)/flow/fecrx/corners.tcl
 source $root/flow/fecrx/slack.tcl
-read_stage final
-set ::clock_tree_built 1
-read_constraints $root/flow/fecrx/func.sdc
-set_parasitics
-set block [ord::get_db_block]
+
+# The functional session starts from the routed database and extracts it.
+# The shift session takes its result, whose wires are the same.
+set mode $::env(ECO_MODE)
 set eco $build/eco
 file mkdir $eco
+if {$mode eq "func"} {
+  read_stage final
+} else {
+  read_stage eco
+}
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
+set ::clock_tree_built 1
+read_constraints $root/flow/fecrx/$mode.sdc
+set_parasitics
+set block [ord::get_db_block]
 
-# Extract the routed wires and read them at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco/final.spef
+# Extract the routed wires with the kit's rules, as sign-off does
+if {$mode eq "func"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $eco/final.spef
+}
 read_spef -corner slow $eco/final.spef
 read_spef -corner fast $eco/final.spef
-report_slack routed
+report_slack ${mode}_routed
 
-# Record every cell, so that only new and resized cells are legalized
-set placement {}
-foreach inst [$block getInsts] {
-  dict set placement [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
-}
-
-# Free the rows and keep the global route for incremental changes
-remove_fillers
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
-
-# Repair setup with a small margin, then hold at both corners. The ring
-# stage's clock mux stays as it is, as in the earlier stages. Setup repair
-# sizes and swaps cells but adds no buffers, because rebuffering along the
-# saved global route of a routed database stops (RSZ-0074).
-set_dont_touch [get_cells u_ring_stage.u_clock_mux.u_mux]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000 -skip_buffering
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-
-# Legalize the new and resized cells with every other cell locked
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placement $name]} {
-    lappend changed $inst
-  } elseif {[lindex [dict get $placement $name] 1] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } else {
-    $inst setPlacementStatus LOCKED
+# The ECO only swaps a cell for the same cell at another threshold, whose
+# outline, pins and blockages are the same in every flavour. The routed
+# wires therefore stand as they are, no cell moves, and only the GDS changes.
+set flavour_order {R L SL}
+proc flavour_step {inst step} {
+  global flavour_order
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+    return NULL
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placement $name]} {
-    $inst setPlacementStatus [lindex [dict get $placement $name] 0]
+  set index [expr {[lsearch $flavour_order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $flavour_order]} {
+    return NULL
   }
+  [ord::get_db] findMaster $stem[lindex $flavour_order $index]
 }
-check_placement -verbose
-puts "eco: [llength $changed] new or resized cells"
 
-# Reroute every net of a new or resized cell
-set rerouted {}
-foreach inst $changed {
+# Cells that may be swapped one step: standard cells that have that
+# flavour, other than the ring stage's clock mux, which every stage leaves
+# as it is
+proc swappable {inst step} {
+  if {[[$inst getMaster] isBlock] || [$inst getName] eq "u_ring_stage.u_clock_mux.u_mux"} {
+    return 0
+  }
+  expr {[flavour_step $inst $step] ne "NULL"}
+}
+
+set swaps {}
+proc swap {inst step reason} {
+  global swaps
+  set before [[$inst getMaster] getName]
+  $inst swapMaster [flavour_step $inst $step]
+  lappend swaps [list [$inst getName] $before [[$inst getMaster] getName] $reason]
+}
+
+proc swap_back {inst step} {
+  global swaps
+  $inst swapMaster [flavour_step $inst [expr {-$step}]]
+  set swaps [lrange $swaps 0 end-1]
+}
+
+# Worst slack of the paths through a cell's outputs, in ps
+proc slack_through {inst delay corner} {
+  set outputs {}
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
     }
-    dict set rerouted [$net getName] 1
   }
+  set paths [find_timing_paths -through $outputs -path_delay $delay -corner $corner]
+  if {[llength $paths] == 0} {
+    return inf
+  }
+  expr {[[lindex $paths 0] slack] * 1e12}
 }
 
-# A new cell can take the access point of a neighbour's pin whose wire is
-# kept, and the router then stops on that pin (DRT-1231). Route the signal
-# nets of every cell within a micron of a new or resized cell again too.
-set reach [ord::microns_to_dbu 1.0]
-set near_boxes [lmap inst $changed {
-  set box [$inst getBBox]
-  list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
-}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach near $near_boxes {
-    lassign $near x0 y0 x1 y1
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $rerouted [$net getName]]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# Pins over the libraries' slew limit at one corner, read from the
+# checker's report
+proc slew_violators {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner $corner
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins [sta::find_pin $name]
+    }
+  }
+  return $pins
+}
+
+# Repair the worst path of one kind, one swap at a time: try every cell of
+# its data path that can take the step, keep the swap that gains the most,
+# and stop once the path has its margin. A swap that takes the other check
+# of the cell's paths below its floor, or below what it was if that was
+# less, is taken back, and the cell is not tried again.
+proc repair_paths {kind} {
+  global margins
+  lassign [dict get {setup {max slow 1 min fast} hold {min fast -1 max slow}} $kind] delay corner step other_delay other_corner
+  set other [dict get {setup hold hold setup} $kind]
+  set refused {}
+  for {set pass 1} {$pass <= 200} {incr pass} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -path_group core_clk] 0]
+    set slack [expr {[$path slack] * 1e12}]
+    if {$slack >= [dict get $margins $kind]} break
+    set end_pin [$path pin]
+    set endpoint [get_full_name $end_pin]
+
+    # The path's pins run back from its endpoint, and its data path ends at
+    # the launching register's clock pin.
+    set candidates {}
+    foreach pin [[$path path] pins] {
+      if {[get_property $pin is_register_clock]} break
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      if {![dict exists $refused [$inst getName]] && [swappable $inst $step]} {
+        dict set candidates [$inst getName] $inst
       }
-      dict set rerouted [$net getName] 1
     }
-    break
+
+    # Try each, and keep the best
+    set best ""
+    set best_slack $slack
+    dict for {name inst} $candidates {
+      swap $inst $step $kind
+      set trial [expr {[[lindex [find_timing_paths -to $end_pin -path_delay $delay -corner $corner] 0] slack] * 1e12}]
+      swap_back $inst $step
+      if {$trial > $best_slack} {
+        set best $inst
+        set best_slack $trial
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: no swap gains %s on the path to %s at %.1f ps" $kind $endpoint $slack]
+      return
+    }
+    set other_before [slack_through $best $other_delay $other_corner]
+    swap $best $step $kind
+    set other_after [slack_through $best $other_delay $other_corner]
+    if {$other_after < min([dict get $margins $other], $other_before)} {
+      swap_back $best $step
+      dict set refused [$best getName] 1
+      puts [format "eco: %s refused, %s %.1f ps after the swap" [$best getName] $other $other_after]
+      continue
+    }
+    puts [format "eco: %s to %s, %s at %s from %.1f to %.1f ps" [$best getName] [[$best getMaster] getName] \
+      $kind $endpoint $slack $best_slack]
   }
 }
-puts "eco: [dict size $rerouted] nets rerouted"
-global_route -end_incremental -congestion_report_file $eco/congestion.rpt
-detailed_route -output_drc $eco/route_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco: $violations violations after detailed routing"
-if {$violations > 0} {
-  error "eco: $violations violations remain, see $eco/route_drc.rpt"
+
+# Margins that the repairs leave, and that a swap must not take the other
+# check below
+set margins {setup 5.0 hold 3.0}
+
+if {$mode eq "func"} {
+  # Data slew at SS: swap the driver of each net with a pin over the limit
+  # to a faster flavour, twice at most. Case analysis is lifted from
+  # scan_en, since sign-off judges its tree in shift.
+  unset_case_analysis [get_ports scan_en]
+  for {set round 1} {$round <= 2} {incr round} {
+    set drivers {}
+    foreach pin [slew_violators slow] {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [swappable [$driver getInst] 1]} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+    if {[dict size $drivers] == 0} break
+    dict for {name inst} $drivers {
+      swap $inst 1 slew
+    }
+    puts "eco: slew round $round, [dict size $drivers] drivers swapped"
+  }
+  foreach pin [slew_violators slow] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    puts "eco: [get_full_name $pin] stays over the slew limit, driven by [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
+  }
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Setup at SS
+  repair_paths setup
 }
 
-# Fill as in the final stage
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-global_connect
-check_placement -verbose
+# Hold at FF, in both modes
+repair_paths hold
+
+# Every swap, for the record
+set channel [open $eco/swaps_$mode.txt w]
+foreach swap $swaps {
+  puts $channel [join $swap \t]
+}
+close $channel
+puts "eco: [llength $swaps] cells swapped in $mode, listed in $eco/swaps_$mode.txt"
+report_slack $mode
+unset_case_analysis [get_ports scan_en]
+puts "timing: $mode [llength [slew_violators slow]] pins over the slew limit at SS"
+set_case_analysis 0 [get_ports scan_en]
 
 write_db $build/eco.odb
 write_def $build/eco.def
 write_verilog $build/eco.v
 puts "eco: wrote $build/eco.odb, eco.def and eco.v"
-
-# Timing on the new wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco/eco.spef
-read_spef -corner slow $eco/eco.spef
-read_spef -corner fast $eco/eco.spef
-report_slack eco

@@ -15,13 +15,14 @@ echo "merge: technology for KLayout"
   --output "$build/klayout.lyt" \
   --lef-files "$platform/lef/asap7_tech_1x_201209.lef" \
     "$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef" "$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
+    "$platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
     "$platform/lef/fakeram7_64x256.lef" "$lane_lef" \
   --reference-dir "$build" \
   --map-files $(ls "$platform"/*map 2>/dev/null || true)
 
 # The kit ships no SRAM layout, so the SRAMs stay empty boxes. The partition
 # is empty too until its own GDS exists.
-inputs="$platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds"
+inputs="$platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
 export GDS_ALLOW_EMPTY='fakeram.*'
 if [ -f "$lane_gds" ]; then
   inputs="$inputs $lane_gds"

@@ -31,6 +31,20 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 # the buffer one short wire.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set row_y [lowest_row]
+proc lane_buffer {name input loads x} {
+  global block buffer_master row_y
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation $x $row_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $net
+}
 set lane_buffers 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -38,20 +52,20 @@ foreach bterm [$block getBTerms] {
   set port_net [$bterm getNet]
   $port_net setDoNotTouch 0
   set loads [$port_net getITerms]
-  set buffer_name [string map {[ _ ] {}} $name]_buffer
-  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  set stem [string map {[ _ ] {}} $name]
   set pin [$bterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax] - [$buffer_master getWidth]) / 2}]
-  $buffer setLocation $x $row_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${buffer_name}_net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
+  set net [lane_buffer ${stem}_buffer $port_net $loads $x]
   incr lane_buffers
+
+  # Delay each lane reset by two more buffers. The partition's view has no
+  # hold arc on lane_rst_n, which is asynchronous there, while the top's
+  # shift constraints time it as a tester input. Flat timing of run
+  # signoff-2 found its synchronizer 4.6 ps short of hold at FF in shift.
+  if {[string match lane*_rst_n $name]} {
+    set net [lane_buffer ${stem}_delay_1_buffer $net $loads $x]
+    lane_buffer ${stem}_delay_2_buffer $net $loads $x
+  }
 }
 puts "repair: $lane_buffers lane inputs buffered below their partitions"
 

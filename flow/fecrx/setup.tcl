@@ -7,10 +7,14 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # Pin the thread count so that every run repeats exactly.
 set_thread_count 8
 
-# slow corner Liberty
+# slow corner Liberty. The timing ECO may swap a cell to the super-low
+# threshold, so it and the sessions after it read that flavour too.
 source $platform/liberty_suppressions.tcl
 set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT} {
+if {![info exists flavours]} {
+  set flavours {RVT LVT}
+}
+foreach vt $flavours {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz

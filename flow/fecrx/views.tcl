@@ -10,10 +10,11 @@ proc read_liberty {path} {
   global corner process
   read_liberty_slow [string map [list _SS_ _${process}_ _slow.lib _$corner.lib] $path]
 }
+set flavours {RVT LVT SLVT}
 source $::env(FECRX_ROOT)/flow/fecrx/setup.tcl
 rename read_liberty {}
 rename read_liberty_slow read_liberty
-read_stage final
+read_stage eco
 
 # Take the driving cells out of a copy of the functional SDC, because
 # write_timing_model adds the clock port's driver to every arc

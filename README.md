@@ -6,7 +6,7 @@ The lane partition `fecrx_lane` is hardened once and placed four times under the
 
 ![routed top level: the top's logic cells in blue, each partition's own cells in green, the SRAMs in brown](runs/fecrx_cells.png)
 
-The design is **not signed off**. Run signoff-2 rebuilt the top on the partition of run lane-eco-7, with the flow of commit 4c84021, and ran sign-off at both levels and the project's own checks on the results. The partition `fecrx_lane` gives SIGNOFF PASS with 29 checks passed. The top `fecrx` gives SIGNOFF OPEN with 26 checks passed. Its static IR drop now passes (1.50% against 2.5%), and so do lvs, drc, hold in both modes and the lockup latch's clock. Three items remain open, each a few picoseconds over its limit: setup at SS on one endpoint (-6.8 ps), 26 pins at 325 ps against the 320 ps slew limit on one read select, and one clock pin at 66.4 ps against 60 ps at TT. These are the last violations that a routed-database ECO should fix, and the top's ECO stage does not work yet. The partition was built in a separate working tree before the two levels' scan scripts were merged, and no `make signoff` from a clean checkout has been run on this commit (see runs/runs.rst, signoff-2).
+The design is **not signed off**. Run signoff-2 rebuilt the top on the partition of run lane-eco-7, with the flow of commit 4c84021, and ran sign-off at both levels and the project's own checks on the results. The partition `fecrx_lane` gives SIGNOFF PASS with 29 checks passed. The top `fecrx` gives SIGNOFF OPEN with 26 checks passed. Its static IR drop now passes (1.50% against 2.5%), and so do lvs, drc, hold in both modes and the lockup latch's clock. Three items remain open, each a few picoseconds over its limit: setup at SS on one endpoint (-6.8 ps), 26 pins at 325 ps against the 320 ps slew limit on one read select, and one clock pin at 66.4 ps against 60 ps at TT. The timing ECO on the routed top now works by threshold swaps, and on the database of signoff-2 (run top-eco-1) it cleared the setup and slew misses with three swaps. The clock pin needs a change to the clock tree stage, and that change and a lane reset delay for flat hold have not yet been through a full top build. The partition was built in a separate working tree before the two levels' scan scripts were merged, and no `make signoff` from a clean checkout has been run on this commit (see runs/runs.rst, signoff-2).
 
 RTL freeze is declared at commit b2563db: the RTL of both levels is unchanged since then, coverage and mutants pass at both levels, and every later RTL change needs a reason from a report, a review or a failing test, written in its commit. The one change since then puts the decoder link's output and skid registers behind clock gates (commit 233c8ec), for the setup miss from `decN_ready` in sign-off of run signoff-1.
 
@@ -66,14 +66,14 @@ You need the installed tools: OpenROAD-flow-scripts with the ASAP7 platform, Ope
 | `make lane-views` | the partition's abstract and one Liberty view a corner, each corner in a session of its own, from its newest database |
 | `make lane-model` | copies the partition's abstract and Liberty views from the build to `views/fecrx_lane`, which signoff compares with the build |
 | `make top-final` | the top from synthesis through routing, its final database and its GDS (run `make lane-views` first) |
-| `make top-eco` | the scripted timing ECO on the routed top, which does not complete yet and is not part of `make signoff` |
+| `make top-eco` | the timing ECO on the routed top, by threshold swaps that move no cell or wire, and its GDS; part of `make signoff` |
 | `make top-views` | the top's abstract, netlist, parasitics and one Liberty view a corner |
 | `make top-pin-image` | the picture of the top's pin plan in the integration notes |
 | `make top-cells-image` | the picture above: every logic cell of the routed top and of each placed partition, from the merged GDS |
 | `make unit-cost` | the cells, flops and area of each unit at both levels, from a hierarchical synthesis, as the specification gives them |
 | `make xcheck` | the four-state simulation in which no control output may be unknown after reset |
 | `make own-checks` | the project's own checks: the four-state simulation, scan shift through every chain, flat timing with the capture report, the SLVT share, the floorplan check and the well taps of the top's GDS |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on `fecrx_lane` and `fecrx` and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, the top's timing ECO, then `signoff run` on `fecrx_lane` (beside the top's build) and `fecrx`, and the own checks; `SIGNOFF_FLAGS=--record` records the figures |
 | `make capture-report RUN=NAME` | the capture report of each lane and placement at SS and FF from flat timing, as a document in `doc/` |
 | `make handoff RUN=NAME` | every hand-off view of both levels in `build/handoff`, with a manifest of hashes, run and commit |
 
@@ -83,7 +83,7 @@ Build results go to `build/`, which you can make a link to a cache folder.
 
 The open items of both levels stand in `signoff/pending`, each with its figure. The main ones are these:
 
-- The top's last violations, each a few picoseconds over: setup -6.8 ps at SS on one endpoint behind a lane buffer's read select, 26 pins at up to 325.4 ps against the 320 ps slew limit on that select's two buffered nets, one clock pin at 66.4 ps at TT against 60 ps, and, in flat timing only, hold -4.6 ps at FF in shift from the lane reset ports. The timing ECO on the routed top, which should fix them, is not yet a working stage of `make signoff`.
+- The top's last violations of signoff-2: setup -6.8 ps at SS on one endpoint behind a lane buffer's read select, 26 pins at up to 325.4 ps against the 320 ps slew limit on that select's two buffered nets, one clock pin at 66.4 ps at TT against 60 ps, and, in flat timing only, hold -4.6 ps at FF in shift from the lane reset ports. The ECO of run top-eco-1 clears the first two on that database; the other two are addressed in the clock tree stage and the port buffers, which have not been through a full top build yet.
 - No `make signoff` from a clean checkout has been run since the partition, the scan scripts and the top's flow changed. The partition of run lane-eco-7 was built in a separate working tree before the merge of the scan scripts. Main's scan stitching gives an identical DEF on its placement, but main's stage stamps differ, so a clean run rebuilds it.
 - The top's synthesized size is 25,774 cells against the plan's first estimate of 17,000, because of the lane buffers' staging and read queue and the two 528-bit transmit rows. The specification gives each unit's measured size (`make unit-cost`).
 - The transmit bus leaves M7 north of the partitions and jogs on M2, M4 and M6 under them. The specification shows from the routed top and its timing that this costs nothing, since the global router can hold only all signal nets or all clock nets to a layer range.
