@@ -316,7 +316,7 @@ Hand-off views
    * - GDS
      - ``fecrx_lane.gds``
      - ``fecrx.gds``, with the four partitions merged
-     - ``make lane-eco`` and ``make top-final``
+     - ``make lane-eco`` and ``make top-eco``, the top's timing ECO on its routed database
    * - LEF abstract
      - ``fecrx_lane.lef``, the one that the top was built with
      - ``fecrx.lef``

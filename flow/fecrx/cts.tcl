@@ -198,7 +198,8 @@ set lane_pins [get_pins u_lane*/core_clk]
 # leaves, so the registers behind a gate come as late as the gate's own
 # subtree is deep, and the leaf balancing below would then delay every free
 # leaf to match. Feed each gate instead from the tree net that arrives
-# earlier by its lateness, nearest to the gate.
+# earlier by its lateness, nearest to the gate, as long as that net is within
+# 60 um. A farther net adds a wire as slow as the lateness that it removes.
 set gated {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -222,6 +223,7 @@ set free_pins [lmap pin $core_registers {
 }]
 set free_mean [mean_arrival $free_pins core_clk slow]
 set taps [tree_taps slow 0.0 1e9 0]
+set tap_reach [ord::microns_to_dbu 60.0]
 set moved 0
 set left_nets {}
 dict for {inst pins} $gated {
@@ -239,6 +241,11 @@ dict for {inst pins} $gated {
   }
   lassign [cell_centre $inst] x y
   lassign [nearest_tap $window $x $y] net arrival distance
+  if {$distance > $tap_reach} {
+    puts [format "clocks: nearest tree net near %.1f ps for %s is %.1f um away, left as built" $target [$inst getName] \
+      [ord::dbu_to_microns [expr {round($distance)}]]]
+    continue
+  }
   dict set left_nets [[$clock_pin getNet] getName] 1
   $clock_pin disconnect
   $clock_pin connect $net
