@@ -76,6 +76,8 @@ You need the installed tools: OpenROAD-flow-scripts with the ASAP7 platform, Ope
 | `make signoff` | every level from a clean checkout to GDS, the top's timing ECO, then `signoff run` on `fecrx_lane` (beside the top's build) and `fecrx`, and the own checks; `SIGNOFF_FLAGS=--record` records the figures |
 | `make capture-report RUN=NAME` | the capture report of each lane and placement at SS and FF from flat timing, as a document in `doc/` |
 | `make handoff RUN=NAME` | every hand-off view of both levels in `build/handoff`, with a manifest of hashes, run and commit |
+| `make release` | `signoff run --release` on both levels side by side, on the results of `make signoff` |
+| `make release-notes VERSION=V` | the release notes in `doc/release_notes.rst`, from the hand-off manifest and the two release runs |
 
 Build results go to `build/`, which you can make a link to a cache folder.
 
