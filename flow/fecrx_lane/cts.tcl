@@ -247,7 +247,10 @@ set gate_master ICGx8DC_ASAP7_75t_SL
 set entry_leaf_size 24
 set entry_leaf_master BUFx16f_ASAP7_75t_SL
 set gate_index 0
-foreach gate [lsort $gates] {
+# Take the gates in the order of their names. Sorting the handles would
+# order them by address, which changes from run to run.
+foreach name [lsort -dictionary [lmap gate $gates {$gate getName}]] {
+  set gate [$block findInst $name]
   set gated [[$gate findITerm GCLK] getNet]
   set gate_sinks [strip_buffers $gated]
   $gate swapMaster [$db findMaster $gate_master]
