@@ -36,3 +36,9 @@ echo "merge: writing $build/$stage.gds"
 klayout -zz -rd design_name=fecrx -rd in_def="$build/$stage.def" -rd in_files="$inputs" \
   -rd seal_file="" -rd out_file="$build/$stage.gds" -rd tech_file="$build/klayout.lyt" \
   -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"
+
+# KLayout reads a DEF path with the extensions of its end points alone, so a
+# short flush stub at a wire's end loses the half width that the database
+# keeps beyond the point before it (15 such ends failed sign-off's lvs item
+# on the GDS of run signoff-3). Split those stubs into paths of their own.
+"${PYTHON_EXE:-python3}" "$(dirname "$0")/gds_paths.py" "$build/$stage.gds" fecrx
