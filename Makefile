@@ -163,13 +163,14 @@ define lane_gds
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(LANE)/gds/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/logs/gds_$(1).log 2>&1 || { tail -20 $(LANE)/logs/gds_$(1).log; exit 1; }
 	! grep -i "error" $(LANE)/logs/gds_$(1).log
+	$(PYTHON_EXE) flow/gds_paths.py $@ fecrx_lane
 	ls -l $@
 endef
-$(eval $(call stage_rule,$(LANE)/gds.stamp,$(LANE)/final.odb))
+$(eval $(call stage_rule,$(LANE)/gds.stamp,$(LANE)/final.odb flow/gds_paths.py))
 $(LANE)/final.gds: $(LANE)/gds.stamp
 	$(call lane_gds,final)
 
-$(eval $(call stage_rule,$(LANE)/eco_gds.stamp,$(LANE)/eco.odb))
+$(eval $(call stage_rule,$(LANE)/eco_gds.stamp,$(LANE)/eco.odb flow/gds_paths.py))
 $(LANE)/eco.gds: $(LANE)/eco_gds.stamp
 	$(call lane_gds,eco)
 

@@ -102,7 +102,7 @@ $(TOP)/5_2_route.odb: $(TOP)/droute.stamp
 # Filler, the final database and the merged GDS. The partition's GDS is
 # merged when it exists, and its cell stays an empty box otherwise.
 TOP_LANE_GDS ?= $(LANE)/eco.gds
-$(eval $(call stage_rule,$(TOP)/final.stamp,$(TOP)/5_2_route.odb $(TOP_SESSION) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/merge.sh $(TOP_FLOW)/gds_paths.py,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
+$(eval $(call stage_rule,$(TOP)/final.stamp,$(TOP)/5_2_route.odb $(TOP_SESSION) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/merge.sh flow/gds_paths.py,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
 $(TOP)/final.gds: $(TOP)/final.stamp
 	$(call top_stage,final,final)
 	$(TOP_FLOW)/merge.sh $(TOP) final $(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_LANE_GDS)) > $(TOP)/logs/merge.log 2>&1 \
@@ -111,7 +111,7 @@ $(TOP)/final.gds: $(TOP)/final.stamp
 
 # Timing ECO on the extracted routed top, by threshold swaps that leave every
 # cell and wire in place, then its GDS
-$(eval $(call stage_rule,$(TOP)/eco.stamp,$(TOP)/final.gds $(TOP_CORNERS) $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/merge.sh $(TOP_FLOW)/gds_paths.py,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
+$(eval $(call stage_rule,$(TOP)/eco.stamp,$(TOP)/final.gds $(TOP_CORNERS) $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/merge.sh flow/gds_paths.py,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
 $(TOP)/eco.gds: $(TOP)/eco.stamp
 	@mkdir -p $(TOP)/logs
 	for mode in func shift; do \

@@ -41,4 +41,4 @@ klayout -zz -rd design_name=fecrx -rd in_def="$build/$stage.def" -rd in_files="$
 # short flush stub at a wire's end loses the half width that the database
 # keeps beyond the point before it (15 such ends failed sign-off's lvs item
 # on the GDS of run signoff-3). Split those stubs into paths of their own.
-"${PYTHON_EXE:-python3}" "$(dirname "$0")/gds_paths.py" "$build/$stage.gds" fecrx
+"${PYTHON_EXE:-python3}" "$(dirname "$0")/../gds_paths.py" "$build/$stage.gds" fecrx
