@@ -114,7 +114,7 @@ $(TOP)/final.gds: $(TOP)/final.stamp
 $(eval $(call stage_rule,$(TOP)/eco.stamp,$(TOP)/final.gds $(TOP_CORNERS) $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/merge.sh flow/gds_paths.py,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
 $(TOP)/eco.gds: $(TOP)/eco.stamp
 	@mkdir -p $(TOP)/logs
-	for mode in func shift; do \
+	for mode in extract func shift; do \
 	  ECO_MODE=$$mode FECRX_ROOT=$(CURDIR) FECRX_BUILD=$(CURDIR)/$(TOP) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
 	    LANE_LIB=$(abspath $(TOP_LANE_LIB)) LANE_CLOCKS=$(abspath $(TOP_LANE_CLOCKS)) \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP)/logs/eco_$$mode.log 2>&1 \

@@ -5,16 +5,32 @@ set flavours {RVT LVT SLVT}
 source $::env(FECRX_ROOT)/flow/fecrx/corners.tcl
 source $root/flow/fecrx/slack.tcl
 
-# The functional session starts from the routed database and extracts it.
-# The shift session takes its result, whose wires are the same.
+# The extraction and the functional session start from the routed
+# database, and the shift session takes the functional session's result,
+# whose wires are the same.
 set mode $::env(ECO_MODE)
 set eco $build/eco
 file mkdir $eco
-if {$mode eq "func"} {
-  read_stage final
-} else {
+if {$mode eq "shift"} {
   read_stage eco
+} else {
+  read_stage final
 }
+
+# Extract the routed wires with the kit's rules, as sign-off does, in a
+# session of its own that writes no database. Extraction encodes the wires
+# again, joining their segments into long paths, and a database written
+# after it failed sign-off's routing check with thousands of corner-spacing
+# and minimum-area violations (run signoff-3).
+if {$mode eq "extract"} {
+  set_parasitics
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $eco/final.spef
+  puts "eco: wrote $eco/final.spef"
+  exit
+}
+
 if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
   read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 }
@@ -22,13 +38,6 @@ set ::clock_tree_built 1
 read_constraints $root/flow/fecrx/$mode.sdc
 set_parasitics
 set block [ord::get_db_block]
-
-# Extract the routed wires with the kit's rules, as sign-off does
-if {$mode eq "func"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $eco/final.spef
-}
 read_spef -corner slow $eco/final.spef
 read_spef -corner fast $eco/final.spef
 report_slack ${mode}_routed

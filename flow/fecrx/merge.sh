@@ -38,7 +38,8 @@ klayout -zz -rd design_name=fecrx -rd in_def="$build/$stage.def" -rd in_files="$
   -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"
 
 # KLayout reads a DEF path with the extensions of its end points alone, so a
-# short flush stub at a wire's end loses the half width that the database
-# keeps beyond the point before it (15 such ends failed sign-off's lvs item
-# on the GDS of run signoff-3). Split those stubs into paths of their own.
+# short flush stub at the end of a joined path loses the half width that the
+# database keeps beyond the point before it. On run signoff-3, whose ECO
+# database held joined paths, 15 such ends failed sign-off's lvs item. Split
+# those stubs into paths of their own.
 "${PYTHON_EXE:-python3}" "$(dirname "$0")/../gds_paths.py" "$build/$stage.gds" fecrx
