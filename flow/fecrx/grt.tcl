@@ -54,27 +54,32 @@ set_case_analysis 0 [get_ports scan_en]
 # The extracted wires cost the top's worst paths another 20 ps against this
 # estimate, so setup is repaired with that margin.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10000
-# This estimate puts the partition pins about 40 ps later than extraction
-# does (273 against 226 ps at SS on run top-route-4), so hold from the
-# partitions' outputs reads that much better than it is. The registers that
-# those paths reach get 40 ps more hold uncertainty for the repair.
+# Hold from the partitions' outputs reads better here than it is, for two
+# reasons. This estimate puts the partition pins about 40 ps later than
+# extraction does (273 against 226 ps at SS on run top-route-4). And the
+# partition's timing view gives each output the clock-to-output of the
+# latest internal clock path, so a register early in the partition's tree
+# launches sooner than the view says. Flat timing of run signoff-3 found
+# u_lane2/word_class[5] to u_buffer2.even_word[205] at -12.6 ps at SS, where
+# the top's timing with the view gave +43.9 ps. The registers that those
+# paths reach get 60 ps more hold uncertainty for the repair.
 set lane_outputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"]
 set lane_captures {}
 foreach path [find_timing_paths -through $lane_outputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
   set cell [get_cells -quiet -of_objects [$path pin]]
-  if {[llength $cell] == 1 && [$path slack] < 100e-12} {
+  if {[llength $cell] == 1 && [$path slack] < 120e-12} {
     dict set lane_captures [get_full_name $cell] $cell
   }
 }
 set capture_clocks [get_pins -of_objects [dict values $lane_captures] -filter "name == CLK"]
-puts "timing: [llength $capture_clocks] registers behind the partitions get 40 ps more hold uncertainty"
+puts "timing: [llength $capture_clocks] registers behind the partitions get 60 ps more hold uncertainty"
 
 # The extra uncertainty is meant for the data inputs alone, so the scan
 # inputs of those registers are left out of that repair and repaired with
 # the others after it.
 set_disable_timing -from CLK -to SI [dict values $lane_captures]
-set_clock_uncertainty -hold 50 $capture_clocks
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+set_clock_uncertainty -hold 70 $capture_clocks
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_clock_uncertainty -hold 10 $capture_clocks
 unset_disable_timing -from CLK -to SI [dict values $lane_captures]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
