@@ -116,11 +116,11 @@ The static drop limit is 3% of the supply on each rail for the whole block. It i
    * - ``fecrx_lane``
      - 0.5%
      - 0.28% at 11.1 mW
-     - lane-eco-7, 78454d7
+     - signoff-4, 09cb5ea
    * - ``fecrx``
      - 2.5%
-     - ``VDD`` 1.40%, ``VSS`` 1.50% at the partition pins, at 124.3 mW
-     - signoff-2, 4c84021
+     - ``VDD`` 1.40%, ``VSS`` 1.51% at the partition pins, at 125.4 mW
+     - signoff-4, 09cb5ea
 
 Clocks
 ------
@@ -156,12 +156,12 @@ The lane clocks are asynchronous to ``core_clk``, to ``ring_clk`` and to each ot
      - run, commit
    * - ``core_clk`` insertion and skew across the hierarchy, over every register and latch
      - 600 and 100 ps
-     - 403.8 and 49.4 ps at SS, 253.8 and 49.5 ps at FF in ``func``; 411.3 and 66.3 ps at SS in ``shift``
-     - signoff-2, 4c84021
+     - 407.3 and 56.6 ps at SS, 255.2 and 56.9 ps at FF in ``func``; 414.8 and 78.2 ps at SS in ``shift``
+     - signoff-4, 09cb5ea
    * - forwarded-clock insertion and skew, every lane and placement
      - 140 and 35 ps
-     - 124.7 and 15.3 ps at SS, 82.7 and 14.0 ps at FF
-     - signoff-2, 4c84021
+     - 123.5 and 13.9 ps at SS, 81.3 and 12.5 ps at FF
+     - signoff-4, 09cb5ea
 
 Resets
 ------
@@ -201,15 +201,15 @@ The block has 20 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. To enter t
    * - 4N
      - lane N's ``laneN_fclk`` registers
      - 1,976
-     - lane-eco-7
+     - signoff-4
    * - 4N+1 to 4N+3
      - lane N's core registers
      - 1,119, 1,120 and 1,120
-     - lane-eco-7
+     - signoff-4
    * - 16 to 19
      - the top's registers
      - 2,514, 2,477, 2,477 and 2,477, with one lockup latch in chain 16 ahead of the ring stage
-     - signoff-2
+     - signoff-4
 
 Timing constraints
 ------------------
@@ -349,7 +349,8 @@ Known limits
 
 Every open item stands in the pending list of the sign-off configuration and in the README, each with its figure.
 
-- The top is not signed off. Its last misses are a few picoseconds each: setup -6.8 ps at SS on one endpoint behind a lane buffer's read select, 26 pins at up to 325.4 ps against the 320 ps slew limit on that select's buffered nets, and one clock pin at 66.4 ps at TT against 60 ps (signoff-2, 4c84021).
-- Flat timing across both levels misses hold at FF in ``shift`` by 4.6 ps from the lane reset ports to the partitions' reset synchronizers, which the top's own sign-off passes with the partition's timing view (signoff-2, 4c84021).
+- The top is not signed off. One pin on the ``test_mode`` net, at the ring stage's clock mux, is at 323.2 ps against the 320 ps slew limit, since its driver stands 230 um away (signoff-4, 09cb5ea). ``test_mode`` is held for a whole test, so the slow edge has no timing effect, but sign-off counts it.
+- Flat timing across both levels misses hold at FF in ``shift`` by 6.1 ps from the lane data ports into the partitions' capture registers, which take ``core_clk`` through the lane clock mux 37 ps after the block's mean arrival (signoff-4, 09cb5ea). The paths meet hold once the lane inputs change at least 6.1 ps after that mean arrival, which is 6.1 ps later than the shift constraints assume.
+- The partition's timing model gives each output the clock-to-output of the latest internal clock path (206.7 ps of the 166.9 to 206.7 ps at SS), so hold on a path from a partition output reads up to about 40 ps better with the model than it is. The top's flow repairs those paths with 60 ps of extra hold uncertainty, and only flat timing of both levels' netlists shows their true hold slack.
 - The transmit bus leaves M7 north of the partitions and jogs on M2, M4 and M6 under them, which the design specification shows to cost nothing.
 - The SRAM has only a typical timing view. Its arcs are derated by 10% at all corners, and slack on SRAM paths and the SRAMs' 4 mW each are estimates until a characterised model is available.

@@ -1,29 +1,29 @@
 name,figure,value
 fecrx,bench_codeword_cycles,28
-fecrx,cell_area_um2,6192.93
+fecrx,cell_area_um2,6348.61
 fecrx,core_area_um2,76845
 fecrx,die_area_um2,77527.2
 fecrx,excepted_endpoints,46
 fecrx,exceptions,13
-fecrx,hold_slack_ns,0.006407
+fecrx,hold_slack_ns,0.004784
 fecrx,max_delays_ns,5.8889
 fecrx,period_ns,0.8889
-fecrx,power_mw,124.262
-fecrx,setup_slack_ns,-0.00676
+fecrx,power_mw,125.352
+fecrx,setup_slack_ns,0.006258
 fecrx,synth_cells,25762
 fecrx,timed_endpoints,58915
-fecrx,wire_length_um,494899
+fecrx,wire_length_um,502069
 fecrx_lane,bench_codeword_cycles,28
-fecrx_lane,cell_area_um2,4173.66
+fecrx_lane,cell_area_um2,4174.6
 fecrx_lane,core_area_um2,7051.12
 fecrx_lane,die_area_um2,7502.4
 fecrx_lane,excepted_endpoints,810
 fecrx_lane,exceptions,13
-fecrx_lane,hold_slack_ns,0.008206
+fecrx_lane,hold_slack_ns,0.008612
 fecrx_lane,max_delays_ns,3.8889
 fecrx_lane,period_ns,0.8889
-fecrx_lane,power_mw,11.0763
-fecrx_lane,setup_slack_ns,0.035861
+fecrx_lane,power_mw,11.0739
+fecrx_lane,setup_slack_ns,0.035414
 fecrx_lane,synth_cells,25748
 fecrx_lane,timed_endpoints,27260
-fecrx_lane,wire_length_um,147701
+fecrx_lane,wire_length_um,147406
