@@ -17,6 +17,7 @@ handoff: lane-views top-views $(LANE)/eco.gds
 RELEASE_LANE_OUT := build/signoff/release_fecrx_lane
 RELEASE_TOP_OUT := build/signoff/release_fecrx
 VERSION ?=
+BUILT_AT ?=
 .PHONY: release release-notes
 release:
 	@mkdir -p $(OWN)
@@ -29,5 +30,5 @@ release:
 	exit $$status
 
 release-notes:
-	$(PYTHON) scripts/release_notes.py --version '$(VERSION)' --manifest $(HANDOFF)/MANIFEST \
+	$(PYTHON) scripts/release_notes.py --version '$(VERSION)' --built-at '$(BUILT_AT)' --manifest $(HANDOFF)/MANIFEST \
 	  --lane-release $(RELEASE_LANE_OUT) --top-release $(RELEASE_TOP_OUT) --out doc/release_notes.rst

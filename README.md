@@ -6,7 +6,7 @@ The lane partition `fecrx_lane` is hardened once and placed four times under the
 
 ![routed top level: the top's logic cells in blue, each partition's own cells in green, the SRAMs in brown](runs/fecrx_cells.png)
 
-The design is **not signed off** at the top. Run signoff-4 built both levels with the flow of commit 09cb5ea: the partition from a clean clone through `make lane-eco` and `make lane-views`, whose views were then committed, and the top through `make signoff`, whose sign-off steps were then run one by one (see runs/runs.rst, signoff-4). The partition `fecrx_lane` gives SIGNOFF PASS, and SIGNOFF PASS again with `--release` (29 checks passed). The top `fecrx` gives SIGNOFF OPEN with 28 checks passed. Its one open check is electrical: one pin on the `test_mode` net, at the ring stage's clock mux, is at 323.2 ps against the 320 ps slew limit, because its driver stands 230 um away, and the routed-database ECO, which only swaps threshold flavours, cannot shorten the wire. The project's own checks pass except flat timing, which misses hold at FF in scan shift by 6.1 ps from the lane data ports into the partitions' capture registers. Release 1.0 is made from run signoff-4 with these two items open (doc/release_notes.rst).
+The design is **not signed off** at the top. Run signoff-4 built both levels with the flow of commit 09cb5ea: the partition from a clean clone through `make lane-eco` and `make lane-views`, whose views were then committed, and the top through `make signoff`, whose sign-off steps were then run one by one (see runs/runs.rst, signoff-4). The partition `fecrx_lane` gives SIGNOFF PASS, and SIGNOFF PASS again with `--release` (29 checks passed). The top `fecrx` gives SIGNOFF OPEN with 28 checks passed. Its one open check is electrical: one pin on the `test_mode` net, at the ring stage's clock mux, is at 323.2 ps against the 320 ps slew limit, because its driver stands 230 um away, and the routed-database ECO, which only swaps threshold flavours, cannot shorten the wire. The project's own checks pass except flat timing, which misses hold at FF in scan shift by 6.1 ps from the lane data ports into the partitions' capture registers. Release 1.0 is made from run signoff-4, built with the flow of commit 09cb5ea, with these two items open. Its release runs give `SIGNOFF PASS fecrx_lane: 29 passed` and `SIGNOFF FAIL fecrx (not signed off): 29 passed; failed: electrical`, since the release bars fail any open item, and its views, checksums and open items are listed in doc/release_notes.rst.
 
 RTL freeze is declared at commit b2563db: the RTL of both levels is unchanged since then, coverage and mutants pass at both levels, and every later RTL change needs a reason from a report, a review or a failing test, written in its commit. The one change since then puts the decoder link's output and skid registers behind clock gates (commit 233c8ec), for the setup miss from `decN_ready` in sign-off of run signoff-1.
 
@@ -37,7 +37,7 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | forwarded-clock insertion and skew | 140 ps and 35 ps in every placement, at nominal delay | 123.5 ps and 13.9 ps at SS, 81.3 and 12.5 ps at FF, the same in every lane and placement | flat timing on signoff-4, 09cb5ea |
 | capture window per lane and placement | inside 170 to 430 ps at SS and FF | setup +682.5 ps and hold +117.7 ps at SS, +734.2 and +112.5 ps at FF, in every lane and placement | flat timing on signoff-4, 09cb5ea |
 | SLVT share | at most 35% of cells | 5.7% of 154,086 cells over both routed levels (8,793 SLVT) | own-slvt on signoff-4, 09cb5ea |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks in the clone, 29 with `--release` in the project, lock and record included); top: SIGNOFF OPEN, 28 checks passed, electrical open | signoff-4, 09cb5ea |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks in the clone, 29 with `--release` in the project, lock and record included); top: SIGNOFF OPEN, 28 checks passed, electrical open, and SIGNOFF FAIL on that item with `--release` | signoff-4, 09cb5ea |
 
 ## Layout of the repository
 
@@ -52,7 +52,7 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | `signoff/` | sign-off configuration of each level, the locked limits and the open items (`signoff/pending`) |
 | `views/` | the partition's committed abstract and timing models |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface specification, design review, integration notes and capture report |
+| `doc/` | specification, interface specification, design review, integration notes, capture report and release notes |
 | `runs/` | run table, run records and layout pictures |
 
 ## Building
@@ -77,7 +77,7 @@ You need the installed tools: OpenROAD-flow-scripts with the ASAP7 platform, Ope
 | `make capture-report RUN=NAME` | the capture report of each lane and placement at SS and FF from flat timing, as a document in `doc/` |
 | `make handoff RUN=NAME` | every hand-off view of both levels in `build/handoff`, with a manifest of hashes, run and commit |
 | `make release` | `signoff run --release` on both levels side by side, on the results of `make signoff` |
-| `make release-notes VERSION=V` | the release notes in `doc/release_notes.rst`, from the hand-off manifest and the two release runs |
+| `make release-notes VERSION=V BUILT_AT=COMMIT` | the release notes in `doc/release_notes.rst`, from the hand-off manifest and the two release runs |
 
 Build results go to `build/`, which you can make a link to a cache folder.
 
