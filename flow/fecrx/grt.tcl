@@ -45,12 +45,22 @@ global_route -start_incremental
 
 # Extracted wires run up to a fifth slower than the global route's estimate,
 # so slew is repaired with that much in hand. Case analysis is lifted from
-# scan_en for this, as in the placement repair, or its tree keeps the wires
-# that routing lengthened. test_mode keeps it, since it also selects the
-# ring stage's clock mux, which repair must leave as it is.
-unset_case_analysis [get_ports scan_en]
+# scan_en and test_mode for this, as in the placement repair, or their trees
+# keep the wires that routing lengthened. Run signoff-4 kept it on test_mode
+# and ended 3.2 ps over the slew limit at the ring stage's clock mux, 230 um
+# from its driver. The mux's dont_touch also bars a buffer ahead of its
+# select pin (RSZ-3006), so it is lifted for the slew repair alone, and the
+# stage stops if the repair changed the mux.
+set ring_mux [get_cells u_ring_stage.u_clock_mux.u_mux]
+set ring_mux_master [get_property $ring_mux ref_name]
+unset_dont_touch $ring_mux
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_dont_touch $ring_mux
+if {[get_property $ring_mux ref_name] ne $ring_mux_master} {
+  error "repair changed the ring stage's clock mux to [get_property $ring_mux ref_name]"
+}
 # The extracted wires cost the top's worst paths another 20 ps against this
 # estimate, so setup is repaired with that margin.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10000
