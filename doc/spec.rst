@@ -426,6 +426,8 @@ The port budgets leave this much of the cycle inside the block.
 
 In ``shift`` the reset ports are tester inputs like the others, timed against ``core_clk``, while each partition's own constraints treat ``lane_rst_n`` as asynchronous and give its view no hold arc. The top's flow therefore cannot see the hold of a lane reset at the partition's synchronizer, which flat timing found 4.6 ps short at FF (run signoff-2). Each ``laneN_rst_n`` port buffer is therefore followed by two more BUFx2 cells in the rows under the partition, which add about 20 ps at FF.
 
+The partition's own ``shift`` constraints give its lane data pins (``lane_sym``, ``lane_flag`` and ``lane_start``) a minimum input delay of -25 ps against its mean ``core_clk`` arrival. In ``shift`` those pins reach only the capture flops, which take ``core_clk`` through the lane clock mux, and the partition's view carries no ``shift`` arc for them, so the top's flow cannot see their hold either. The top's tester reference is the mean arrival at the top's own registers, which flat timing of run signoff-4 put about 20 ps ahead of the partition's registers, and those paths then missed hold by 6.1 ps at FF. With the budget the partition's hold repair delays them by about 25 ps more, with 1,839 hold buffers in the shift repair in place of 984.
+
 The SRAM has a single typical timing view, so its arcs are derated by 10% at all corners in place of the 5% of the characterised cells. Slack on SRAM paths is an estimate until a characterised model is available.
 
 Power grid and IR drop

@@ -112,9 +112,37 @@ proc split_net {name count master_name} {
   puts "eco: $name ([llength $loads] loads) split over $count $master_name buffers"
 }
 
-# Split the repair net that exceeds the slew limit once routed. With net786
-# split as well, the path from its second buffer lost 16 ps of setup.
-split_net net584 3 BUFx10_ASAP7_75t_L
+# Split every buffered net that comes within 40 ps of the 320 ps slew limit
+# once routed, at either corner, into runs of about 30 loads. These are the
+# placement repair's long fanout nets, whose far loads see the wire's slew.
+# The ECO routes every net again, so a net that only just met the limit
+# before it can end over it, as net570 did at 325 ps at FF.
+set_max_transition 280 [current_design]
+set slew_nets {}
+foreach corner {slow fast} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner $corner
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set net [get_full_name [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]]
+      if {$net ni $slew_nets} {
+        lappend slew_nets $net
+      }
+    }
+  }
+}
+set_max_transition 320 [current_design]
+foreach name $slew_nets {
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    puts "eco: $name is over the slew limit and driven by [$driver getName], which is no buffer, so it is left as it is"
+    continue
+  }
+  set count [expr {max(2, ([llength [$net getITerms]] + 28) / 30)}]
+  split_net $name $count BUFx10_ASAP7_75t_L
+}
 
 # Delay the data pins that the hold lists of both modes name
 set hold_pins {}
