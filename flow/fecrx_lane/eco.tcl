@@ -112,12 +112,8 @@ proc split_net {name count master_name} {
   puts "eco: $name ([llength $loads] loads) split over $count $master_name buffers"
 }
 
-# Split every buffered net that comes within 40 ps of the 320 ps slew limit
-# once routed, at either corner, into runs of about 30 loads. These are the
-# placement repair's long fanout nets, whose far loads see the wire's slew.
-# The ECO routes every net again, so a net that only just met the limit
-# before it can end over it, as net570 did at 325 ps at FF.
-set_max_transition 280 [current_design]
+# Split every buffered net that ends over the slew limit once routed, at
+# either corner, into runs of about 30 loads
 set slew_nets {}
 foreach corner {slow fast} {
   sta::redirect_string_begin
@@ -132,7 +128,6 @@ foreach corner {slow fast} {
     }
   }
 }
-set_max_transition 320 [current_design]
 foreach name $slew_nets {
   set net [$block findNet $name]
   set driver [[$net getFirstOutput] getInst]
