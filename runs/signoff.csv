@@ -1,18 +1,18 @@
 name,figure,value
 fecrx,bench_codeword_cycles,28
-fecrx,cell_area_um2,6348.61
+fecrx,cell_area_um2,6436.91
 fecrx,core_area_um2,76845
 fecrx,die_area_um2,77527.2
 fecrx,excepted_endpoints,46
 fecrx,exceptions,13
-fecrx,hold_slack_ns,0.004784
+fecrx,hold_slack_ns,0.000911
 fecrx,max_delays_ns,5.8889
 fecrx,period_ns,0.8889
-fecrx,power_mw,125.352
-fecrx,setup_slack_ns,0.006258
+fecrx,power_mw,125.718
+fecrx,setup_slack_ns,0.010188
 fecrx,synth_cells,25762
 fecrx,timed_endpoints,58915
-fecrx,wire_length_um,502069
+fecrx,wire_length_um,506615
 fecrx_lane,bench_codeword_cycles,28
 fecrx_lane,cell_area_um2,4239.02
 fecrx_lane,core_area_um2,7051.12
