@@ -115,12 +115,12 @@ The static drop limit is 3% of the supply on each rail for the whole block. It i
      - run, commit
    * - ``fecrx_lane``
      - 0.5%
-     - 0.28% at 11.1 mW
-     - signoff-4, 09cb5ea
+     - 0.27% at 11.2 mW
+     - signoff-5, af01db4
    * - ``fecrx``
      - 2.5%
-     - ``VDD`` 1.40%, ``VSS`` 1.51% at the partition pins, at 125.4 mW
-     - signoff-4, 09cb5ea
+     - ``VDD`` 1.41%, ``VSS`` 1.52% at the partition pins, at 125.7 mW
+     - signoff-5, af01db4
 
 Clocks
 ------
@@ -156,12 +156,12 @@ The lane clocks are asynchronous to ``core_clk``, to ``ring_clk`` and to each ot
      - run, commit
    * - ``core_clk`` insertion and skew across the hierarchy, over every register and latch
      - 600 and 100 ps
-     - 407.3 and 56.6 ps at SS, 255.2 and 56.9 ps at FF in ``func``; 414.8 and 78.2 ps at SS in ``shift``
-     - signoff-4, 09cb5ea
+     - 501.4 and 73.9 ps at SS, 315.6 and 68.3 ps at FF in ``func``; 509.5 and 82.0 ps at SS, 334.5 and 87.2 ps at FF in ``shift``
+     - signoff-5, af01db4
    * - forwarded-clock insertion and skew, every lane and placement
      - 140 and 35 ps
-     - 123.5 and 13.9 ps at SS, 81.3 and 12.5 ps at FF
-     - signoff-4, 09cb5ea
+     - 124.7 and 15.1 ps at SS, 82.6 and 13.8 ps at FF
+     - signoff-5, af01db4
 
 Resets
 ------
@@ -201,15 +201,15 @@ The block has 20 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. To enter t
    * - 4N
      - lane N's ``laneN_fclk`` registers
      - 1,976
-     - signoff-4
+     - signoff-5
    * - 4N+1 to 4N+3
      - lane N's core registers
      - 1,119, 1,120 and 1,120
-     - signoff-4
+     - signoff-5
    * - 16 to 19
      - the top's registers
      - 2,514, 2,477, 2,477 and 2,477, with one lockup latch in chain 16 ahead of the ring stage
-     - signoff-4
+     - signoff-5
 
 Timing constraints
 ------------------
@@ -347,10 +347,9 @@ The capture report gives the setup and hold slack against the lane window, and t
 Known limits
 ------------
 
-Every open item stands in the pending list of the sign-off configuration and in the README, each with its figure.
+Both levels are signed off (signoff-5, af01db4), and the pending list of the sign-off configuration is empty. These limits remain.
 
-- The top is not signed off. One pin on the ``test_mode`` net, at the ring stage's clock mux, is at 323.2 ps against the 320 ps slew limit, since its driver stands 230 um away (signoff-4, 09cb5ea). ``test_mode`` is held for a whole test, so the slow edge has no timing effect, but sign-off counts it.
-- Flat timing across both levels misses hold at FF in ``shift`` by 6.1 ps from the lane data ports into the partitions' capture registers, which take ``core_clk`` through the lane clock mux 37 ps after the block's mean arrival (signoff-4, 09cb5ea). The paths meet hold once the lane inputs change at least 6.1 ps after that mean arrival, which is 6.1 ps later than the shift constraints assume.
-- The partition's timing model gives each output the clock-to-output of the latest internal clock path (206.7 ps of the 166.9 to 206.7 ps at SS), so hold on a path from a partition output reads up to about 40 ps better with the model than it is. The top's flow repairs those paths with 60 ps of extra hold uncertainty, and only flat timing of both levels' netlists shows their true hold slack.
+- The partition's timing model gives each output the clock-to-output of the latest internal clock path (206.2 ps of the 167.5 to 206.2 ps at SS), so hold on a path from a partition output reads up to about 40 ps better with the model than it is. The top's flow repairs those paths with 60 ps of extra hold uncertainty, and only flat timing of both levels' netlists shows their true hold slack.
+- The partition's timing model has no ``shift`` arc for the lane data pins, so the top's own timing leaves them untimed in ``shift``. The partition meets their hold against a -25 ps budget, and flat timing of both levels times them (at least 6.1 ps of hold at FF in signoff-5).
 - The transmit bus leaves M7 north of the partitions and jogs on M2, M4 and M6 under them, which the design specification shows to cost nothing.
 - The SRAM has only a typical timing view. Its arcs are derated by 10% at all corners, and slack on SRAM paths and the SRAMs' 4 mW each are estimates until a characterised model is available.

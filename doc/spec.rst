@@ -505,6 +505,8 @@ Each run must also pass on the synthesized and on the final netlists. Mutants ar
 
 The last timing and slew misses of the routed top are fixed by a scripted ECO on its database (``make top-eco``, part of ``make signoff``). It extracts the routed wires with the kit's rules, as sign-off does, in a session of its own that writes no database, because extraction encodes the wires again as joined paths that sign-off's routing check then rejects. It changes only threshold flavours. In ASAP7 a cell's RVT, LVT and SLVT layouts differ only in their threshold implant, so a swap moves no cell and no wire, and only the GDS changes. In ``func`` the ECO moves the driver of each net with a pin over the slew limit at SS one flavour faster, at most twice, and then repairs setup at SS path by path, trying each cell of the worst path and keeping the swap that gains most, until 5 ps are in hand. A swap that takes hold at FF through the cell below 3 ps, or below what it was, is taken back. Hold at FF is then repaired the same way with swaps to slower flavours, in ``func`` and again in ``shift``. Each swap is listed in ``build/fecrx/eco/swaps_MODE.txt``. A miss that needs a new cell, such as a hold buffer, is repaired before routing instead. A routing ECO that rerouted only the touched nets was tried and left 12 to 38 violations after each 40 to 60 minute round, so the flow does not use one.
 
+Both levels repair slew once more at global route with a fifth of the limit in hand, because the extracted wires run up to a fifth slower than the global route's estimate. At the top the case analysis on ``scan_en`` and ``test_mode`` is lifted for that repair, since repair skips a net under case analysis. The partition's own ECO, on its routed database, splits any buffered net that still ends over the limit into runs of about 30 loads, each driven by a BUFx10, puts a BUFx2 ahead of each pin with less than 9 ps of hold, and routes the partition again.
+
 Sign-off is the installed ``signoff`` command, run on ``fecrx_lane`` and then on ``fecrx``, each with a configuration that includes its locked limits. The project's scripts cover what the command does not measure: a scan-shift simulation through each chain, a four-state simulation in which no control output is unknown after reset, and flat timing of the final netlists across the hierarchy. That flat timing gives the capture report per lane and per placement at SS and FF, the forwarded-clock insertion and skew, the ``core_clk`` insertion and skew across the hierarchy, and the SLVT share (at most 35% of cells). A floorplan check in CI holds the placed design and the flow's settings to the utilization, channel widths, staging column, pin sides, macro orientation, scan chains and routing layers given here.
 
 Known limits of the testbench
