@@ -37,7 +37,7 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | forwarded-clock insertion and skew | 140 ps and 35 ps in every placement, at nominal delay | 124.7 ps and 15.1 ps at SS, 82.6 and 13.8 ps at FF, the same in every lane and placement | flat timing on signoff-5, af01db4 |
 | capture window per lane and placement | inside 170 to 430 ps at SS and FF | setup +598.9 ps and hold +170.2 ps at SS, +696.6 and +137.8 ps at FF, in every lane and placement | flat timing on signoff-5, af01db4 |
 | SLVT share | at most 35% of cells | 5.5% of 158,887 cells over both routed levels (8,799 SLVT) | own-slvt on signoff-5, af01db4 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks in the clone, 29 with `--release` in the project, lock and record included); top: SIGNOFF PASS (28 checks in the clone) | signoff-5, af01db4 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks in the clone, 29 with `--release` in the project, lock and record included); top: SIGNOFF PASS (28 checks in the clone, 30 with `--release` in the project) | signoff-5, af01db4 |
 
 ## Layout of the repository
 
