@@ -6,7 +6,7 @@ The lane partition `fecrx_lane` is hardened once and placed four times under the
 
 ![routed top level: the top's logic cells in blue, each partition's own cells in green, the SRAMs in brown](runs/fecrx_cells.png)
 
-Both levels are **signed off**. Run signoff-5 built them with `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit af01db4, paused once so that the partition's views, just built, could be committed (commit 7cce9d3) before its sign-off (see runs/runs.rst, signoff-5). It gives `SIGNOFF PASS fecrx_lane: 27 passed` and `SIGNOFF PASS fecrx: 28 passed`, and the project's own checks pass on the same results, flat timing of both levels included. The release runs in the project give SIGNOFF PASS at both levels, and release 1.0 is now cut from this run. Its notes in doc/release_notes.rst replace those of the first 1.0 cut from run signoff-4 (commit c34a52f), whose top was not signed off.
+Both levels are **signed off**. Run signoff-5 built them with `make signoff SIGNOFF_FLAGS=--record` in a clean clone. It was restarted once, at commit af01db4, from the partition's global route, and paused once so that the partition's views, just built, could be committed (commit 7cce9d3) before its sign-off (see runs/runs.rst, signoff-5). It gives `SIGNOFF PASS fecrx_lane: 27 passed` and `SIGNOFF PASS fecrx: 28 passed`, and the project's own checks pass on the same results, flat timing of both levels included. The release runs in the project give SIGNOFF PASS at both levels, and release 1.0 is now cut from this run. Its notes in doc/release_notes.rst replace those of the first 1.0 cut from run signoff-4 (commit c34a52f), whose top was not signed off.
 
 RTL freeze is declared at commit b2563db: the RTL of both levels is unchanged since then, coverage and mutants pass at both levels, and every later RTL change needs a reason from a report, a review or a failing test, written in its commit. The one change since then puts the decoder link's output and skid registers behind clock gates (commit 233c8ec), for the setup miss from `decN_ready` in sign-off of run signoff-1.
 
