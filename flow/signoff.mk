@@ -95,6 +95,13 @@ own-checks:
 	done; \
 	[ $$status -eq 0 ] && echo "own-checks: PASS" || { echo "own-checks: FAIL"; exit 1; }
 
+# Power by group and by kind of cell from both sign-off runs, as a table to
+# paste with POWER_TABLE_FLAGS=--markdown or --rst
+POWER_TABLE_FLAGS ?=
+.PHONY: power-table
+power-table:
+	$(PYTHON) scripts/power_table.py $(SIGNOFF_LANE_OUT) $(SIGNOFF_TOP_OUT) $(POWER_TABLE_FLAGS)
+
 # Full sign-off from a clean checkout. Each step is a make of its own,
 # because make reads the partition's newest stage and the hashes of its
 # views when it starts. The partition's sign-off runs while the top is

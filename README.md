@@ -74,6 +74,7 @@ You need the installed tools: OpenROAD-flow-scripts with the ASAP7 platform, Ope
 | `make xcheck` | the four-state simulation in which no control output may be unknown after reset |
 | `make own-checks` | the project's own checks: the four-state simulation, scan shift through every chain, flat timing with the capture report, the SLVT share, the floorplan check and the well taps of the top's GDS |
 | `make signoff` | every level from a clean checkout to GDS, the top's timing ECO, then `signoff run` on `fecrx_lane` (beside the top's build) and `fecrx`, and the own checks; `SIGNOFF_FLAGS=--record` records the figures |
+| `make power-table` | sign-off's power at TT by group and by kind of cell (hold, delay and clock buffers, flops, SRAMs) at both levels, checked against each `report.json`; `POWER_TABLE_FLAGS=--markdown` or `--rst` prints it for a document |
 | `make capture-report RUN=NAME` | the capture report of each lane and placement at SS and FF from flat timing, as a document in `doc/` |
 | `make handoff RUN=NAME` | every hand-off view of both levels in `build/handoff`, with a manifest of hashes, run and commit |
 | `make release` | `signoff run --release` on both levels side by side, on the results of `make signoff` |
