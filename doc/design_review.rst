@@ -3,7 +3,7 @@ Design review
 
 The plan was checked against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the design now carries, and the test or run that shows the fix. Rows R10 to R12 come from a second reading of the plan, and their fixes are in the Interface specification. Row R13 comes from a reading of a later change to the link against its rules.
 
-The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 are covered by layout runs instead, which so far cover the partition alone.
+The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 are covered by layout runs of both levels instead, the capture report and sign-off's ir check, first signed off in run signoff-5.
 
 .. list-table::
    :header-rows: 1

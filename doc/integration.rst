@@ -332,7 +332,7 @@ Hand-off views
    * - SPEF
      - ``fecrx_lane_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - ``fecrx_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - the sign-off run's extraction, the same at every corner since the kit has one set of RC rules
+     - the sign-off run's extraction. The kit has one set of extraction rules, so the three files of a level are the same extraction under three names, with one checksum in the release notes
    * - SDC
      - ``fecrx_lane_func.sdc``, ``fecrx_lane_shift.sdc``
      - ``fecrx_func.sdc``, ``fecrx_shift.sdc``

@@ -96,6 +96,16 @@ def main():
              ".. list-table::", "   :header-rows: 1", "", "   * - file", "     - corner", "     - sha256"]
     for name, corner, digest in views:
         text += [f"   * - ``{name}``", f"     - {corner}", f"     - ``{digest}``"]
+
+    # Say where one file is listed under several corners
+    spefs = {}
+    for name, corner, digest in views:
+        if name.endswith(".spef"):
+            spefs.setdefault(name.split("/")[0], set()).add(digest)
+    for level, digests in sorted(spefs.items()):
+        if len(digests) == 1:
+            text += ["", f"The SPEF files of ``{level}`` are one extraction under each corner's name, with one "
+                     "checksum, because the kit gives a single set of extraction rules. Use the same file at every corner."]
     text += ["", "Open items", "----------", ""]
     if pending:
         text += ["These items stand in the sign-off configuration's pending list.", ""]
