@@ -80,7 +80,7 @@ $(TOP)/4_1_scan.odb: $(TOP)/scan.stamp
 # setup and hold repair at both corners. The partition's clock report gives
 # that insertion and is hashed with the views.
 TOP_CORNERS := $(TOP_SESSION) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/slack.tcl
-$(eval $(call stage_rule,$(TOP)/cts.stamp,$(TOP)/4_1_scan.odb $(TOP_CORNERS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl $(LANE_FLOW)/clocks.tcl,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_CLOCKS) $(TOP_LANE_LIB:_slow.lib=_fast.lib) 2>/dev/null | sha256sum | cut -c1-16)))
+$(eval $(call stage_rule,$(TOP)/cts.stamp,$(TOP)/4_1_scan.odb $(TOP_CORNERS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl flow/clock_gates.tcl $(LANE_FLOW)/clocks.tcl,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_CLOCKS) $(TOP_LANE_LIB:_slow.lib=_fast.lib) 2>/dev/null | sha256sum | cut -c1-16)))
 $(TOP)/4_3_cts.odb: $(TOP)/cts.stamp
 	$(call top_stage,cts,\(clocks\|timing\))
 

@@ -49,11 +49,11 @@ proc core_register_pins {} {
   return $pins
 }
 
-# Mean slow-corner arrival at the top's registers and at the partitions'
-# registers, and the partitions' lead over the top, in ps
-proc hierarchy_gap {lane_insertion} {
-  set top [mean_arrival [core_register_pins] core_clk slow]
-  set lane [expr {[mean_arrival [get_pins u_lane*/core_clk] core_clk slow] + $lane_insertion}]
+# Mean arrival at the top's registers and at the partitions' registers at
+# one corner, and how much later the partitions' come, in ps
+proc hierarchy_gap {lane_insertion corner} {
+  set top [mean_arrival [core_register_pins] core_clk $corner]
+  set lane [expr {[mean_arrival [get_pins u_lane*/core_clk] core_clk $corner] + $lane_insertion}]
   list $top $lane [expr {$lane - $top}]
 }
 

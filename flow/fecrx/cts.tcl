@@ -52,20 +52,7 @@ foreach corner {slow fast} {
 # every buffer below the port buffer out, split the enable pins into
 # clusters of a few tens of pins and microns with a buffer at each centre,
 # and group those buffers the same way up to the port buffer.
-proc split_sinks {sinks size span} {
-  set xs [lmap sink $sinks {lindex $sink 0}]
-  set ys [lmap sink $sinks {lindex $sink 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $size && $width + $height <= $span} {
-    return [list $sinks]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-    [split_sinks [lrange $sorted $half end] $size $span]
-}
+source $root/flow/clock_gates.tcl
 
 set enable_port [[$block findBTerm scan_en] getNet]
 set port_buffer ""
@@ -95,7 +82,7 @@ set removed [llength $buffers]
 # Cluster sizes and buffers for each level, pins first
 set level 0
 foreach {size span master} {24 30 BUFx4_ASAP7_75t_R 12 90 BUFx8_ASAP7_75t_R 6 250 BUFx12_ASAP7_75t_R 4 1000 BUFx16f_ASAP7_75t_R} {
-  set clusters [split_sinks $sinks $size [ord::microns_to_dbu $span]]
+  set clusters [split_by_location $sinks $size [ord::microns_to_dbu $span]]
   set next {}
   foreach cluster $clusters {
     set x [expr {[tcl::mathfunc::sum {*}[lmap sink $cluster {lindex $sink 0}]] / [llength $cluster]}]
@@ -120,6 +107,24 @@ foreach sink $sinks {
   [lindex $sink 2] connect $enable_root
 }
 puts "scan: scan_en tree of $level levels under [$port_buffer getName], $removed earlier buffers removed"
+detailed_placement
+
+# Split the clock gates of the wide banks into gates of at most 32 registers
+# within 20 um, each next to its registers, so that a gated register is as
+# deep in the tree as a free one
+split_clock_gates ICGx4_ASAP7_75t_L 32 20.0
+
+# Give a gate of more than 20 registers the stronger ICGx8DC. On ICGx4 the
+# gates' delay to their registers ran from 20 to 60 ps with their number.
+set strong 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] > 21} {
+    $inst swapMaster [$db findMaster ICGx8DC_ASAP7_75t_L]
+    incr strong
+  }
+}
+puts "clocks: $strong clock gates of more than 20 registers on ICGx8DC_ASAP7_75t_L"
 detailed_placement
 
 # Take the SRAM and partition clock pins off core_clk, so that the tree
@@ -147,9 +152,12 @@ foreach lane {0 1 2 3} {
   lappend fclk_pins $lane $pin
 }
 
-# register trees of core_clk and ring_clk in LVT
+# register trees of core_clk and ring_clk in LVT. Only the clock nets ahead
+# of the gates are named, so the split gates drive their registers directly
+# and the builder adds no delay to meet subtrees below them.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -clk_nets {core_clk ring_clk u_ring_stage.stage_clk}
 
 # Give every forwarded clock an LVT port buffer next to its partition pin.
 foreach {lane pin} $fclk_pins {
@@ -161,18 +169,21 @@ foreach {lane pin} $fclk_pins {
 }
 
 # Feed the four partition pins from core_clk through a trunk buffer at the
-# pin and one branch buffer above each pair of partitions.
+# pin, a split buffer above the middle of the partition row and one branch
+# buffer above each pair of partitions. The split keeps the trunk's long
+# vertical wire and the branches' horizontal wires on separate drivers.
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set trunk [clock_buffer BUFx12_ASAP7_75t_L lane_clk_trunk [$pin_box xMin] [expr {[$pin_box yMin] - 1000}] $core_clock]
 set pairs [lsort -integer -index 0 [lmap iterm $lane_clocks {
   set box [$iterm getBBox]
   list [$box xMin] [$box yMax] $iterm
 }]]
+set branch_y [expr {[lindex $pairs 0 1] + 3000}]
+set trunk [clock_buffer BUFx24_ASAP7_75t_L lane_clk_trunk [$pin_box xMin] [expr {[$pin_box yMin] - 1000}] $core_clock]
+set split [clock_buffer BUFx24_ASAP7_75t_L lane_clk_split [$pin_box xMin] $branch_y $trunk]
 foreach half {0 1} {
   set pair [lrange $pairs [expr {2 * $half}] [expr {2 * $half + 1}]]
   set x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
-  set y [expr {[lindex $pair 0 1] + 3000}]
-  set branch [clock_buffer BUFx12_ASAP7_75t_L lane_clk_branch_$half $x $y $trunk]
+  set branch [clock_buffer BUFx16f_ASAP7_75t_L lane_clk_branch_$half $x $branch_y $split]
   foreach entry $pair {
     [lindex $entry 2] connect $branch
   }
@@ -194,25 +205,90 @@ estimate_parasitics -placement
 set core_registers [core_register_pins]
 set lane_pins [get_pins u_lane*/core_clk]
 
-# The tree builder takes each clock gate for a sink at the depth of the free
-# leaves, so the registers behind a gate come as late as the gate's own
-# subtree is deep, and the leaf balancing below would then delay every free
-# leaf to match. Feed each gate instead from the tree net that arrives
-# earlier by its lateness, nearest to the gate, as long as that net is within
-# 60 um. A farther net adds a wire as slow as the lateness that it removes.
-set gated {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set pins {}
-  foreach iterm [lindex [loads_through_buffers [[$inst findITerm GCLK] getNet]] 1] {
-    if {[[[$iterm getInst] getMaster] isSequential]} {
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+# The builder gives the gates a tree of their own, whose leaves end at two
+# depths about 40 ps apart, and each gate adds its own delay. Feed each gate
+# from the net of the gates' tree that brings its registers to within 10 ps
+# before or 5 ps after the free registers' mean, nearest to the gate and
+# within 60 um. A farther net adds a wire as slow as the lateness that it
+# removes. At most three gates join one net, because each adds its wire and
+# pin to every load of that net, and a leaf of the gates' tree that took a
+# dozen came 100 ps late (run top-cts-12). A gate that finds no such net is
+# fed in a second round from a net up to 35 ps earlier, and the leaf
+# balancing below delays it. A gate that still finds none is fed from the
+# register tree in the same way, or else stays where the builder put it.
+proc gated_registers {} {
+  set gated {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pins {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $pins] > 0} {
+      dict set gated $inst $pins
     }
   }
-  if {[llength $pins] > 0} {
-    dict set gated $inst $pins
+  return $gated
+}
+
+proc gate_taps {tree} {
+  lmap tap [tree_taps slow 0.0 1e9] {
+    set name [[lindex $tap 2] getName]
+    if {[string match lane_clk_* $name] || [string match *core_clk_regs* $name] != ($tree eq "registers")} continue
+    set tap
   }
 }
+
+set joined {}
+proc feed_gates {gated reference early tree} {
+  global joined
+  set block [ord::get_db_block]
+  set taps [gate_taps $tree]
+  set tap_reach [ord::microns_to_dbu 60.0]
+  set moved 0
+  set left_nets {}
+  dict for {inst pins} $gated {
+    set off [expr {[mean_arrival $pins core_clk slow] - $reference}]
+    set clock_pin [$inst findITerm CLK]
+    set target [expr {[mean_arrival [get_pins [$inst getName]/CLK] core_clk slow] - $off}]
+    set window [lmap tap $taps {
+      if {[lindex $tap 3] < $target - $early || [lindex $tap 3] > $target + 5.0} continue
+      if {[dict exists $joined [lindex $tap 2]] && [dict get $joined [lindex $tap 2]] >= 3} continue
+      set tap
+    }]
+    if {[llength $window] == 0} {
+      puts [format "clocks: no tree net near %.1f ps for %s, left as built" $target [$inst getName]]
+      continue
+    }
+    lassign [cell_centre $inst] x y
+    lassign [nearest_tap $window $x $y] net arrival distance
+    if {$distance > $tap_reach} {
+      puts [format "clocks: nearest tree net near %.1f ps for %s is %.1f um away, left as built" $target [$inst getName] \
+        [ord::dbu_to_microns [expr {round($distance)}]]]
+      continue
+    }
+    dict unset gated $inst
+    dict incr joined $net
+    dict set left_nets [[$clock_pin getNet] getName] 1
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr moved
+  }
+
+  # Remove the buffers that drive nothing any more
+  dict for {name unused} $left_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      remove_dead_buffers $net
+    }
+  }
+  estimate_parasitics -placement
+  return [list $moved $gated]
+}
+
+set gated [gated_registers]
 set gated_names {}
 foreach pin [concat {*}[dict values $gated]] {
   dict set gated_names [get_full_name $pin] 1
@@ -222,58 +298,22 @@ set free_pins [lmap pin $core_registers {
   set pin
 }]
 set free_mean [mean_arrival $free_pins core_clk slow]
-set taps [tree_taps slow 0.0 1e9 0]
-set tap_reach [ord::microns_to_dbu 60.0]
-set moved 0
-set left_nets {}
-dict for {inst pins} $gated {
-  set late [expr {[mean_arrival $pins core_clk slow] - $free_mean}]
-  if {$late < 10.0} continue
-  set clock_pin [$inst findITerm CLK]
-  set target [expr {[mean_arrival [get_pins [$inst getName]/CLK] core_clk slow] - $late}]
-  set window [lmap tap $taps {
-    if {[lindex $tap 3] < $target - 10.0 || [lindex $tap 3] > $target + 5.0} continue
-    set tap
-  }]
-  if {[llength $window] == 0} {
-    puts [format "clocks: no tree net near %.1f ps for %s, left as built" $target [$inst getName]]
-    continue
-  }
-  lassign [cell_centre $inst] x y
-  lassign [nearest_tap $window $x $y] net arrival distance
-  if {$distance > $tap_reach} {
-    puts [format "clocks: nearest tree net near %.1f ps for %s is %.1f um away, left as built" $target [$inst getName] \
-      [ord::dbu_to_microns [expr {round($distance)}]]]
-    continue
-  }
-  dict set left_nets [[$clock_pin getNet] getName] 1
-  $clock_pin disconnect
-  $clock_pin connect $net
-  incr moved
-  puts [format "clocks: %s, %d registers %.1f ps late, fed from %s (%.1f ps slow), %.1f um away" [$inst getName] \
-    [llength $pins] $late [$net getName] $arrival [ord::dbu_to_microns [expr {round($distance)}]]]
-}
-
-# Remove the buffers that the moved gates left driving nothing, once no tap
-# is taken from them any more
-dict for {name unused} $left_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    remove_dead_buffers $net
-  }
-}
-puts "clocks: [dict size $gated] clock gates, $moved fed earlier"
+lassign [feed_gates $gated $free_mean 10.0 gates] moved left
+lassign [feed_gates $left $free_mean 35.0 gates] moved_early left
+lassign [feed_gates $left $free_mean 35.0 registers] moved_registers left
+puts [format "clocks: %d clock gates, %d fed again, %d of them early, %d from the register tree, %d left, free registers at %.1f ps" \
+  [dict size $gated] [expr {$moved + $moved_early + $moved_registers}] $moved_early $moved_registers [dict size $left] $free_mean]
 detailed_placement
 estimate_parasitics -placement
 set core_registers [core_register_pins]
 
-# The tree builder balances the clock gates as sinks, so registers behind a
-# gate come as late as the subtree below it is deep, and the free leaves
-# differ by their wires. Bring every leaf to a target arrival with LVT delay
-# buffers ahead of the cell that drives it, a tree buffer or a clock gate.
-# The target is the 95th percentile of the leaves' mean arrivals unless one
-# is given.
-proc balance_leaves {pins prefix {target ""}} {
+# The free leaves differ by their wires, and a gate's registers by the gate.
+# Bring every leaf that is early to a target arrival with LVT delay buffers
+# ahead of the cell that drives it, a tree buffer or a clock gate. A leaf
+# later than the target is left as it is. A leaf 10 ps early already gets a
+# buffer, because every early leaf draws hold buffers on the paths that it
+# launches into later ones.
+proc balance_leaves {pins prefix target} {
   set block [ord::get_db_block]
   set leaf_step 25.0
   set added_at {}
@@ -291,7 +331,8 @@ proc balance_leaves {pins prefix {target ""}} {
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         foreach load [[$iterm getNet] getITerms] {
-          if {[$load isOutputSignal] || [[[$load getInst] getMaster] isSequential]} continue
+          set load_master [[$load getInst] getMaster]
+          if {[$load isOutputSignal] || ([$load_master isSequential] && ![string match ICG* [$load_master getName]])} continue
           foreach pin [[$load getInst] getITerms] {
             if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { incr other_loads }
           }
@@ -303,12 +344,7 @@ proc balance_leaves {pins prefix {target ""}} {
       dict set means $leaf [mean_arrival $leaf_pins core_clk slow]
     }
 
-    # Fix the target on the first pass, and take the delay of one buffer
-    # from what the previous pass achieved.
-    if {$target eq ""} {
-      set sorted [lsort -real [dict values $means]]
-      set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
-    }
+    # Take the delay of one buffer from what the previous pass achieved.
     if {[dict size $added_at] > 0} {
       set shift 0.0
       set count_total 0
@@ -318,18 +354,18 @@ proc balance_leaves {pins prefix {target ""}} {
         set shift [expr {$shift + [dict get $means $leaf] - $before}]
         incr count_total $count
       }
-      set leaf_step [expr {max(10.0, $shift / $count_total)}]
+      set leaf_step [expr {max(20.0, $shift / $count_total)}]
     }
 
     set added_at {}
     set added 0
     dict for {leaf mean} $means {
-      set count [expr {min(6, int(floor(($target - $mean) / $leaf_step + 0.3)))}]
+      set count [expr {min(6, int(floor(($target - $mean) / $leaf_step + 0.6)))}]
       if {$count <= 0} continue
       set inst [$block findInst $leaf]
       if {[dict exists $shared $leaf]} {
-        # A driver that also feeds other tree cells keeps its input, and the
-        # delay buffers go between it and its registers alone.
+        # A driver that also feeds other tree cells or clock gates keeps its
+        # input, and the delay buffers go between it and its registers alone.
         set registers [lmap pin [dict get $shared $leaf] {sta::sta_to_db_pin $pin}]
         lassign [cell_centre [[lindex $registers 0] getInst]] x y
         set net [[lindex $registers 0] getNet]
@@ -361,15 +397,63 @@ proc balance_leaves {pins prefix {target ""}} {
   }
   return $target
 }
-set leaf_target [balance_leaves $core_registers leaf_delay]
+# Balance the top's registers against the partitions' registers by their
+# means, at both corners alike. The partitions' feed is mostly wire, which
+# slows less than cells from FF to SS, so a balance at SS alone leaves the
+# partitions about 20 ps behind the top at FF, and every hold path out of a
+# top port into a partition pays for it. Each pass puts one more LVT buffer
+# at the root of whichever side is early, so that one buffer moves a side.
+set delay_index 0
+proc balance_hierarchy {lane_insertion passes} {
+  global root delay_index
+  set added 0
+  set first_side 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    lassign [hierarchy_gap [dict get $lane_insertion slow] slow] top lane slow_gap
+    lassign [hierarchy_gap [dict get $lane_insertion fast] fast] fast_top fast_lane fast_gap
+    set gap [expr {($slow_gap + $fast_gap) / 2}]
+    puts [format "clocks: pass %d top registers %.1f ps, partition registers %.1f ps, gap %.1f ps slow and %.1f ps fast" \
+      $pass $top $lane $slow_gap $fast_gap]
+    # Stop within 12 ps, or once the early side has changed, because one
+    # buffer moves a side by about twice that.
+    set side [expr {$gap > 0 ? 1 : -1}]
+    if {abs($gap) < 12.0 || $side * $first_side < 0} break
+    set first_side $side
+    if {$gap > 0} {
+      delay_hierarchy_side top core_clk_delay_$delay_index
+    } else {
+      delay_hierarchy_side lane lane_clk_delay_$delay_index
+    }
+    incr delay_index
+    incr added
+    detailed_placement
+    read_constraints $root/flow/fecrx/func.sdc
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
+# On a stale view the top is left as built, and this stage must run again
+# on the new views.
+set passes [expr {$stale_view ? 0 : 16}]
+if {$stale_view} {
+  puts "clocks: the partition's Liberty view predates its clock tree, so the hierarchy is left unbalanced"
+}
+set delay_count [balance_hierarchy $lane_insertion $passes]
+
+# The leaves' target is the partitions' mean register arrival, pin arrival
+# and the partition's own insertion, once the top's root is in line with it.
+lassign [hierarchy_gap [dict get $lane_insertion slow] slow] top leaf_target gap
+puts [format "clocks: leaf target %.1f ps from the partitions' registers" $leaf_target]
+balance_leaves $core_registers leaf_delay $leaf_target
 report_insertion top core_clk $core_registers
 
 # Clock each SRAM about 60 ps ahead of the registers, from a buffer at its
-# pin fed by the nearest free tree net that arrives early enough. The SRAM
+# pin fed by the nearest tree net that arrives 50 to 120 ps ahead. The SRAM
 # inputs need 50 ps of hold, and the early clock saves about 2,000 hold
 # buffers against write paths with 600 ps of setup slack.
 set target [expr {[mean_arrival $core_registers core_clk fast] - 60.0}]
-set taps [tree_taps fast [expr {$target - 40.0}] $target]
+set taps [tree_taps fast [expr {$target - 60.0}] [expr {$target + 10.0}]]
 foreach iterm $sram_clocks {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -384,30 +468,6 @@ foreach iterm $sram_clocks {
 detailed_placement
 estimate_parasitics -placement
 
-# Balance the top's registers against the partitions' registers at the slow
-# corner. Each pass puts one more LVT buffer ahead of whichever side is early.
-# On a stale view the top is left as built, and this stage must run again
-# on the new views.
-set passes [expr {$stale_view ? 0 : 16}]
-if {$stale_view} {
-  puts "clocks: the partition's Liberty view predates its clock tree, so the hierarchy is left unbalanced"
-}
-set delay_count 0
-for {set pass 0} {$pass < $passes} {incr pass} {
-  lassign [hierarchy_gap [dict get $lane_insertion slow]] top lane gap
-  puts [format "clocks: pass %d top registers %.1f ps, partition registers %.1f ps, gap %.1f ps" $pass $top $lane $gap]
-  if {abs($gap) < 12.0} break
-  if {$gap > 0} {
-    delay_hierarchy_side top core_clk_delay_$delay_count
-  } else {
-    delay_hierarchy_side lane lane_clk_delay_$delay_count
-  }
-  incr delay_count
-  detailed_placement
-  read_constraints $root/flow/fecrx/func.sdc
-  estimate_parasitics -placement
-}
-puts "clocks: $delay_count delay buffers added to balance the hierarchy"
 check_placement -verbose
 
 # In shift the ring stage's registers take core_clk through their clock mux,
@@ -488,6 +548,9 @@ estimate_parasitics -placement
 # The feeds above move some leaves, so bring every leaf to the first target
 # once more.
 balance_leaves $core_registers leaf_late $leaf_target
+incr delay_count [balance_hierarchy $lane_insertion $passes]
+puts "clocks: $delay_count delay buffers added to balance the hierarchy"
+check_placement -verbose
 
 # insertion and skew before repair
 report_insertion top core_clk $core_registers
