@@ -7,11 +7,14 @@ cd "$(dirname "$0")/.."
 level=
 out=
 lef=build/fecrx_lane/fecrx_lane.lef
+lane=
 report=
+lane_report=
 mode=intact
 design=
 usage() {
-  echo "usage: $0 --level lane|top [--out DIR] [--lef PARTITION_LEF] [--report SCAN_REPORT] [--break] NETLIST.v|DATABASE.odb"
+  echo "usage: $0 --level lane|top|block [--out DIR] [--lef PARTITION_LEF] [--lane PARTITION_NETLIST]"
+  echo "       [--report SCAN_REPORT] [--lane-report PARTITION_SCAN_REPORT] [--break] NETLIST.v|DATABASE.odb"
   exit 2
 }
 while [ $# -gt 0 ]; do
@@ -19,7 +22,9 @@ while [ $# -gt 0 ]; do
     --level) level=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --lef) lef=$2; shift 2 ;;
+    --lane) lane=$2; shift 2 ;;
     --report) report=$2; shift 2 ;;
+    --lane-report) lane_report=$2; shift 2 ;;
     --break) mode=broken; shift ;;
     -*) usage ;;
     *) [ -z "$design" ] || usage; design=$1; shift ;;
@@ -28,13 +33,25 @@ done
 [ -n "$design" ] || usage
 
 # The partition's four chains run on its own netlist. The top's chains 16 to
-# 19 run on the top netlist with empty partitions and the SRAM model.
+# 19 run on the top netlist with empty partitions and the SRAM model. The block
+# runs all 20 chains on the top netlist with the partition netlist in every
+# partition, in groups of four, because the testbench drives four chains.
 case $level in
-  lane) module=fecrx_lane; first=0; extra=(); defines=() ;;
-  top) module=fecrx; first=16; extra=("$lef" tb/models/fakeram7_64x256.sv); defines=(-DTOP_LEVEL) ;;
+  lane) module=fecrx_lane; groups=(0); extra=() ;;
+  top) module=fecrx; groups=(16); extra=("$lef" tb/models/fakeram7_64x256.sv) ;;
+  block) module=fecrx; groups=(0 4 8 12 16); extra=("$lane" "$lane_report" tb/models/fakeram7_64x256.sv)
+    [ -n "$lane" ] && [ -n "$report" ] && [ -n "$lane_report" ] || usage ;;
   *) usage ;;
 esac
+[ "$level" = block ] || [ -z "$lane$lane_report" ] || usage
+defines=()
+[ "$level" = lane ] || defines=(-DTOP_LEVEL)
 out=${out:-build/scan_$level}
+
+# Simulate a broken copy only in the group of its broken chain, the first
+[ "$mode" = intact ] || groups=("${groups[0]}")
+first=${groups[0]}
+last=$((${groups[-1]} + 3))
 
 fail() {
   echo "scan shift: FAIL, $1"
@@ -48,11 +65,10 @@ for file in "$design" $report "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" "${extra
   [ -f "$file" ] || fail "missing $file"
 done
 
-# Write the netlist from a database, without the physical-only cells
-netlist=$design
-if [[ $design == *.odb ]]; then
-  netlist=$out/$module.v
-  echo "scan shift: writing $netlist from $design"
+# Write a netlist from a database, without the physical-only cells
+write_netlist() {
+  local database=$1 netlist=$out/$2.v
+  echo "scan shift: writing $netlist from $database"
   cat > "$out/write_netlist.tcl" <<'TCL'
 read_db $::env(SCAN_DATABASE)
 set physical {}
@@ -68,9 +84,19 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
 TCL
   rm -f "$netlist"
-  SCAN_DATABASE=$design SCAN_NETLIST=$netlist openroad -no_init -no_splash -threads 2 -exit "$out/write_netlist.tcl" \
-    > "$out/write_netlist.log" 2>&1 || { tail -5 "$out/write_netlist.log"; fail "write_verilog, see $out/write_netlist.log"; }
+  SCAN_DATABASE=$database SCAN_NETLIST=$netlist openroad -no_init -no_splash -threads 2 -exit "$out/write_netlist.tcl" \
+    > "$out/write_$2.log" 2>&1 || { tail -5 "$out/write_$2.log"; fail "write_verilog, see $out/write_$2.log"; }
   [ -s "$netlist" ] || fail "write_verilog left no $netlist"
+}
+netlist=$design
+if [[ $design == *.odb ]]; then
+  write_netlist "$design" $module
+  netlist=$out/$module.v
+fi
+lane_netlist=$lane
+if [[ $lane == *.odb ]]; then
+  write_netlist "$lane" fecrx_lane
+  lane_netlist=$out/fecrx_lane.v
 fi
 
 # Build the cell library from the kit's RVT models
@@ -156,11 +182,12 @@ fi
 # A lockup latch is open while its launching clock is low, so it passes the
 # bit before the next rising edge and adds no cycle. Each QN output and each
 # inverter on the path counts as one inversion.
-echo "scan shift: tracing chains $first to $((first + 3)) in $netlist"
-python3 - "$netlist" "$out/cells.v" "$out" "$mode" "$report" "$first" <<'PYTHON' || fail "chain trace"
+echo "scan shift: tracing chains $first to $last in $netlist${lane:+ and $lane_netlist}"
+python3 - "$level" "$netlist" "$lane_netlist" "$out/cells.v" "$out" "$mode" "$report" "$lane_report" "$first" "$last" \
+  <<'PYTHON' || fail "chain trace"
 import re, sys
-netlist, library, out, mode, report, first = sys.argv[1:]
-first = int(first)
+from types import SimpleNamespace
+level, netlist, partition, library, out, mode, report, lane_report, first, last = sys.argv[1:]
 
 # Read the cells' output pins
 outputs = {}
@@ -168,151 +195,301 @@ for match in re.finditer(r"^module\s+(\w+)\s*\(.*?\);(.*?)^endmodule", open(libr
     declared = re.findall(r"^\s*output\s+([\w\s,]+);", match.group(2), re.M)
     outputs[match.group(1)] = {pin.strip() for line in declared for pin in line.split(",")}
 
-# Parse the instances and the driver of every net
-text = open(netlist).read()
 def plain(name):
     name = name.strip()
     return name[1:] if name.startswith("\\") else name
 
-masters, pins, spans, drivers, aliases = {}, {}, {}, {}, {}
-for statement in re.finditer(r"[^;]*;", text):
-    body = statement.group(0).strip()
-    assign = re.fullmatch(r"assign\s+(\S+)\s*=\s*(\S+)\s*;", body)
-    if assign:
-        aliases[plain(assign.group(1))] = plain(assign.group(2))
-        continue
-    match = re.fullmatch(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;", body, re.S)
-    if not match or match.group(1) not in outputs:
-        continue
-    master, name = match.group(1), plain(match.group(2))
-    masters[name] = master
-    spans[name] = statement.span()
-    pins[name] = {pin: plain(net) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))}
-    for pin, net in pins[name].items():
-        if pin in outputs[master]:
-            drivers[net] = (name, pin)
-print(f"scan shift: {len(masters)} cell instances read")
+# Split a bus connection into its nets, bit 0 first
+def bits(connection):
+    return [bit.strip() for bit in connection.strip().strip("{}").split(",")][::-1]
 
-def source(net):
-    while net in aliases:
-        net = aliases[net]
+# Parse the instances, the partitions' scan pins and the driver of every net
+def read(path):
+    design = SimpleNamespace(path=path, text=open(path).read(), masters={}, pins={}, spans={},
+                             drivers={}, aliases={}, partitions={})
+    for statement in re.finditer(r"[^;]*;", design.text):
+        body = statement.group(0).strip()
+        assign = re.fullmatch(r"assign\s+(\S+)\s*=\s*(\S+)\s*;", body)
+        if assign:
+            design.aliases[plain(assign.group(1))] = plain(assign.group(2))
+            continue
+        match = re.fullmatch(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;", body, re.S)
+        if not match:
+            continue
+        master, name = match.group(1), plain(match.group(2))
+        connections = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+        if master == "fecrx_lane":
+            design.spans[name] = statement.span()
+            design.partitions[name] = {pin: bits(connections.get(pin, "")) for pin in ("scan_in", "scan_out")}
+            continue
+        if master not in outputs:
+            continue
+        design.masters[name] = master
+        design.spans[name] = statement.span()
+        design.pins[name] = {pin: plain(net) for pin, net in connections.items()}
+        for pin, net in design.pins[name].items():
+            if pin in outputs[master]:
+                design.drivers[net] = (name, pin)
+    print(f"scan shift: {len(design.masters)} cell instances and {len(design.partitions)} partitions read from {path}")
+    return design
+
+def width(design, port):
+    declared = re.search(rf"^\s*(?:input|output)\s+\[(\d+):0\]\s+{port}\s*;", design.text, re.M)
+    if not declared:
+        sys.exit(f"no {port} bus declared in {design.path}")
+    return int(declared.group(1)) + 1
+
+def source(design, net):
+    while net in design.aliases:
+        net = design.aliases[net]
     return net
 
 # Follow buffers and inverters back to a port
-def reaches(net, port, seen=0):
-    net = source(net)
+def reaches(design, net, port, seen=0):
+    net = source(design, net)
     if net == port:
         return True
-    if net not in drivers or seen > 64:
+    if net not in design.drivers or seen > 64:
         return False
-    name, pin = drivers[net]
-    if re.match(r"(BUFx|HB\dx|INVx|CKINVDCx)", masters[name]):
-        return reaches(pins[name]["A"], port, seen + 1)
+    name, pin = design.drivers[net]
+    if re.match(r"(BUFx|HB\dx|INVx|CKINVDCx)", design.masters[name]):
+        return reaches(design, design.pins[name]["A"], port, seen + 1)
     return False
 
-chains = []
-for port in range(first, first + 4):
-    net = f"scan_out[{port}]"
-    start = f"scan_in[{port}]"
-    flops, latches, inverters, buffers = [], [], 0, 0
+# Walk one netlist back from a net to the first of the stop nets
+def walk(design, net, stops, chain):
+    segment = SimpleNamespace(flops=[], latches=[], inverters=0, buffers=0)
     visited = set()
     while True:
-        net = source(net)
-        if net == start:
-            break
+        net = source(design, net)
+        if net in stops:
+            segment.flops.reverse()
+            segment.latches.reverse()
+            return net, segment
         if net in visited:
-            sys.exit(f"chain {port} loops at net {net}")
-        if net not in drivers:
-            sys.exit(f"chain {port} breaks at net {net}, which has no cell driver")
+            sys.exit(f"{chain} loops at net {net}")
+        if net not in design.drivers:
+            sys.exit(f"{chain} breaks at net {net}, which has no cell driver")
         visited.add(net)
-        name, pin = drivers[net]
-        master = masters[name]
+        name, pin = design.drivers[net]
+        master = design.masters[name]
         if re.match(r"(BUFx|HB\dx)", master):
-            buffers += 1
-            net = pins[name]["A"]
+            segment.buffers += 1
+            net = design.pins[name]["A"]
         elif re.match(r"(INVx|CKINVDCx)", master):
-            inverters += 1
-            net = pins[name]["A"]
+            segment.inverters += 1
+            net = design.pins[name]["A"]
         elif re.match(r"AND2x", master):
-            gated = [pin for pin in ("A", "B") if reaches(pins[name][pin], "test_mode")]
+            gated = [pin for pin in ("A", "B") if reaches(design, design.pins[name][pin], "test_mode")]
             if len(gated) != 1:
-                sys.exit(f"chain {port}: gate {name} has {len(gated)} inputs from test_mode")
-            net = pins[name]["B" if gated == ["A"] else "A"]
+                sys.exit(f"{chain}: gate {name} has {len(gated)} inputs from test_mode")
+            net = design.pins[name]["B" if gated == ["A"] else "A"]
         elif re.match(r"SDF", master) and pin in ("Q", "QN"):
-            flops.append((name, pin == "QN"))
-            net = pins[name]["SI"]
+            segment.flops.append((name, pin == "QN"))
+            net = design.pins[name]["SI"]
         elif re.match(r"(DLL|DHL)x", master) and pin == "Q":
-            latches.append(name)
-            net = pins[name]["D"]
+            segment.latches.append(name)
+            net = design.pins[name]["D"]
         else:
-            sys.exit(f"chain {port} breaks at {name} ({master}, pin {pin})")
-    flops.reverse()
-    inversions = inverters + sum(inverting for _, inverting in flops)
-    chains.append((port, flops, latches, inverters, inversions))
-    print(f"scan shift: chain {port}, {len(flops)} flops, {len(latches)} lockup latches, "
-          f"{buffers} buffers, {inverters} inverters, {inversions} inversions")
+            sys.exit(f"{chain} breaks at {name} ({master}, pin {pin})")
 
-# Check the lengths against the stitcher's report
-if report:
-    stitched = {}
-    for line in open(report):
+top = read(netlist)
+stops = {f"scan_in[{bit}]": ("port", bit) for bit in range(width(top, "scan_in"))}
+
+# Stop the top's walk at the partitions' scan outputs
+if level == "block":
+    lane = read(partition)
+    lane_stops = {f"scan_in[{bit}]": ("port", bit) for bit in range(width(lane, "scan_in"))}
+    if not top.partitions:
+        sys.exit(f"no fecrx_lane instance in {netlist}")
+    for instance, scan in sorted(top.partitions.items()):
+        for pin, nets in scan.items():
+            if len(nets) != width(lane, pin) or not all(nets):
+                sys.exit(f"{pin} of {instance} is connected to {len(nets)} nets, "
+                         f"fecrx_lane has {width(lane, pin)} pins")
+        for local, net in enumerate(scan["scan_out"]):
+            stops[source(top, plain(net))] = ("partition", instance, local)
+
+lane_segments = {}
+def lane_segment(local):
+    if local not in lane_segments:
+        end, segment = walk(lane, f"scan_out[{local}]", lane_stops, f"partition chain {local}")
+        if lane_stops[end][1] != local:
+            sys.exit(f"partition chain {local} starts at {end}")
+        lane_segments[local] = segment
+    return lane_segments[local]
+
+def prepend(chain, segment):
+    chain.flops[:0] = segment.flops
+    chain.latches[:0] = segment.latches
+    chain.inverters += segment.inverters
+    chain.buffers += segment.buffers
+
+# Trace each chain, through any partition, back to its scan_in port
+chains = []
+for number in range(int(first), int(last) + 1):
+    chain = SimpleNamespace(number=number, flops=[], latches=[], inverters=0, buffers=0, partitions=[])
+    net = f"scan_out[{number}]"
+    while True:
+        end, segment = walk(top, net, stops, f"chain {number}")
+        prepend(chain, segment)
+        if stops[end][0] == "port":
+            break
+        instance, local = stops[end][1:]
+        if len(chain.partitions) == len(top.partitions):
+            sys.exit(f"chain {number} passes more partitions than there are")
+        chain.partitions.insert(0, (instance, local))
+        prepend(chain, lane_segment(local))
+        net = plain(top.partitions[instance]["scan_in"][local])
+    if stops[end][1] != number:
+        sys.exit(f"chain {number} starts at scan_in[{stops[end][1]}]")
+    chain.inversions = chain.inverters + sum(inverting for _, inverting in chain.flops)
+    through = "".join(f" through {instance} chain {local}" for instance, local in chain.partitions)
+    print(f"scan shift: chain {number}{through}, {len(chain.flops)} flops, {len(chain.latches)} lockup latches, "
+          f"{chain.buffers} buffers, {chain.inverters} inverters, {chain.inversions} inversions")
+    chains.append(chain)
+
+# Check the mapping of block chains to partitions
+# Partition N holds block chains 4N to 4N+3 as its chains 0 to 3, and the top
+# holds the rest. A chain wired to another partition or chain fails here.
+def places(partitions):
+    return ", ".join(f"{instance} chain {local}" for instance, local in partitions) or "the top alone"
+
+if level == "block":
+    size = len(lane_stops)
+    for chain in chains:
+        placed = []
+        if chain.number < size * len(top.partitions):
+            placed = [(f"u_lane{chain.number // size}", chain.number % size)]
+        if chain.partitions != placed:
+            sys.exit(f"chain {chain.number} runs through {places(chain.partitions)}, it belongs to {places(placed)}")
+    print(f"scan shift: chains {first} to {last} are wired as placed, chain 4N+k through chain k of u_laneN")
+
+# Check the lengths against the stitchers' reports
+# The top's report covers its own chains, and the partition's report each
+# block chain that runs through a partition, since the top adds no flop to it.
+def stitched(path):
+    table = {}
+    for line in open(path):
         words = line.split()
         if len(words) > 4 and re.fullmatch(r"\[\d+\]", words[1]):
-            stitched[int(words[1][1:-1])] = (int(words[3]), int(words[4]))
-    for port, flops, latches, _, _ in chains:
-        if stitched.get(port) != (len(flops), len(latches)):
-            sys.exit(f"chain {port} has {len(flops)} flops and {len(latches)} latches, "
-                     f"the report {report} gives {stitched.get(port)}")
-    print(f"scan shift: lengths agree with {report}")
+            table[int(words[1][1:-1])] = (int(words[3]), int(words[4]))
+    return table
+
+if report:
+    tables = {path: stitched(path) for path in (report, lane_report) if path}
+    for chain in chains:
+        path, key = (lane_report, chain.partitions[0][1]) if chain.partitions else (report, chain.number)
+        if tables[path].get(key) != (len(chain.flops), len(chain.latches)):
+            sys.exit(f"chain {chain.number} has {len(chain.flops)} flops and {len(chain.latches)} latches, "
+                     f"the report {path} gives {tables[path].get(key)} for its chain [{key}]")
+    print(f"scan shift: lengths agree with {' and '.join(tables)}")
 
 with open(f"{out}/chains.txt", "w") as table:
-    table.write("chain  flops  latches  inverters  inversions\n")
-    for port, flops, latches, inverters, inversions in chains:
-        table.write(f"{port:<6} {len(flops):>5} {len(latches):>8} {inverters:>10} {inversions:>11}\n")
+    table.write("chain  flops  latches  inverters  inversions  partition\n")
+    for chain in chains:
+        through = " ".join(f"{instance}/{local}" for instance, local in chain.partitions) or "-"
+        table.write(f"{chain.number:<6} {len(chain.flops):>5} {len(chain.latches):>8} {chain.inverters:>10} "
+                    f"{chain.inversions:>11}  {through}\n")
 with open(f"{out}/plusargs", "w") as plusargs:
-    for port, flops, _, _, inversions in chains:
-        plusargs.write(f"+length{port}={len(flops)} +invert{port}={inversions % 2}\n")
+    for chain in chains:
+        plusargs.write(f"+length{chain.number}={len(chain.flops)} +invert{chain.number}={chain.inversions % 2}\n")
 
 # Rename each instance that has the name of a net in the copy that is
 # simulated, because Verilog allows one object of a name in a module. The
 # routed top has such pairs from the clock tree and the lockup latch.
-edits = {}
-nets = {plain(name) for name in re.findall(r"^\s*(?:wire|input|output)\s+(?:\[\d+:\d+\]\s*)?(\\\S+|\w+)", text, re.M)}
-for name in sorted(nets & masters.keys()):
-    begin, end = spans[name]
-    edits[name] = re.sub(r"^(\s*\w+\s+)(\\\S+|\w+)", lambda match: match.group(1) + match.group(2) + "_cell",
-                         text[begin:end], count=1)
-    print(f"scan shift: instance {name} renamed, a net has the same name")
+def renames(design):
+    edits = {}
+    nets = {plain(name) for name in re.findall(r"^\s*(?:wire|input|output)\s+(?:\[\d+:\d+\]\s*)?(\\\S+|\w+)",
+                                               design.text, re.M)}
+    for name in sorted(nets & design.masters.keys()):
+        begin, end = design.spans[name]
+        edits[name] = re.sub(r"^(\s*\w+\s+)(\\\S+|\w+)", lambda match: match.group(1) + match.group(2) + "_cell",
+                             design.text[begin:end], count=1)
+        print(f"scan shift: instance {name} renamed, a net has the same name")
+    return edits
 
-# Tie the SI of the middle flop of the first chain on request
-if mode == "broken":
-    name = chains[0][1][len(chains[0][1]) // 2][0]
-    begin, end = spans[name]
-    edits[name], count = re.subn(r"\.SI\([^()]*\)", ".SI(1'b0)", edits.get(name, text[begin:end]))
+def copy(design, edits, target):
+    pieces, position = [], 0
+    for name in sorted(edits, key=lambda name: design.spans[name][0]):
+        begin, end = design.spans[name]
+        pieces += [design.text[position:begin], edits[name]]
+        position = end
+    pieces.append(design.text[position:])
+    open(target, "w").write("".join(pieces))
+
+edits = renames(top)
+broken = chains[0]
+if mode == "broken" and broken.partitions:
+    # Reconnect the first chain's partition input to the next chain's net
+    instance, local = broken.partitions[0]
+    bits = list(top.partitions[instance]["scan_in"])
+    wrong = (local + 1) % len(bits)
+    bits[local] = bits[wrong]
+    begin, end = top.spans[instance]
+    edits[instance], count = re.subn(r"\.scan_in\([^()]*\)", lambda match: ".scan_in({" + ", ".join(bits[::-1]) + "})",
+                                     top.text[begin:end])
+    if count != 1:
+        sys.exit(f"no scan_in to reconnect on {instance}")
+    print(f"scan shift: scan_in[{local}] of {instance} reconnected to {bits[wrong]}, the net of its scan_in[{wrong}]")
+elif mode == "broken":
+    # Tie the SI of the middle flop of the first chain
+    name = broken.flops[len(broken.flops) // 2][0]
+    begin, end = top.spans[name]
+    edits[name], count = re.subn(r"\.SI\([^()]*\)", ".SI(1'b0)", edits.get(name, top.text[begin:end]))
     if count != 1:
         sys.exit(f"no SI to tie on {name}")
     print(f"scan shift: SI of {name} tied to 0")
-
-pieces, position = [], 0
-for name in sorted(edits, key=lambda name: spans[name][0]):
-    begin, end = spans[name]
-    pieces += [text[position:begin], edits[name]]
-    position = end
-pieces.append(text[position:])
-open(f"{out}/netlist_{mode}.v", "w").write("".join(pieces))
+copy(top, edits, f"{out}/netlist_{mode}.v")
+if level == "block":
+    copy(lane, renames(lane), f"{out}/partition.v")
 PYTHON
 
-# Compile with the cell models, and at the top the partition stub and the SRAM model
-netlist=$out/netlist_$mode.v
-echo "scan shift: compiling $netlist"
-iverilog -g2012 -o "$out/scan_shift_$mode.vvp" -s scan_shift_tb "${defines[@]}" -Pscan_shift_tb.FIRST=$first \
-  "${sources[@]}" "$netlist" tests/scan_shift_tb.sv > "$out/compile_$mode.log" 2>&1 \
-  || { tail -10 "$out/compile_$mode.log"; fail "compile, see $out/compile_$mode.log"; }
+# Compile with the cell models, and at the top the partitions and the SRAM model
+sources+=("$out/netlist_$mode.v")
+[ "$level" = block ] && sources+=("$out/partition.v" tb/models/fakeram7_64x256.sv)
+sources+=(tests/scan_shift_tb.sv)
 
-# Shift and compare
-echo "scan shift: running"
-vvp -n "$out/scan_shift_$mode.vvp" $(cat "$out/plusargs") 2>&1 | tee "$out/scan_shift_$mode.log"
-[ "${PIPESTATUS[0]}" -eq 0 ] || fail "simulation, see $out/scan_shift_$mode.log"
-grep -q '^scan shift: 5 passed, 0 failed$' "$out/scan_shift_$mode.log" \
-  || fail "mismatches on chains $first to $((first + 3)), see $out/scan_shift_$mode.log"
-echo "scan shift: PASS, chains $first to $((first + 3)) shift on $netlist"
+# Shift and compare one group of four chains
+# Below chain 16 the testbench's scan buses are narrower than the top's, and
+# Icarus warns that it pads them. Any other warning fails the group.
+shift_group() {
+  local group=$1 compile=$out/compile_${mode}_$1.log log=$out/scan_shift_${mode}_$1.log
+  rm -f "$log" "$log.status"
+  if ! iverilog -g2012 -o "$out/scan_shift_${mode}_$group.vvp" -s scan_shift_tb "${defines[@]}" \
+    -Pscan_shift_tb.FIRST=$group "${sources[@]}" > "$compile" 2>&1; then
+    echo "scan shift: compile for chains $group to $((group + 3)) failed, see $compile"
+    return
+  fi
+  if grep -i warning "$compile" | grep -vq "Port [0-9]* (scan_\(in\|out\)) of module fecrx expects 20 bit"; then
+    echo "scan shift: compile for chains $group to $((group + 3)) warned, see $compile"
+    return
+  fi
+  vvp -n "$out/scan_shift_${mode}_$group.vvp" $(cat "$out/plusargs") > "$log" 2>&1
+  echo $? > "$log.status"
+  cat "$log"
+}
+
+# Run two groups at a time, the own checks' share of the machine
+for group in "${groups[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge 2 ]; do wait -n; done
+  echo "scan shift: compiling and running chains $group to $((group + 3))"
+  shift_group $group &
+done
+wait
+
+# Judge every chain from the logs
+failed=
+for group in "${groups[@]}"; do
+  log=$out/scan_shift_${mode}_$group.log
+  passed=0
+  if [ "$(cat "$log.status" 2>/dev/null)" = 0 ] && grep -q '^scan shift: 5 passed, 0 failed$' "$log"; then
+    passed=1
+    for chain in $(seq $group $((group + 3))); do
+      grep -Eq "^scan shift: chain $chain, [0-9]+ bits compared, 0 mismatches$" "$log" || passed=0
+    done
+  fi
+  [ $passed -eq 1 ] || failed+="${failed:+, }$group to $((group + 3))"
+done
+[ -z "$failed" ] || fail "chains $failed did not shift, see $out/scan_shift_${mode}_*.log"
+echo "scan shift: PASS, chains $first to $last shift on $netlist${lane:+ with $lane_netlist in each partition}"
