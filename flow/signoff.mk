@@ -58,14 +58,27 @@ own-slvt:
 
 # Scan shift through every chain of both final netlists. The partition's four
 # chains run on its own netlist. The top's chains 16 to 19 run on the top
-# netlist with empty partitions. Both run even when one fails.
+# netlist with empty partitions. All 20 chains then run from the block's ports
+# on the top netlist with the partition netlist in each partition, and once
+# more with a partition's scan input wired to the wrong net at the top, which
+# must fail on that chain's mismatches. Every run goes ahead even when one fails.
+OWN_BLOCK_SCAN = scripts/scan_shift.sh --level block --lane $(SIGNOFF_LANE_OUT)/layout/final.v \
+  --report $(TOP)/reports/scan_chains.txt --lane-report $(LANE)/reports/scan_chains.txt
 .PHONY: own-scan
 own-scan:
+	@mkdir -p $(OWN)
 	@status=0; \
 	scripts/scan_shift.sh --level lane --out $(OWN)/scan_lane --report $(LANE)/reports/scan_chains.txt \
 	  $(SIGNOFF_LANE_OUT)/layout/final.v || status=1; \
 	scripts/scan_shift.sh --level top --out $(OWN)/scan_top --lef $(TOP_LANE_LEF) --report $(TOP)/reports/scan_chains.txt \
 	  $(SIGNOFF_TOP_OUT)/layout/final.v || status=1; \
+	$(OWN_BLOCK_SCAN) --out $(OWN)/scan_block $(SIGNOFF_TOP_OUT)/layout/final.v || status=1; \
+	$(OWN_BLOCK_SCAN) --out $(OWN)/scan_block_broken --break $(SIGNOFF_TOP_OUT)/layout/final.v \
+	  | tee $(OWN)/scan_block_broken.log || true; \
+	if grep -q "^scan shift: FAIL" $(OWN)/scan_block_broken.log && \
+	  grep -Eq "^scan shift: chain 0, [0-9]+ bits compared, [1-9][0-9]* mismatches$$" $(OWN)/scan_block_broken.log; then \
+	  echo "own-scan: the broken chain failed as it must"; \
+	else echo "own-scan: the broken chain did not fail on its mismatches"; status=1; fi; \
 	[ $$status -eq 0 ] && echo "own-scan: PASS" || { echo "own-scan: FAIL"; exit 1; }
 
 # Every n-well of the top's GDS, partitions included, reaches a tap of either
