@@ -507,7 +507,9 @@ The last timing and slew misses of the routed top are fixed by a scripted ECO on
 
 Both levels repair slew once more at global route with a fifth of the limit in hand, because the extracted wires run up to a fifth slower than the global route's estimate. At the top the case analysis on ``scan_en`` and ``test_mode`` is lifted for that repair, since repair skips a net under case analysis. The partition's own ECO, on its routed database, splits any buffered net that still ends over the limit into runs of about 30 loads, each driven by a BUFx10, puts a BUFx2 ahead of each pin with less than 9 ps of hold, and routes the partition again.
 
-Sign-off is the installed ``signoff`` command, run on ``fecrx_lane`` and then on ``fecrx``, each with a configuration that includes its locked limits. The project's scripts cover what the command does not measure: a scan-shift simulation through each chain, a four-state simulation in which no control output is unknown after reset, and flat timing of the final netlists across the hierarchy. That flat timing gives the capture report per lane and per placement at SS and FF, the forwarded-clock insertion and skew, the ``core_clk`` insertion and skew across the hierarchy, and the SLVT share (at most 35% of cells). A floorplan check in CI holds the placed design and the flow's settings to the utilization, channel widths, staging column, pin sides, macro orientation, scan chains and routing layers given here.
+Sign-off is the installed ``signoff`` command, run on ``fecrx_lane`` and then on ``fecrx``, each with a configuration that includes its locked limits. The project's scripts cover what the command does not measure: a scan-shift simulation of every chain from the block's ports, a four-state simulation in which no control output is unknown after reset, and flat timing of the final netlists across the hierarchy. That flat timing gives the capture report per lane and per placement at SS and FF, the forwarded-clock insertion and skew, the ``core_clk`` insertion and skew across the hierarchy, and the SLVT share (at most 35% of cells). A floorplan check in CI holds the placed design and the flow's settings to the utilization, channel widths, staging column, pin sides, macro orientation, scan chains and routing layers given here.
+
+The scan-shift simulation (``make own-scan``) runs on the sign-off netlists in three ways. The partition's four chains are shifted on its own netlist, and the top's chains 16 to 19 on the top netlist with empty partitions. All 20 chains are then shifted from ``scan_in`` to ``scan_out`` on the top netlist with the partition netlist in each of the four partitions, so that the top's wiring of chains 0 to 15 is covered too. Every chain is first traced back through the netlists. Chain 4N+k must pass through chain k of ``u_laneN``, and its flop and lockup latch counts must equal those of the partition's scan report, or of the top's report for chains 16 to 19. The traced length and inversion parity of each chain are passed to the testbench. It drives four chains a run, so the full block takes five simulations, and you should allow about 25 minutes with two at a time. A copy with one partition's scan input wired to its neighbour's net at the top must fail with mismatches on that chain.
 
 Known limits of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

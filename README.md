@@ -72,7 +72,7 @@ You need the installed tools: OpenROAD-flow-scripts with the ASAP7 platform, Ope
 | `make top-cells-image` | the picture above: every logic cell of the routed top and of each placed partition, from the merged GDS |
 | `make unit-cost` | the cells, flops and area of each unit at both levels, from a hierarchical synthesis, as the specification gives them |
 | `make xcheck` | the four-state simulation in which no control output may be unknown after reset |
-| `make own-checks` | the project's own checks: the four-state simulation, scan shift through every chain, flat timing with the capture report, the SLVT share, the floorplan check and the well taps of the top's GDS |
+| `make own-checks` | the project's own checks: the four-state simulation, scan shift of each level's chains and of all 20 chains from the block's ports, flat timing with the capture report, the SLVT share, the floorplan check and the well taps of the top's GDS |
 | `make signoff` | every level from a clean checkout to GDS, the top's timing ECO, then `signoff run` on `fecrx_lane` (beside the top's build) and `fecrx`, and the own checks; `SIGNOFF_FLAGS=--record` records the figures |
 | `make power-table` | sign-off's power at TT by group and by kind of cell (hold, delay and clock buffers, flops, SRAMs) at both levels, checked against each `report.json`; `POWER_TABLE_FLAGS=--markdown` or `--rst` prints it for a document |
 | `make capture-report RUN=NAME` | the capture report of each lane and placement at SS and FF from flat timing, as a document in `doc/` |
