@@ -89,7 +89,7 @@ $(LANE)/scan_stitch.odb: $(LANE)/scan_stitch.stamp
 	grep "^scan:\|^check:" $(LANE)/logs/scan_stitch.log
 
 # Clock trees, then setup and hold repair at both corners
-$(eval $(call stage_rule,$(LANE)/cts.stamp,$(LANE)/scan_stitch.odb $(LANE_SESSION) $(LANE_FLOW)/clocks.tcl flow/clock_gates.tcl $(LANE_FLOW)/cts.tcl))
+$(eval $(call stage_rule,$(LANE)/cts.stamp,$(LANE)/scan_stitch.odb $(LANE_SESSION) $(LANE_FLOW)/clocks.tcl $(LANE_FLOW)/cts.tcl))
 $(LANE)/cts.odb: $(LANE)/cts.stamp
 	$(OPENROAD) $(LANE_FLOW)/cts.tcl > $(LANE)/logs/cts.log 2>&1 || { tail -20 $(LANE)/logs/cts.log; exit 1; }
 	grep "^clocks:\|^check:\|^timing:" $(LANE)/logs/cts.log

@@ -376,7 +376,9 @@ The FIFO entries are clocked through their clock gates, so each has a gate and o
 
 At the top, every lane input passes one port buffer in the three rows between the die edge and its partition, right under its pin. The core's bottom row, whose rail lies on the core's edge, is removed, because the M5 straps end at the core and cannot drop a via onto that rail. The forwarded clock's buffer is an LVT BUFx4 and the data and reset buffers are BUFx2, so data and clock gain about the same delay before the partition pins.
 
-The ``core_clk`` pin is at the centre of the north edge, and its root is in the link band. The top's tree drives the four partitions' ``core_clk`` pins at the centres of their north edges and the top's registers. Its leaves are balanced against the partition pins plus the partition's internal insertion, which the partition's timing model carries.
+The ``core_clk`` pin is at the centre of the north edge, and its root is in the link band. The top's tree drives the four partitions' ``core_clk`` pins at the centres of their north edges and the top's registers. The partition pins are fed by a BUFx24 trunk at the port, a BUFx24 split above the middle of the partition row and one BUFx16f branch above each pair of partitions.
+
+Most of the top's registers sit behind clock gates: the lane buffers' staging, metadata and read-queue registers and the links' output and skid registers, 8,632 of 9,907. Before placement of the tree, every gate of more than 32 registers is split into copies of at most 32 registers within 20 um, each placed at its cluster and sharing the gate's clock, enable and scan enable, and gates of more than 20 registers are ICGx8DC cells. The scan chains are ordered before the split, so a chain can pass between copies of one gate. The tree builder then builds trees on the nets ahead of the gates alone, so each gate drives its registers directly, and each gate is fed from the net of the gates' tree that brings its registers to the free registers' mean, with at most three gates a net. The top's side and the partitions' side are balanced by LVT buffers at the root of the early side, on the mean of the gaps at SS and FF, and every leaf more than 10 ps ahead of the partitions' mean register arrival is delayed to it. A leaf later than that is left as it is.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +428,7 @@ The port budgets leave this much of the cycle inside the block.
 
 In ``shift`` the reset ports are tester inputs like the others, timed against ``core_clk``, while each partition's own constraints treat ``lane_rst_n`` as asynchronous and give its view no hold arc. The top's flow therefore cannot see the hold of a lane reset at the partition's synchronizer, which flat timing found 4.6 ps short at FF (run signoff-2). Each ``laneN_rst_n`` port buffer is therefore followed by two more BUFx2 cells in the rows under the partition, which add about 20 ps at FF.
 
-The partition's own ``shift`` constraints give its lane data pins (``lane_sym``, ``lane_flag`` and ``lane_start``) a minimum input delay of -25 ps against its mean ``core_clk`` arrival. In ``shift`` those pins reach only the capture flops, which take ``core_clk`` through the lane clock mux, and the partition's view carries no ``shift`` arc for them, so the top's flow cannot see their hold either. The top's tester reference is the mean arrival at the top's own registers, which flat timing of run signoff-4 put about 20 ps ahead of the partition's registers, and those paths then missed hold by 6.1 ps at FF. With the budget the partition's hold repair delays them by about 25 ps more, with 1,839 hold buffers in the shift repair in place of 984.
+The partition's own ``shift`` constraints give its lane data pins (``lane_sym``, ``lane_flag`` and ``lane_start``) a minimum input delay of -10 ps against its mean ``core_clk`` arrival. In ``shift`` those pins reach only the capture flops, which take ``core_clk`` through the lane clock mux, and the partition's view carries no ``shift`` arc for them, so the top's flow cannot see their hold either. The top's tester reference is the mean arrival at the top's own registers, which the top balances against the partitions' registers at both corners, and the budget covers what is left at FF. The lane clock mux's ``core_clk`` input is fed from the partition's tree net that centres the lane registers, from the earliest capture flop to the latest FIFO entry, on the core registers at SS.
 
 The SRAM has a single typical timing view, so its arcs are derated by 10% at all corners in place of the 5% of the characterised cells. Slack on SRAM paths is an estimate until a characterised model is available.
 
@@ -462,7 +464,7 @@ All flops are scan flops. ASAP7's scan flop has only an inverted output, so each
      - the top's registers
      - ``core_clk``, and the ring stage's tree through its ``clock_mux``
 
-A chain stays on one clock tree and has a lockup latch wherever it must change trees. No chain ends on the first stage of a synchronizer. Chain 4N is the longest of a lane, since the FIFO entries and the capture register alone hold 1,960 bits, and the three core chains are balanced. ``scan_in`` is gated by ``test_mode``, and ``scan_out`` is held at 0 in ``func``. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with SE on ``scan_en``, so gated registers shift too.
+A chain stays on one clock tree and has a lockup latch wherever it must change trees. No chain ends on the first stage of a synchronizer. Chain 4N is the longest of a lane, since the FIFO entries and the capture register alone hold 1,960 bits, and the three core chains are balanced. ``scan_in`` is gated by ``test_mode``, and ``scan_out`` is held at 0 in ``func``. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with SE on ``scan_en``, so gated registers shift too. At the top the layout splits and resizes them as described under Clocking plan.
 
 At the top, ``scan_en`` is a tree of its own, built once the scan flops exist. The enable pins are split into clusters of at most 24 pins within 30 um, each driven by a BUFx4 at its centre, and those buffers are grouped the same way by BUFx8, BUFx12 and BUFx16f cells up to the port buffer. Each lockup latch gets a clock buffer beside it, fed from the nearest tree net that arrives with its launching flop's clock.
 

@@ -111,7 +111,10 @@ detailed_placement
 
 # Split the clock gates of the wide banks into gates of at most 32 registers
 # within 20 um, each next to its registers, so that a gated register is as
-# deep in the tree as a free one
+# deep in the tree as a free one. The scan chains were ordered by the
+# unsplit gates, so a chain can pass between copies that the tree clocks
+# apart. Splitting ahead of the chains (run top-cts-17) made the free
+# registers' tree 23 ps later and the top's skew 79 ps, so it is done here.
 split_clock_gates ICGx4_ASAP7_75t_L 32 20.0
 
 # Give a gate of more than 20 registers the stronger ICGx8DC. On ICGx4 the
@@ -210,12 +213,13 @@ set lane_pins [get_pins u_lane*/core_clk]
 # from the net of the gates' tree that brings its registers to within 10 ps
 # before or 5 ps after the free registers' mean, nearest to the gate and
 # within 60 um. A farther net adds a wire as slow as the lateness that it
-# removes. At most three gates join one net, because each adds its wire and
-# pin to every load of that net, and a leaf of the gates' tree that took a
-# dozen came 100 ps late (run top-cts-12). A gate that finds no such net is
-# fed in a second round from a net up to 35 ps earlier, and the leaf
-# balancing below delays it. A gate that still finds none is fed from the
-# register tree in the same way, or else stays where the builder put it.
+# removes. A net takes at most three gates more than the builder gave it,
+# because each adds its wire and pin to every load of that net, and a leaf
+# of the gates' tree that took a dozen came 121 ps late (run top-cts-12).
+# A gate that finds no such net is fed in a second round from a net up to
+# 35 ps earlier, and the leaf balancing below delays it. A gate that still
+# finds none is fed from the register tree in the same way, or else stays
+# where the builder put it.
 proc gated_registers {} {
   set gated {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -354,7 +358,9 @@ proc balance_leaves {pins prefix target} {
         set shift [expr {$shift + [dict get $means $leaf] - $before}]
         incr count_total $count
       }
-      set leaf_step [expr {max(20.0, $shift / $count_total)}]
+      if {$count_total > 0} {
+        set leaf_step [expr {max(20.0, $shift / $count_total)}]
+      }
     }
 
     set added_at {}
@@ -449,11 +455,15 @@ balance_leaves $core_registers leaf_delay $leaf_target
 report_insertion top core_clk $core_registers
 
 # Clock each SRAM about 60 ps ahead of the registers, from a buffer at its
-# pin fed by the nearest tree net that arrives 50 to 120 ps ahead. The SRAM
-# inputs need 50 ps of hold, and the early clock saves about 2,000 hold
-# buffers against write paths with 600 ps of setup slack.
+# pin fed by the nearest tree net that arrives 60 to 120 ps ahead, or 50 ps
+# ahead where no net comes that early. The SRAM inputs need 50 ps of hold,
+# and the early clock saves about 2,000 hold buffers against write paths
+# with 600 ps of setup slack.
 set target [expr {[mean_arrival $core_registers core_clk fast] - 60.0}]
-set taps [tree_taps fast [expr {$target - 60.0}] [expr {$target + 10.0}]]
+set taps [tree_taps fast [expr {$target - 60.0}] $target]
+if {[llength $taps] == 0} {
+  set taps [tree_taps fast [expr {$target - 60.0}] [expr {$target + 10.0}]]
+}
 foreach iterm $sram_clocks {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]

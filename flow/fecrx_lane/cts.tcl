@@ -50,13 +50,6 @@ proc centroid {insts} {
   list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
-# Split the gearbox bank gates and the FIFO read gate into gates of at most
-# 32 registers within 20 um, each next to its registers, so that the tree
-# builder need not delay the free registers to meet deep gated subtrees
-source flow/clock_gates.tcl
-split_clock_gates ICGx4_ASAP7_75t_L 32 20.0 {u_gearbox.* u_fifo.u_read_gate.*}
-detailed_placement
-
 # Build both trees with the tree builder first, which balances the gated
 # branches of the core tree against its free ones
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -293,38 +286,41 @@ set ::clock_tree_built 1
 read_checked_sdc flow/fecrx_lane/func.sdc
 estimate_parasitics -placement
 
-# In shift every lane register takes core_clk through the mux's test input,
-# and the FIFO entries, deepest behind the mux, end latest. Feed that input
-# from the free core tree net that brings the latest entry level with the
-# latest core register at the slow corner, nearest to the mux. An earlier
-# net would clock the capture flops earlier still and widen the shift skew,
-# and a later one would make the entries the latest registers of the block.
+# In shift every lane register takes core_clk through the mux's test input.
+# Feed that input from the free core tree net that centres the lane
+# registers, from the earliest capture flop to the latest FIFO entry, on
+# the core registers at the slow corner, nearest to the mux. The lane tree
+# spreads over about 68 ps, so the lane registers then lie inside the core
+# registers' spread on both sides as far as they can.
 set flop_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"]
-set core_latest [tcl::mathfunc::max {*}[clock_arrivals $flop_clocks core_clk slow]]
+set core_arrivals [clock_arrivals $flop_clocks core_clk slow]
+set core_middle [expr {([tcl::mathfunc::min {*}$core_arrivals] + [tcl::mathfunc::max {*}$core_arrivals]) / 2}]
+set capture_clocks [get_pins -of_objects [get_cells u_capture.*] -filter "name == CLK"]
 set entry_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" u_fifo.g_entry*] -filter "name == CLK"]
-set behind_mux [expr {[tcl::mathfunc::max {*}[clock_arrivals $entry_clocks lane_fclk slow]] \
-  - [lindex [clock_arrivals [get_pins [$mux getName]/B1] lane_fclk slow] 0]}]
-set target [expr {$core_latest - $behind_mux}]
+set mux_input [lindex [clock_arrivals [get_pins [$mux getName]/B1] lane_fclk slow] 0]
+set lane_middle [expr {([tcl::mathfunc::min {*}[clock_arrivals $capture_clocks lane_fclk slow]] \
+  + [tcl::mathfunc::max {*}[clock_arrivals $entry_clocks lane_fclk slow]]) / 2 - $mux_input}]
+set target [expr {$core_middle - $lane_middle}]
 set best ""
+lassign [cell_centre $mux] mux_x mux_y
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || ![string match *core_clk* [$inst getName]]} continue
   set arrival [lindex [clock_arrivals [get_pins [$inst getName]/Y] core_clk slow] 0]
-  if {$arrival eq "" || $arrival > $target} continue
+  if {$arrival eq ""} continue
   lassign [cell_centre $inst] x y
-  lassign [cell_centre $mux] mux_x mux_y
-  set cost [expr {($target - $arrival) + 0.2 * (abs($x - $mux_x) + abs($y - $mux_y)) / $micron}]
+  set cost [expr {abs($target - $arrival) + 0.2 * (abs($x - $mux_x) + abs($y - $mux_y)) / $micron}]
   if {$best eq "" || $cost < [lindex $best 0]} {
     set best [list $cost [[$inst findITerm Y] getNet] $arrival]
   }
 }
 if {$best eq ""} {
-  error "clocks: no core_clk tree net arrives before [format %.1f $target] ps"
+  error "clocks: no core_clk tree net to feed the mux from"
 }
 lassign $best cost feed arrival
 $test_input disconnect
 $test_input connect $feed
-puts [format "clocks: mux core_clk input fed from %s (%.1f ps slow, target %.1f ps, entries %.1f ps behind the mux, latest core register %.1f ps)" \
-  [$feed getName] $arrival $target $behind_mux $core_latest]
+puts [format "clocks: mux core_clk input fed from %s (%.1f ps slow, target %.1f ps, lane registers centred %.1f ps behind the mux, core registers centred at %.1f ps)" \
+  [$feed getName] $arrival $target $lane_middle $core_middle]
 estimate_parasitics -placement
 report_group_slack cts_tree
 
