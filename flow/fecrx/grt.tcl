@@ -86,12 +86,13 @@ puts "timing: [llength $capture_clocks] registers behind the partitions get 60 p
 
 # The extra uncertainty is meant for the data inputs alone, so the scan
 # inputs of those registers are left out of that repair and repaired with
-# the others after it.
-set_disable_timing -from CLK -to SI [dict values $lane_captures]
+# the others after it. Clock gates among them have no scan input.
+set scan_captures [get_cells -filter "ref_name =~ SDFH*" [dict values $lane_captures]]
+set_disable_timing -from CLK -to SI $scan_captures
 set_clock_uncertainty -hold 70 $capture_clocks
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_clock_uncertainty -hold 10 $capture_clocks
-unset_disable_timing -from CLK -to SI [dict values $lane_captures]
+unset_disable_timing -from CLK -to SI $scan_captures
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
