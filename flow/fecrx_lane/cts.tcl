@@ -51,9 +51,11 @@ proc centroid {insts} {
 }
 
 # Build both trees with the tree builder first, which balances the gated
-# branches of the core tree against its free ones
+# branches of the core tree against its free ones. Without dummy loads the
+# core tree keeps its insertion and skew (run lane-cts-3), and the 316 that
+# the builder hung on it took 0.38 mW at TT.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # Tell a dummy load of the tree builder, a plain cell that drives nothing
 proc is_dummy_load {inst} {
