@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the design now carries, and the test or run that shows the fix. Rows R10 to R12 come from a second reading of the plan, and their fixes are in the Interface specification. Row R13 comes from a reading of a later change to the link against its rules.
+The plan was checked against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the design now carries, and the test or run that shows the fix. Rows R10 to R12 come from a second reading of the plan, and their fixes are in the Interface specification. Row R13 comes from a reading of a later change to the link against its rules. Rows J1 to J12 come from the review of the release 1.1 plan, which redesigns the ``core_clk`` trees, and from a reading of its first clock-tree change against the requirements.
 
 The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 are covered by layout runs of both levels instead, the capture report and sign-off's ir check, first signed off in run signoff-5.
 
@@ -79,3 +79,63 @@ The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 a
      - low
      - The description now names the room signal's path and states the load rule as "a beat waits or is taken, and the register is free or ``decN_ready`` is 1".
      - all testbench runs on the gated RTL, coverage and mutants (29 of 30 and 20 of 20), and a cycle-by-cycle comparison of the old and new link over 200,000 random cycles with resets (no mismatch)
+   * - J1
+     - Moving the partition's capture flops the full 37 ps earlier at FF, by which they trailed the top's mean in shift in 1.0, moves them about 61 ps at SS and takes the shift skew over 100 ps.
+     - high
+     - The lane clock mux's feed is chosen by the shift skew at SS (the lane registers are centred on the core registers) and the input budget is derived again from the hierarchy's balance at FF (-10 ps).
+     - flat timing in ``shift`` at SS and FF on the next full build; the partition's shift repair log (1,321 hold buffers on the centred feed, against the target of 984, which stays open)
+   * - J2
+     - The 60 ps hold allowance behind the partitions covers the global route's late clock estimate at the partition pins and the view's single clock-to-output arc. With 40 ps, flat timing failed those paths by 12.6 ps at SS (signoff-3).
+     - medium
+     - Both parts are measured on the next full build before the allowance is changed, and the top's hold buffers are given by stage and cause.
+     - flat hold at SS and FF in both modes
+   * - J3
+     - Removing the delay buffers alone leaves the clock power at about 17.0 mW, and the savings of the named fixes reach about 3.3 mW of logic power.
+     - medium
+     - The power targets come from the itemised savings: logic power at most 64.5 mW and clock power at most 17.0 mW, with the split gates' clock pins counted.
+     - ``make power-table`` on the sign-off runs of both levels
+   * - J4
+     - A skew target looser than 1.0's would give back margin.
+     - medium
+     - Skew stays at or under 73.9 ps in ``func`` and 82.0 ps in ``shift`` at SS.
+     - flat timing
+   * - J5
+     - The partition's clock-stage insertion is a pre-route figure, and 313.8 + 241.8 ps exceeds the flat insertion of 501.4 ps.
+     - low
+     - The partition's insertion is judged on its routed view and in flat timing.
+     - the view's clock tree paths and flat timing
+   * - J6
+     - Feeding the lane clock mux so that the latest FIFO entry meets the latest core register put the capture flops 54 ps ahead of the earliest core register in ``shift`` (163.6 against 217.9 ps at SS), which would widen the flat shift skew past 82.0 ps.
+     - high
+     - The mux is fed from the net that centres the lane registers on the core registers (commit c7aeb22).
+     - the partition's clock stage (``clknet_1_1__leaf_core_clk``, 96.8 ps, target 105.9 ps) and flat timing in ``shift``
+   * - J7
+     - Splitting the partition's gates added 154 gates that clock every cycle, and the tree builder still built a subtree below each copy (557 buffers below gates against 417), about 0.3 mW more clock power a partition. The gearbox banks are written one word in four.
+     - medium
+     - The partition's gates are not split.
+     - the partition's clock stage and its power on the next sign-off run
+   * - J8
+     - The top's scan chains are ordered before the gates are split, so 2,224 of 9,940 scan links pass between copies of one gate that the tree clocks apart, and their scan inputs draw hold buffers.
+     - medium
+     - Splitting ahead of the chains made the free registers' tree 23 ps later and the skew 79 ps (trial top-cts-17), so the split stays at the clock stage. The cost is listed with the hold buffers.
+     - the top's hold buffers by stage on the next full build
+   * - J9
+     - An SRAM fed from a tree net up to 50 ps ahead of the registers can lead at its pin by only about 38 ps after its buffer and wire, against the 50 ps hold of its inputs.
+     - low
+     - The SRAMs are fed from a net 60 to 120 ps ahead, and 50 ps only where no net comes that early.
+     - the SRAM input hold buffers of the next build
+   * - J10
+     - The limit of three gates a net counted only the gates that the feed moved. Counting the gates that the builder put there too left 415 of 468 gates unfed (trial top-cts-16).
+     - low
+     - The limit counts the gates added, since the builder sized each leaf for its own gates.
+     - trials top-cts-15 and top-cts-16
+   * - J11
+     - The leaf balancing divided by the number of buffered leaves of the previous pass, which is 0 when every such leaf shared its driver.
+     - low
+     - The step is kept when no leaf was measured.
+     - the clock stage of every build
+   * - J12
+     - The specification and integration notes gave the -25 ps budget and 1,839 shift hold buffers after the budget had changed.
+     - low
+     - Both documents give the -10 ps budget.
+     - reading of both documents

@@ -104,7 +104,7 @@ The block takes its supply at bumps over its own M9 straps. Each rail has a bump
      - M1 to M5
      - own grid, with its supply pins on M5, which the top reaches by via stacks from M8
 
-The static drop limit is 3% of the supply on each rail for the whole block. It is split as 0.5% inside a partition and 2.5% at the top, since the partition is fed at its M5 pins, which sit at the top's drop. The power figures count each SRAM at 4 mW (32 mW for the eight), because the SRAM has no characterised model.
+The static drop limit is 3% of the supply on each rail for the whole block. It is split as 0.5% inside a partition and 2.5% at the top, since the partition is fed at its M5 pins, which sit at the top's drop. The power figures count each SRAM at 7.2 mW (57.7 mW for the eight): sign-off adds the requirements' estimate of 4 mW a macro to the 3.21 mW that the SRAM's own Liberty gives at the workload, because the SRAM has no characterised model. The IR drop is therefore figured with more SRAM power than the requirements' 4 mW.
 
 .. list-table::
    :header-rows: 1
@@ -352,4 +352,4 @@ Both levels are signed off (signoff-5, af01db4), and the pending list of the sig
 - The partition's timing model gives each output the clock-to-output of the latest internal clock path (206.2 ps of the 167.5 to 206.2 ps at SS), so hold on a path from a partition output reads up to about 40 ps better with the model than it is. The top's flow repairs those paths with 60 ps of extra hold uncertainty, and only flat timing of both levels' netlists shows their true hold slack.
 - The partition's timing model has no ``shift`` arc for the lane data pins, so the top's own timing leaves them untimed in ``shift``. The partition meets their hold against a -10 ps budget, and flat timing of both levels times them.
 - The transmit bus leaves M7 north of the partitions and jogs on M2, M4 and M6 under them, which the design specification shows to cost nothing.
-- The SRAM has only a typical timing view. Its arcs are derated by 10% at all corners, and slack on SRAM paths and the SRAMs' 4 mW each are estimates until a characterised model is available.
+- The SRAM has only a typical timing view. Its arcs are derated by 10% at all corners, and slack on SRAM paths and the SRAMs' 7.2 mW each are estimates until a characterised model is available.

@@ -441,7 +441,7 @@ The top is fed from bumps on a 50 um pitch for each rail. Each bump is given to 
 
 The lane port buffers in the three rows under each partition switch with the lane data, 393 of them a lane. The top grid's M5 straps reach these rows only as stubs between the core's edge and the partitions' halo, so one M8 pair runs across the die over them, VSS 0.36 um and VDD 0.2 um wide, fed from every M9 strap it crosses and dropping a via stack onto each stub. The mesh's own M8 straps start 0.8 um higher to leave room for the pair.
 
-Each SRAM is taken at 4 mW, 32 mW for the eight, which is an estimate until a characterised SRAM model is available. The whole block is estimated at 95 to 115 mW on about 0.07 mm2 (427 x 165 um), or 1.35 to 1.65 W/mm2. Both figures are estimates to be replaced by the power from the workload run on the final netlist.
+Each SRAM is taken at 7.2 mW, 57.7 mW for the eight, which is the 3.21 mW that its Liberty gives at the workload plus the requirements' estimate of 4 mW that sign-off adds to each macro. It is an estimate until a characterised SRAM model is available, and the IR drop is figured with more SRAM power than the requirements' 4 mW. The whole block is estimated at 95 to 115 mW on about 0.07 mm2 (427 x 165 um), or 1.35 to 1.65 W/mm2. Both figures are estimates to be replaced by the power from the workload run on the final netlist.
 
 Scan
 ----

@@ -8,6 +8,8 @@ The lane partition `fecrx_lane` is hardened once and placed four times under the
 
 Both levels are **signed off**. Run signoff-5 built them with `make signoff SIGNOFF_FLAGS=--record` in a clean clone. It was restarted once, at commit af01db4, from the partition's global route, and paused once so that the partition's views, just built, could be committed (commit 7cce9d3) before its sign-off (see runs/runs.rst, signoff-5). It gives `SIGNOFF PASS fecrx_lane: 27 passed` and `SIGNOFF PASS fecrx: 28 passed`, and the project's own checks pass on the same results, flat timing of both levels included. The release runs in the project give SIGNOFF PASS at both levels, and release 1.0 is now cut from this run. Its notes in doc/release_notes.rst replace those of the first 1.0 cut from run signoff-4 (commit c34a52f), whose top was not signed off.
 
+Release 1.1, which redesigns the `core_clk` trees and recovers power at 1.0's targets and margins, is in progress on main and is **not signed off**. Release 1.0 stays buildable from its commit cc300e4. The table below gives release 1.0's figures, from run signoff-5 at commit af01db4. The figures of the 1.1 work so far are under Release 1.1 below, each with its run in runs/runs.rst and its commit.
+
 RTL freeze is declared at commit b2563db: the RTL of both levels is unchanged since then, coverage and mutants pass at both levels, and every later RTL change needs a reason from a report, a review or a failing test, written in its commit. The one change since then puts the decoder link's output and skid registers behind clock gates (commit 233c8ec), for the setup miss from `decN_ready` in sign-off of run signoff-1.
 
 ## Targets and results
@@ -38,6 +40,29 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | capture window per lane and placement | inside 170 to 430 ps at SS and FF | setup +598.9 ps and hold +170.2 ps at SS, +696.6 and +137.8 ps at FF, in every lane and placement | flat timing on signoff-5, af01db4 |
 | SLVT share | at most 35% of cells | 5.5% of 158,887 cells over both routed levels (8,799 SLVT) | own-slvt on signoff-5, af01db4 |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks in the clone, 29 with `--release` in the project, lock and record included); top: SIGNOFF PASS (28 checks in the clone, 30 with `--release` in the project) | signoff-5, af01db4 |
+
+## Release 1.1
+
+The top's tree was balanced by padding in 1.0: the tree builder hung a deep subtree below each of the 40 clock gates, delayed the free registers by 82 delay buffers to meet them, and the leaf balancing then brought every leaf to the 95th percentile with 2,036 more. The flow now splits every wide gate into copies of at most 32 registers next to their registers, builds the tree ahead of the gates only, feeds each gate from the net that brings its registers to the free registers' mean, balances the two levels with buffers at the root, and balances the leaves to the partitions' register arrival. The partition's lane clock mux is fed from the net that centres the lane registers on the core registers in scan shift, its lane data budget in shift is 10 ps instead of 25, and its core tree has no dummy loads.
+
+Power of release 1.0 (run signoff-5, commit af01db4), at TT on the locked workload bench, by sign-off's groups:
+
+| | clock | sequential | combinational | total |
+|---|---|---|---|---|
+| partition (`fecrx_lane`, each of four) | 3.14 | 4.44 | 3.62 | 11.21 mW |
+| top's own cells (`fecrx`, `power_mw` less `macro_power_mw`) | 6.19 | 7.43 | 9.58 | 23.20 mW |
+| logic of the block (top's own cells and four partitions) | 18.75 | 25.19 | 24.07 | 68.02 mW |
+
+| target of 1.1 | limit | figure so far | run, commit |
+|---|---|---|---|
+| delay buffers in the top's tree | at most 300 | 115 at the clock stage (1.0: 2,081) | top-cts-15, f082177 |
+| top's `core_clk` insertion and skew at the clock stage, SS | no target of its own | 425.3 and 55.0 ps (1.0: 539.4 and 45.5 ps) | top-cts-15, f082177 |
+| partitions' `core_clk` pins at the clock stage, SS | no target of its own | 193.8 ps (1.0: 313.8 ps) | top-cts-15, f082177 |
+| partition's shift hold repair | at most 984 hold buffers | 1,321 (1.0: 1,839); open | lane-cts-2, c7aeb22 |
+| partition's hold buffers and power | no target of its own | 2,729 hold buffers, 11.12 mW (1.0: 3,227 and 11.21 mW) | lane-cts-2, c7aeb22 |
+| flat `core_clk` insertion at SS, both modes | at most 420 ps | not yet measured | |
+| flat `core_clk` skew at SS | at most 73.9 ps in func, 82.0 ps in shift | not yet measured | |
+| block logic and clock power | at most 64.5 and 17.0 mW | not yet measured | |
 
 ## Layout of the repository
 
