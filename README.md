@@ -53,16 +53,22 @@ Power of release 1.0 (run signoff-5, commit af01db4), at TT on the locked worklo
 | top's own cells (`fecrx`, `power_mw` less `macro_power_mw`) | 6.19 | 7.43 | 9.58 | 23.20 mW |
 | logic of the block (top's own cells and four partitions) | 18.75 | 25.19 | 24.07 | 68.02 mW |
 
+Run top-dev-1 built the new top on release 1.0's partition and ran sign-off and flat timing on it (runs/runs.rst, top-dev-1). Its figures, with those of the other trials:
+
 | target of 1.1 | limit | figure so far | run, commit |
 |---|---|---|---|
-| delay buffers in the top's tree | at most 300 | 115 at the clock stage (1.0: 2,081) | top-cts-15, f082177 |
-| top's `core_clk` insertion and skew at the clock stage, SS | no target of its own | 425.3 and 55.0 ps (1.0: 539.4 and 45.5 ps) | top-cts-15, f082177 |
-| partitions' `core_clk` pins at the clock stage, SS | no target of its own | 193.8 ps (1.0: 313.8 ps) | top-cts-15, f082177 |
-| partition's shift hold repair | at most 984 hold buffers | 1,321 (1.0: 1,839); open | lane-cts-2, c7aeb22 |
-| partition's hold buffers and power | no target of its own | 2,729 hold buffers, 11.12 mW (1.0: 3,227 and 11.21 mW) | lane-cts-2, c7aeb22 |
-| flat `core_clk` insertion at SS, both modes | at most 420 ps | not yet measured | |
-| flat `core_clk` skew at SS | at most 73.9 ps in func, 82.0 ps in shift | not yet measured | |
-| block logic and clock power | at most 64.5 and 17.0 mW | not yet measured | |
+| flat `core_clk` insertion at SS | at most 420 ps in both modes | 390.4 ps in func and in shift (1.0: 501.4 and 509.5 ps) | top-dev-1, c7aeb22 with 6942fad |
+| flat `core_clk` skew at SS | at most 73.9 ps in func and 82.0 ps in shift | 74.3 and 92.0 ps; **missed** | top-dev-1, c7aeb22 with 6942fad |
+| delay buffers in the top's tree | at most 300 | 115 (1.0: 2,081) | top-dev-1, c7aeb22 with 6942fad |
+| flat setup at SS, hold at FF | at least +1.7 and +6.1 ps | +5.8 and +1.9 ps; hold **missed**, on scan links between split gates | top-dev-1, c7aeb22 with 6942fad |
+| top's sign-off | SIGNOFF PASS | FAIL on electrical (29 pins at up to 324.7 ps against 320 ps), drc (one V1.S.2 marker) and record | top-dev-1, c7aeb22 with 6942fad |
+| block logic and clock power | at most 64.5 and 17.0 mW | 68.87 and 18.64 mW (1.0: 68.02 and 18.75 mW); **missed** | top-dev-1 with signoff-5's partition |
+| top's hold buffers | no numeric target | 8,764 (1.0: 5,429), of which 3,897 at global route | top-dev-1, c7aeb22 with 6942fad |
+| partition's shift hold repair | at most 984 hold buffers | 1,321 (1.0: 1,839); **missed** | lane-cts-2, c7aeb22 |
+| partition's hold buffers and power | no target of its own | 2,729 hold buffers and 11.12 mW (1.0: 3,227 and 11.21 mW) | lane-cts-2, c7aeb22 |
+| scan shift of all 20 chains from the block's ports | every chain shifts, a chain broken at the top fails | passes on signoff-5's netlists, the broken copy fails on chain 0 | own-scan on signoff-5, 2cafb7b |
+
+Two changes made after top-dev-1 are not yet built: the partition's core tree without dummy loads (commit 9625715, 0.43 mW of each partition's clock power in 1.0) and a hold allowance behind the partitions of 40 ps in place of 60 ps, set from its two measured parts (commit b37e102).
 
 ## Layout of the repository
 
@@ -109,11 +115,15 @@ Build results go to `build/`, which you can make a link to a cache folder.
 
 ## Open items
 
-Sign-off leaves no open item, and `signoff/pending` is empty. These limits remain:
+Release 1.0 is signed off and leaves no open item. Release 1.1 is not signed off, and `signoff/pending` lists what it still misses. These limits remain:
 
-- The partition's timing view gives each output the clock-to-output of the latest internal clock path, so hold on the partitions' outputs reads up to about 40 ps better with the view than flat. The top's flow repairs those paths with 60 ps of extra hold uncertainty, and flat timing gives no hold path at SS less than 24.3 ps (signoff-5).
-- The clock tree builder's latency balancing varies with the placement. The top's tree of signoff-5 came out 91 ps later than signoff-4's at the clock stage (535.8 against 445.0 ps at SS), which leaves 90.5 ps of the 600 ps insertion limit in flat timing. Late clock gates more than 60 um from an earlier tree net are left as built.
-- Hold at FF in scan shift has 0.9 ps in hand at the top's sign-off, on the path from `scan_in[8]` into a partition's scan input, which the top reads through the partition's view. Flat timing, which reads the partition's netlist, gives no hold path at FF in shift less than 6.1 ps.
+- No `make signoff` of the 1.1 flow has run. Its figures come from trials of single stages, from top-dev-1, which built the new top on 1.0's partition, and from lane-cts-2, which built the partition alone.
+- Flat skew at SS (74.3 ps in func, 92.0 ps in shift on top-dev-1) is over 1.0's 73.9 and 82.0 ps. The top's registers behind a few gate copies come latest, and in shift the partitions' capture flops come earliest.
+- Flat hold at FF is +1.9 ps on top-dev-1, under 1.0's +6.1 ps, on scan links between registers of different copies of one clock gate. Splitting the gates ahead of the scan chains made the tree worse (trial top-cts-17).
+- Power is not yet recovered: the 472 gates clock every cycle and take what the delay buffers gave back, and the top's hold buffers rose by 3,335, most of them under the 60 ps allowance at global route.
+- The partition's shift repair adds 1,321 hold buffers against the target of 984.
+- The partition's timing view gives each output the clock-to-output of the latest internal clock path, so hold on the partitions' outputs reads better with the view than flat. The top's flow repairs those paths with extra hold uncertainty at global route, now set from its two measured parts.
+- Hold at FF in scan shift had 0.9 ps in hand at 1.0's top sign-off, on the path from `scan_in[8]` into a partition's scan input, which the top reads through the partition's view.
 - The transmit bus leaves M7 north of the partitions and jogs on M2, M4 and M6 under them. The specification shows from the routed top and its timing that this costs nothing, since the global router can hold only all signal nets or all clock nets to a layer range.
 
 The mutants that survive and the other known limits of the testbench are listed in the specification, under Verification.
