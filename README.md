@@ -61,6 +61,7 @@ Run top-dev-1 built the new top on release 1.0's partition and ran sign-off and 
 | flat `core_clk` skew at SS | at most 73.9 ps in func and 82.0 ps in shift | 74.3 and 92.0 ps; **missed** | top-dev-1, c7aeb22 with 6942fad |
 | delay buffers in the top's tree | at most 300 | 115 (1.0: 2,081) | top-dev-1, c7aeb22 with 6942fad |
 | flat setup at SS, hold at FF | at least +1.7 and +6.1 ps | +5.8 and +1.9 ps; hold **missed**, on scan links between split gates | top-dev-1, c7aeb22 with 6942fad |
+| flat skew with the 40 ps allowance | as above | 72.9 ps in func, 92.0 ps in shift; hold -4.0 ps at FF | top-dev-2, b37e102 |
 | top's sign-off | SIGNOFF PASS | FAIL on electrical (29 pins at up to 324.7 ps against 320 ps), drc (one V1.S.2 marker) and record | top-dev-1, c7aeb22 with 6942fad |
 | block logic and clock power | at most 64.5 and 17.0 mW | 68.87 and 18.64 mW (1.0: 68.02 and 18.75 mW); **missed** | top-dev-1 with signoff-5's partition |
 | top's hold buffers | no numeric target | 8,764 (1.0: 5,429), of which 3,897 at global route | top-dev-1, c7aeb22 with 6942fad |
@@ -68,7 +69,7 @@ Run top-dev-1 built the new top on release 1.0's partition and ran sign-off and 
 | partition's hold buffers and power | no target of its own | 2,729 hold buffers and 11.12 mW (1.0: 3,227 and 11.21 mW) | lane-cts-2, c7aeb22 |
 | scan shift of all 20 chains from the block's ports | every chain shifts, a chain broken at the top fails | passes on signoff-5's netlists, the broken copy fails on chain 0 | own-scan on signoff-5, 2cafb7b |
 
-Two changes made after top-dev-1 are not yet built: the partition's core tree without dummy loads (commit 9625715, 0.43 mW of each partition's clock power in 1.0) and a hold allowance behind the partitions of 40 ps in place of 60 ps, set from its two measured parts (commit b37e102).
+The partition's core tree without dummy loads (commit 9625715, 0.43 mW of each partition's clock power in 1.0) is not yet built. A hold allowance of 40 ps behind the partitions, in place of 60 ps, saved 1,741 hold buffers at global route but failed flat hold at FF by 4.0 ps on the routed top (run top-dev-2), so it is back at 60 ps.
 
 ## Layout of the repository
 
@@ -122,7 +123,7 @@ Release 1.0 is signed off and leaves no open item. Release 1.1 is not signed off
 - Flat hold at FF is +1.9 ps on top-dev-1, under 1.0's +6.1 ps, on scan links between registers of different copies of one clock gate. Splitting the gates ahead of the scan chains made the tree worse (trial top-cts-17).
 - Power is not yet recovered: the 472 gates clock every cycle and take what the delay buffers gave back, and the top's hold buffers rose by 3,335, most of them under the 60 ps allowance at global route.
 - The partition's shift repair adds 1,321 hold buffers against the target of 984.
-- The partition's timing view gives each output the clock-to-output of the latest internal clock path, so hold on the partitions' outputs reads better with the view than flat. The top's flow repairs those paths with extra hold uncertainty at global route, now set from its two measured parts.
+- The partition's timing view gives each output the clock-to-output of the latest internal clock path, so hold on the partitions' outputs reads better with the view than flat. The top's flow repairs those paths with 60 ps of extra hold uncertainty at global route. Its two measured parts add up to 37.3 ps, but 40 ps failed flat hold (top-dev-2), so part of the gap is not yet explained.
 - Hold at FF in scan shift had 0.9 ps in hand at 1.0's top sign-off, on the path from `scan_in[8]` into a partition's scan input, which the top reads through the partition's view.
 - The transmit bus leaves M7 north of the partitions and jogs on M2, M4 and M6 under them. The specification shows from the routed top and its timing that this costs nothing, since the global router can hold only all signal nets or all clock nets to a layer range.
 
