@@ -137,5 +137,5 @@ The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 a
    * - J12
      - The specification and integration notes gave the -25 ps budget and 1,839 shift hold buffers after the budget had changed.
      - low
-     - Both documents give the -10 ps budget.
+     - Both documents give the -5 ps budget.
      - reading of both documents

@@ -428,7 +428,7 @@ The port budgets leave this much of the cycle inside the block.
 
 In ``shift`` the reset ports are tester inputs like the others, timed against ``core_clk``, while each partition's own constraints treat ``lane_rst_n`` as asynchronous and give its view no hold arc. The top's flow therefore cannot see the hold of a lane reset at the partition's synchronizer, which flat timing found 4.6 ps short at FF (run signoff-2). Each ``laneN_rst_n`` port buffer is therefore followed by two more BUFx2 cells in the rows under the partition, which add about 20 ps at FF.
 
-The partition's own ``shift`` constraints give its lane data pins (``lane_sym``, ``lane_flag`` and ``lane_start``) a minimum input delay of -10 ps against its mean ``core_clk`` arrival. In ``shift`` those pins reach only the capture flops, which take ``core_clk`` through the lane clock mux, and the partition's view carries no ``shift`` arc for them, so the top's flow cannot see their hold either. The top's tester reference is the mean arrival at the top's own registers, which the top balances against the partitions' registers at both corners, and the budget covers what is left at FF. The lane clock mux's ``core_clk`` input is fed from the partition's tree net that centres the lane registers, from the earliest capture flop to the latest FIFO entry, on the core registers at SS.
+The partition's own ``shift`` constraints give its lane data pins (``lane_sym``, ``lane_flag`` and ``lane_start``) a minimum input delay of -5 ps against its mean ``core_clk`` arrival. In ``shift`` those pins reach only the capture flops, which take ``core_clk`` through the lane clock mux, and the partition's view carries no ``shift`` arc for them, so the top's flow cannot see their hold either. The top's tester reference is the mean arrival at the top's own registers, which the top balances against the partitions' registers at both corners, and the budget is derived from flat timing in ``shift`` at FF: with release 1.0's 25 ps the capture paths kept +29.7 ps at the worst on the top of run top-dev-2, since the top's port buffers and wires ahead of the pins add to the partition's own path, so 5 ps leaves about 9.7 ps. The lane clock mux's ``core_clk`` input is fed from the partition's tree net that centres the lane registers, from the earliest capture flop to the latest FIFO entry, on the core registers at SS.
 
 The SRAM has a single typical timing view, so its arcs are derated by 10% at all corners in place of the 5% of the characterised cells. Slack on SRAM paths is an estimate until a characterised model is available.
 
