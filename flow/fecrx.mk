@@ -110,8 +110,9 @@ $(TOP)/final.gds: $(TOP)/final.stamp
 	grep "^merge:\|ERROR" $(TOP)/logs/merge.log
 
 # Timing ECO on the extracted routed top, by threshold swaps that leave every
-# cell and wire in place, then its GDS
-$(eval $(call stage_rule,$(TOP)/eco.stamp,$(TOP)/final.gds $(TOP_CORNERS) $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/merge.sh flow/gds_paths.py,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
+# cell and wire in place, then delay buffers on the hold paths that no swap
+# mends, with their nets routed again, then its GDS
+$(eval $(call stage_rule,$(TOP)/eco.stamp,$(TOP)/final.gds $(TOP_CORNERS) $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/merge.sh flow/gds_paths.py,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
 $(TOP)/eco.gds: $(TOP)/eco.stamp
 	@mkdir -p $(TOP)/logs
 	for mode in extract func shift; do \
@@ -121,6 +122,11 @@ $(TOP)/eco.gds: $(TOP)/eco.stamp
 	    || { tail -20 $(TOP)/logs/eco_$$mode.log; exit 1; }; \
 	  grep "^\(eco\|timing\):" $(TOP)/logs/eco_$$mode.log; \
 	done
+	FECRX_ROOT=$(CURDIR) FECRX_BUILD=$(CURDIR)/$(TOP) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
+	  LANE_LIB=$(abspath $(TOP_LANE_LIB)) LANE_CLOCKS=$(abspath $(TOP_LANE_CLOCKS)) \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/eco_hold.tcl > $(TOP)/logs/eco_hold.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/eco_hold.log; exit 1; }
+	grep "^eco:" $(TOP)/logs/eco_hold.log
 	$(TOP_FLOW)/merge.sh $(TOP) eco $(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_LANE_GDS)) > $(TOP)/logs/merge_eco.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/merge_eco.log; exit 1; }
 	grep "^merge:\|ERROR" $(TOP)/logs/merge_eco.log

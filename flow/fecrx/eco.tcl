@@ -209,6 +209,17 @@ if {$mode eq "func"} {
 # Hold at FF, in both modes
 repair_paths hold
 
+# List the endpoints under 8 ps of hold at FF for the hold ECO that follows
+# (eco_hold.tcl), which adds delay buffers where no swap helps.
+set channel [open $eco/hold_$mode.txt w]
+set listed 0
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 8] {
+  puts $channel [format "%s %.1f" [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]]
+  incr listed
+}
+close $channel
+puts "eco: $mode $listed endpoints under 8 ps of hold at FF listed in $eco/hold_$mode.txt"
+
 # Every swap, for the record
 set channel [open $eco/swaps_$mode.txt w]
 foreach swap $swaps {
