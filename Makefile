@@ -121,7 +121,7 @@ $(LANE)/final.odb: $(LANE)/final.stamp
 # ECO on the routed partition. The hold pins of both modes are listed first,
 # each mode in a session of its own.
 LANE_ECO_INPUTS := $(LANE)/final.odb $(LANE)/final.spef $(LANE_SESSION) $(LANE_FLOW)/shift.sdc \
-  $(LANE_FLOW)/eco_hold.tcl $(LANE_FLOW)/eco.tcl
+  $(LANE_FLOW)/eco_hold.tcl $(LANE_FLOW)/eco.tcl flow/legalise.tcl
 $(eval $(call stage_rule,$(LANE)/eco.stamp,$(LANE_ECO_INPUTS)))
 $(LANE)/eco.odb: $(LANE)/eco.stamp
 	for mode in func shift; do \

@@ -112,7 +112,7 @@ $(TOP)/final.gds: $(TOP)/final.stamp
 # Timing ECO on the extracted routed top, by threshold swaps that leave every
 # cell and wire in place, then delay buffers on the hold paths that no swap
 # mends, with their nets routed again, then its GDS
-$(eval $(call stage_rule,$(TOP)/eco.stamp,$(TOP)/final.gds $(TOP_CORNERS) $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/merge.sh flow/gds_paths.py,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
+$(eval $(call stage_rule,$(TOP)/eco.stamp,$(TOP)/final.gds $(TOP_CORNERS) $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_hold.tcl flow/legalise.tcl $(TOP_FLOW)/merge.sh flow/gds_paths.py,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
 $(TOP)/eco.gds: $(TOP)/eco.stamp
 	@mkdir -p $(TOP)/logs
 	for mode in extract func shift; do \

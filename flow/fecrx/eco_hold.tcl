@@ -14,6 +14,7 @@
 set flavours {RVT LVT SLVT}
 source $::env(FECRX_ROOT)/flow/fecrx/corners.tcl
 source $root/flow/fecrx/slack.tcl
+source $root/flow/legalise.tcl
 read_stage eco
 set eco $build/eco
 set block [ord::get_db_block]
@@ -96,18 +97,7 @@ if {[dict size $hold_pins] > 0} {
   puts "eco: $index $hold_master delay buffers ahead of [dict size $hold_pins] hold pins"
 
   # Legalise the new cells with every other cell locked
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placement $name]} {
-      $inst setPlacementStatus [dict get $placement $name]
-    }
-  }
+  legalise_only $new_cells $placement
   check_placement -verbose
 
   # Route again every net whose pins changed: the nets ahead of the new

@@ -2,6 +2,7 @@
 
 source flow/fecrx_lane/setup.tcl
 source flow/fecrx_lane/checks.tcl
+source flow/legalise.tcl
 read_lane_database final
 set ::clock_tree_built 1
 read_checked_sdc flow/fecrx_lane/func.sdc
@@ -168,18 +169,7 @@ foreach name $hold_pins {
 puts "eco: $index $hold_master delay buffers ahead of hold pins under 9 ps"
 
 # Legalise the new and moved cells with every other cell locked
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $moved_cells $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placement $name]} {
-    $inst setPlacementStatus [dict get $placement $name]
-  }
-}
+legalise_only $moved_cells $placement
 check_legal_placement
 
 # Route every net again. With only the changed nets and the nets of their
