@@ -123,9 +123,36 @@ if {[dict size $hold_pins] > 0} {
   puts "eco: $rerouted nets routed again"
   global_route -end_incremental -congestion_report_file $eco/hold_congestion.rpt
 
+  # The router can stop on a pin of a net that was not touched, which it
+  # then finds without an access point (DRT-1231). The nets of that pin's
+  # cell are then routed again as well, up to four times.
   set_thread_count 12
   set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -output_drc $eco/hold_route_drc.rpt -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $eco/hold_route_drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    set access [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$attempt >= 4 || [llength $access] == 0} {
+      error "eco: detailed routing stopped on attempt $attempt: $message"
+    }
+    set pin_name [lindex $access end]
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for $pin_name, where detailed routing stopped"
+    }
+    global_route -start_incremental
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: [$net getName] routed again, since $pin_name had no access point"
+    }
+    global_route -end_incremental -congestion_report_file $eco/hold_congestion.rpt
+  }
   set violations [detailed_route_num_drvs]
   puts "eco: $violations violations after detailed routing"
   if {$violations > 0} {

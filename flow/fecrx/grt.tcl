@@ -97,6 +97,16 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_clock_uncertainty -hold 10 $capture_clocks
 unset_disable_timing -from CLK -to SI $scan_captures
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+# Scan links lose more hold between this estimate and the routed top than
+# data paths do: on the routed top of run top-dev-2, 38 of the 40 endpoints
+# under 8 ps of hold at FF were scan inputs, most of them links between
+# copies of one split clock gate, where this stage had left no endpoint
+# under +7.8 ps (run top-grt-40); the worst ended at -1.5 ps. The scan inputs are therefore repaired once more with
+# 18 ps, with the data inputs' hold checks disabled for that repair.
+set scan_registers [get_cells -filter "ref_name =~ SDFH*" *]
+set_disable_timing -from CLK -to D $scan_registers
+repair_timing -hold -hold_margin 18 -max_buffer_percent 5
+unset_disable_timing -from CLK -to D $scan_registers
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
