@@ -124,8 +124,11 @@ if {[dict size $hold_pins] > 0} {
   global_route -end_incremental -congestion_report_file $eco/hold_congestion.rpt
 
   # The router can stop on a pin of a net that was not touched, which it
-  # then finds without an access point (DRT-1231). The nets of that pin's
-  # cell are then routed again as well, up to four times.
+  # then finds without an access point (DRT-1231). On a trial of this stage
+  # on top-dev-2 the same pin stopped it again after its cell's nets were
+  # routed again, so on such a stop every signal wire is taken out, the
+  # guides are made again, and the whole top is routed once more, as the
+  # partition's ECO always does.
   set_thread_count 12
   set_routing_layers -signal M2-M7 -clock M4-M7
   for {set attempt 1} {1} {incr attempt} {
@@ -133,24 +136,18 @@ if {[dict size $hold_pins] > 0} {
     set failed [catch {detailed_route -output_drc $eco/hold_route_drc.rpt -verbose 1} message]
     set text [utl::teeStringEnd]
     if {!$failed} break
-    set access [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {$attempt >= 4 || [llength $access] == 0} {
+    if {$attempt >= 2 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
       error "eco: detailed routing stopped on attempt $attempt: $message"
     }
-    set pin_name [lindex $access end]
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no cell for $pin_name, where detailed routing stopped"
-    }
+    puts "eco: $pin_name has no access point, so every signal net is routed again"
     global_route -start_incremental
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: [$net getName] routed again, since $pin_name had no access point"
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
+    puts "eco: $rerouted nets routed again"
     global_route -end_incremental -congestion_report_file $eco/hold_congestion.rpt
   }
   set violations [detailed_route_num_drvs]
