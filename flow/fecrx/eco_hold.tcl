@@ -38,6 +38,20 @@ foreach mode {func shift} {
 }
 puts "eco: [dict size $hold_pins] hold pins under 8 ps listed by the swap sessions"
 
+# A routing ECO that rerouted only the touched nets once left 12 to 38
+# violations after each round on this top, as the specification records.
+# If this one cannot route clean, the
+# session ends without writing, so that eco.odb stays the swap sessions'
+# database, and says so with every pin that keeps its hold.
+proc not_applied {reason} {
+  global hold_pins
+  puts "eco: hold ECO not applied, $reason"
+  dict for {name hold} $hold_pins {
+    puts [format "eco: %s keeps %.1f ps of hold at FF" $name $hold]
+  }
+  exit 0
+}
+
 if {[dict size $hold_pins] > 0} {
   set ::clock_tree_built 1
   read_constraints $root/flow/fecrx/func.sdc
@@ -137,7 +151,7 @@ if {[dict size $hold_pins] > 0} {
     set text [utl::teeStringEnd]
     if {!$failed} break
     if {$attempt >= 2 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-      error "eco: detailed routing stopped on attempt $attempt: $message"
+      not_applied "detailed routing stopped on attempt $attempt: $message"
     }
     puts "eco: $pin_name has no access point, so every signal net is routed again"
     global_route -start_incremental
@@ -153,7 +167,7 @@ if {[dict size $hold_pins] > 0} {
   set violations [detailed_route_num_drvs]
   puts "eco: $violations violations after detailed routing"
   if {$violations > 0} {
-    error "eco: $violations violations remain, see $eco/hold_route_drc.rpt"
+    not_applied "$violations routing violations remain, see $eco/hold_route_drc.rpt"
   }
 
   # Fill as in the final stage and check the supplies

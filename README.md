@@ -98,7 +98,7 @@ You need the installed tools: OpenROAD-flow-scripts with the ASAP7 platform, Ope
 | `make lane-views` | the partition's abstract and one Liberty view a corner, each corner in a session of its own, from its newest database |
 | `make lane-model` | copies the partition's abstract and Liberty views from the build to `views/fecrx_lane`, which signoff compares with the build |
 | `make top-final` | the top from synthesis through routing, its final database and its GDS (run `make lane-views` first) |
-| `make top-eco` | the timing ECO on the routed top, by threshold swaps that move no cell or wire, and its GDS; part of `make signoff` |
+| `make top-eco` | the timing ECO on the routed top: threshold swaps that move no cell or wire, then delay buffers on hold paths under 8 ps at FF that no swap mends, with their nets routed again, and its GDS; part of `make signoff` |
 | `make top-views` | the top's abstract, netlist, parasitics and one Liberty view a corner |
 | `make top-pin-image` | the picture of the top's pin plan in the integration notes |
 | `make top-cells-image` | the picture above: every logic cell of the routed top and of each placed partition, from the merged GDS |
