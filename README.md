@@ -123,7 +123,7 @@ Build results go to `build/`, which you can make a link to a cache folder.
 Release 1.0 is signed off and leaves no open item. Release 1.1 is not signed off, and `signoff/pending` lists what it still misses. These limits remain:
 
 - No `make signoff` of the 1.1 flow has run. Its figures come from trials of single stages, from top-dev-1, which built the new top on 1.0's partition, and from lane-dev-1 and top-dev-3, which built both levels with the flow of this job but not from a clean clone nor at the Makefile's partition threads.
-- Flat skew at SS is over 1.0's in both modes, and on top-dev-3 over the requirements' 100 ps in shift (110.0 ps). The top's latest registers, behind gate copies at the die's ends, come 30 to 40 ps after the top's mean and move by about 10 ps between builds, since the tree builder puts those leaves late and the leaf balancing delays only early leaves. Three changes at the clock stage to those leaves gained nothing (top-cts-18 to 20). In shift the partitions' capture flops come earliest, about 68 ps ahead of their latest FIFO entry, which the capture window needs in func.
+- Flat skew at SS is over 1.0's in both modes, and on top-dev-3 over the requirements' 100 ps in shift (110.0 ps). The top's latest registers, behind gate copies at the die's ends, come 30 to 40 ps after the top's mean and move by about 10 ps between builds, since the tree builder puts those leaves late and the leaf balancing delays only early leaves. Three changes at the clock stage to those leaves gained nothing (top-cts-18 to 20). On top-dev-3 the M7 estimate that the leaf balancing uses put the clock 10 to 20 ps late in the middle of the die and 8 to 13 ps early at its ends against the routed top, so the balance cannot see the routed tail; a balance on a layer-aware estimate, or after routing, is the next step. In shift the partitions' capture flops come earliest, about 68 ps ahead of their latest FIFO entry, which the capture window needs in func.
 - Flat hold at FF is -0.76 ps on top-dev-3, on a path out of a partition (`u_lane2` into `u_buffer2`), so the 52 ps allowance, set from top-dev-2's failure with 40 ps, did not leave the expected 8 ps on a new placement with the new partition views, and -0.70 ps on a path inside `u_buffer1`, which the hold ECO could not route: its router stopped on untouched scan-enable pins (DRT-1231), and a full route left 18 violations.
 - The top's sign-off misses setup by 7.4 ps at SS on `dec1_ready` to `u_buffer1.sram_addr[5]` on top-dev-3.
 - Logic power is 66.38 mW against 64.5 mW: the 451 split gates take 1.51 mW of the 1.65 mW that the delay buffers gave back (2.00 mW in 1.0, 0.35 mW on top-dev-3), and the top's hold buffers rose to 9,769, 1,242 of them from the second repair of the scan inputs.
