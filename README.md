@@ -8,7 +8,7 @@ The lane partition `fecrx_lane` is hardened once and placed four times under the
 
 Release 1.0 is **signed off** at both levels. Run signoff-5 built them with `make signoff SIGNOFF_FLAGS=--record` in a clean clone. It was restarted once, at commit af01db4, from the partition's global route, and paused once so that the partition's views, just built, could be committed (commit 7cce9d3) before its sign-off (see runs/runs.rst, signoff-5). It gives `SIGNOFF PASS fecrx_lane: 27 passed` and `SIGNOFF PASS fecrx: 28 passed`, and the project's own checks pass on the same results, flat timing of both levels included. The release runs in the project give SIGNOFF PASS at both levels, and release 1.0 is now cut from this run. Its notes in doc/release_notes.rst replace those of the first 1.0 cut from run signoff-4 (commit c34a52f), whose top was not signed off.
 
-Release 1.1, which redesigns the `core_clk` trees and recovers power at 1.0's targets and margins, is in progress on main and is **not signed off**. Release 1.0 stays buildable from its commit cc300e4. The table below gives release 1.0's figures, from run signoff-5 at commit af01db4. The figures of the 1.1 work so far are under Release 1.1 below, each with its run in runs/runs.rst and its commit; the newest full build of both levels is lane-dev-1 and top-dev-3, at commit eb1cddd.
+Release 1.1, which redesigns the `core_clk` trees and recovers power at 1.0's targets and margins, is in progress on main and is **not signed off**. Release 1.0 stays buildable from its commit cc300e4. The table below gives release 1.0's figures, from run signoff-5 at commit af01db4. The figures of the 1.1 work so far are under Release 1.1 below, each with its run in runs/runs.rst and its commit; the newest full build of both levels is lane-dev-1 (commit 9746786) and top-dev-3 (commit eb1cddd).
 
 RTL freeze is declared at commit b2563db: the RTL of both levels is unchanged since then, coverage and mutants pass at both levels, and every later RTL change needs a reason from a report, a review or a failing test, written in its commit. The one change since then puts the decoder link's output and skid registers behind clock gates (commit 233c8ec), for the setup miss from `decN_ready` in sign-off of run signoff-1.
 
