@@ -122,11 +122,16 @@ $(TOP)/eco.gds: $(TOP)/eco.stamp
 	    || { tail -20 $(TOP)/logs/eco_$$mode.log; exit 1; }; \
 	  grep "^\(eco\|timing\):" $(TOP)/logs/eco_$$mode.log; \
 	done
-	FECRX_ROOT=$(CURDIR) FECRX_BUILD=$(CURDIR)/$(TOP) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
-	  LANE_LIB=$(abspath $(TOP_LANE_LIB)) LANE_CLOCKS=$(abspath $(TOP_LANE_CLOCKS)) \
-	  $(TOP_OPENROAD) $(TOP_FLOW)/eco_hold.tcl > $(TOP)/logs/eco_hold.log 2>&1 \
-	  || { tail -20 $(TOP)/logs/eco_hold.log; exit 1; }
-	grep "^eco:" $(TOP)/logs/eco_hold.log
+	rm -f $(TOP)/eco/hold_access_nets.txt
+	for session in 1 2 3; do \
+	  ECO_SESSION=$$session FECRX_ROOT=$(CURDIR) FECRX_BUILD=$(CURDIR)/$(TOP) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
+	    LANE_LIB=$(abspath $(TOP_LANE_LIB)) LANE_CLOCKS=$(abspath $(TOP_LANE_CLOCKS)) \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/eco_hold.tcl > $(TOP)/logs/eco_hold_$$session.log 2>&1; \
+	  status=$$?; \
+	  grep "^eco:" $(TOP)/logs/eco_hold_$$session.log; \
+	  test $$status -eq 3 || break; \
+	done; \
+	test $$status -eq 0 || { tail -20 $(TOP)/logs/eco_hold_$$session.log; exit 1; }
 	$(TOP_FLOW)/merge.sh $(TOP) eco $(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_LANE_GDS)) > $(TOP)/logs/merge_eco.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/merge_eco.log; exit 1; }
 	grep "^merge:\|ERROR" $(TOP)/logs/merge_eco.log

@@ -123,6 +123,19 @@ if {[dict size $hold_pins] > 0} {
       }
     }
   }
+  # Add the nets that the earlier sessions of this stage found without an
+  # access point. make numbers the sessions and clears the list ahead of
+  # the first.
+  set session $::env(ECO_SESSION)
+  set access_file $eco/hold_access_nets.txt
+  if {$session > 1} {
+    set channel [open $access_file]
+    foreach name [split [string trim [read $channel]] \n] {
+      dict set touched $name 1
+    }
+    close $channel
+  }
+  puts "eco: hold ECO session $session"
   set rerouted 0
   dict for {name unused} $touched {
     set net [$block findNet $name]
@@ -138,31 +151,34 @@ if {[dict size $hold_pins] > 0} {
   global_route -end_incremental -congestion_report_file $eco/hold_congestion.rpt
 
   # The router can stop on a pin of a net that was not touched, which it
-  # then finds without an access point (DRT-1231). On a trial of this stage
-  # on top-dev-2 the same pin stopped it again after its cell's nets were
-  # routed again, so on such a stop every signal wire is taken out, the
-  # guides are made again, and the whole top is routed once more, as the
-  # partition's ECO always does.
+  # then finds without an access point (DRT-1231). A second detailed_route in
+  # the same session then starts from the stopped router's state and left
+  # 7,522 violations a third of the way through on top-dev-3, so the session
+  # lists the nets of every such pin and ends with status 3, and make starts
+  # a new one, which routes those nets again as well, at most three times.
   set_thread_count 12
   set_routing_layers -signal M2-M7 -clock M4-M7
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $eco/hold_route_drc.rpt -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= 2 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-      not_applied "detailed routing stopped on attempt $attempt: $message"
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $eco/hold_route_drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    set stopped [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$session >= 3 || [llength $stopped] == 0} {
+      not_applied "detailed routing stopped in session $session: $message"
     }
-    puts "eco: $pin_name has no access point, so every signal net is routed again"
-    global_route -start_incremental
-    set rerouted 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+    set channel [open $access_file a]
+    foreach {match pin_name} $stopped {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        not_applied "the router names $pin_name, which is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      puts $channel [$net getName]
+      puts "eco: $pin_name has no access point, net [$net getName] is routed again in the next session"
     }
-    puts "eco: $rerouted nets routed again"
-    global_route -end_incremental -congestion_report_file $eco/hold_congestion.rpt
+    close $channel
+    exit 3
   }
   set violations [detailed_route_num_drvs]
   puts "eco: $violations violations after detailed routing"
