@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the design now carries, and the test or run that shows the fix. Rows R10 to R12 come from a second reading of the plan, and their fixes are in the Interface specification. Row R13 comes from a reading of a later change to the link against its rules. Rows J1 to J12 come from the review of the release 1.1 plan, which redesigns the ``core_clk`` trees, and from a reading of its first clock-tree change against the requirements.
+The plan was checked against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Each row below gives a case that failed, its severity, the fix that the design now carries, and the test or run that shows the fix. Rows R10 to R12 come from a second reading of the plan, and their fixes are in the Interface specification. Row R13 comes from a reading of a later change to the link against its rules. Rows J1 to J12 come from the review of the release 1.1 plan, which redesigns the ``core_clk`` trees, and from a reading of its first clock-tree change against the requirements. Rows J15 to J20 come from a reading of the top's own ``core_clk`` tree (run top-cts-24) against the requirements and the plan.
 
 The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 are covered by layout runs of both levels instead, the capture report and sign-off's ir check, first signed off in run signoff-5.
 
@@ -149,3 +149,33 @@ The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 a
      - medium
      - Open: the target of 984 shift hold buffers and 1.0's capture window pull apart, and both are listed with their figures.
      - flat timing and the capture report on top-dev-3
+   * - J15
+     - A lead of the top's registers 10 ps ahead of the partitions' mean, meant to centre them in the partitions' ``shift`` spread, costs the top's port paths about 8.6 ps in flat timing, which takes its port reference from every ``core_clk`` register of both levels (86% in the partitions) while the top's sign-off and repair take it from the top's own. ``dec1_ready`` to ``u_buffer1.sram_addr[5]`` would go from +2.9 to about -16 ps at SS.
+     - high
+     - The lead is dropped, and the two sides are balanced on their means.
+     - flat timing of top-dev-4
+   * - J16
+     - The root balance moves a side by about 24 ps a BUFx4 and aims at the mean of the SS and FF gaps, so the two sides can end 12 ps apart.
+     - medium
+     - One BUFx2 at the root of the early side trims the gap, and is kept only if it brings the sides nearer.
+     - the clock stage's log of top-dev-4
+   * - J17
+     - Clusters chosen by count load a branch of eight ICGx8DC copies with 46 fF of clock pins, about 65 ps of slew at SS on its BUFx12 against the 60 ps limit, and 58 ps of delay against 36 ps for a branch of four leaves.
+     - medium
+     - Leaves, branches and column trunks are limited by their loads' input capacitance (7.5, 24 and 10 fF).
+     - sign-off's slew check on top-dev-4
+   * - J18
+     - The gate feed's limit of three gates more on a net lets a light net take three ICGx8DC (17 fF), which makes its own registers about 21 ps later than the feed aimed for.
+     - medium
+     - A net takes at most 6 fF of re-fed gates.
+     - the clock stage of top-dev-4
+   * - J19
+     - The own tree saves no clock power: about 163 delay buffers more than the tree builder's tree (0.66 mW at 4.0 uW each) against about 51 tree buffers fewer.
+     - medium
+     - The leaves are balanced to the top's own mean, not the partitions' later one, which took 248 delay buffers. Clock power is measured on top-dev-4.
+     - sign-off's power on top-dev-4
+   * - J20
+     - The specification said that every gated register is six cells from the root and that no register ends more than 40 um from its leaf, while the gate feed moves gates to other levels and a gate of up to 32 registers is not checked for span.
+     - low
+     - Both statements are reworded, and the count of far registers is read from the clock stage's log.
+     - reading of the specification

@@ -378,7 +378,29 @@ At the top, every lane input passes one port buffer in the three rows between th
 
 The ``core_clk`` pin is at the centre of the north edge, and its root is in the link band. The top's tree drives the four partitions' ``core_clk`` pins at the centres of their north edges and the top's registers. The partition pins are fed by a BUFx24 trunk at the port, a BUFx24 split above the middle of the partition row and one BUFx16f branch above each pair of partitions.
 
-Most of the top's registers sit behind clock gates: the lane buffers' staging, metadata and read-queue registers and the links' output and skid registers, 8,632 of 9,907. Before placement of the tree, every gate of more than 32 registers is split into copies of at most 32 registers within 20 um, each placed at its cluster and sharing the gate's clock, enable and scan enable, and gates of more than 20 registers are ICGx8DC cells. The scan chains are ordered before the split, so a chain can pass between copies of one gate. The tree builder then builds trees on the nets ahead of the gates alone, so each gate drives its registers directly, and each gate is fed from the net of the gates' tree that brings its registers to the free registers' mean, with at most three gates a net. The top's side and the partitions' side are balanced by LVT buffers at the root of the early side, on the mean of the gaps at SS and FF, and every leaf more than 10 ps ahead of the partitions' mean register arrival is delayed to it. A leaf later than that is left as it is.
+Most of the top's registers sit behind clock gates: the lane buffers' staging, metadata and read-queue registers and the links' output and skid registers, 8,632 of 9,907. Before the tree is built, every gate of more than 32 registers is split into copies of at most 32 registers within 20 um, each placed at its cluster and sharing the gate's clock, enable and scan enable, and gates of more than 20 registers are ICGx8DC cells. The scan chains are ordered before the split, so a chain can pass between copies of one gate.
+
+The top's ``core_clk`` tree is built by the flow's own script, not by the tree builder. Each lane slice's registers lie between its two SRAMs above its partition, so the tree has one column for each slice, with its tap above the middle of the partition. The four taps hang on a trunk of equal branches: a BUFx24 spine between the middle slices and a BUFx24 between each pair of slices, 114 um and 57 um from their loads. Below its tap a column has three levels of clusters, each buffer at the centre of its loads. The clusters are limited by the input capacitance of their loads, because a clock gate's clock pin takes 2.1 fF (ICGx4) or 5.7 fF (ICGx8DC) against 0.5 to 0.8 fF for a register or a leaf buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - loads
+     - cell
+   * - leaf
+     - registers, at most 7.5 fF within 24 um (width and height added)
+     - BUFx4 up to 4 fF, BUFx8 above
+   * - branch
+     - leaves and clock gates, at most 12 fF within 40 um
+     - BUFx12
+   * - column trunk
+     - branches, at most 5 fF within 100 um
+     - BUFx16f
+
+A free register is therefore six cells from the root, and a gated register has its gate in place of a leaf. A gate's delay to its registers differs from a leaf's with its number of registers, so each gate is then fed from the tree net that brings its registers to the free registers' mean, and a net takes at most 6 fF of such gates. The tree builder's own tree, used up to release 1.0 and in the first builds of release 1.1, reached the slices at the die's ends over nets of about 80 um from branch points near the middle slices, and clocked their registers about 30 ps after the rest.
+
+The top's side and the partitions' side are balanced by LVT BUFx4 buffers at the root of the early side, on the mean of the gaps at SS and FF, and trimmed by one BUFx2 where that brings the two sides nearer. Every leaf more than 10 ps ahead of the top's own mean register arrival, taken once the root is in line, is then delayed to it by LVT BUFx4 delay buffers, and a leaf later than that is left as it is. The balance and the trim then run once more.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +422,7 @@ The skew across the hierarchy is read over every register and latch that ``core_
 
 Clock insertion and skew, of ``core_clk`` and of the forwarded clocks, are clock-tree figures read without the 5% OCV derate, which applies to the setup and hold checks, including the capture window's.
 
-The tree builder can leave a register far from its leaf buffer when the register stands apart from its cluster. At the top, every register more than 40 um from its leaf buffer therefore gets a clock buffer of its own beside it, fed from the nearest tree net that arrives 20 to 50 ps before the leaf target, and the leaves are balanced again afterwards. Each scan lockup latch is clocked the same way.
+At the top, a register more than 40 um from the cell that drives its clock, a leaf buffer or a clock gate, gets a clock buffer of its own beside it, fed from the nearest tree net that arrives between 50 ps before the leaf target and 5 ps after it, and the leaves are balanced again afterwards. The clock stage's log gives their number. Each scan lockup latch is clocked the same way.
 
 The port budgets leave this much of the cycle inside the block.
 

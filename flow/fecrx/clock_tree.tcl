@@ -60,7 +60,7 @@ proc hierarchy_gap {lane_insertion corner} {
 # Put one LVT delay buffer ahead of one side of the hierarchy. The lane side
 # is the partitions' feed, whose first cell is named lane_clk_*, and the top
 # side is every other load of core_clk but the ring stage's clock mux.
-proc delay_hierarchy_side {side name} {
+proc delay_hierarchy_side {side name {master BUFx4_ASAP7_75t_L}} {
   set block [ord::get_db_block]
   set core_clock [[$block findBTerm core_clk] getNet]
   set loads {}
@@ -74,9 +74,26 @@ proc delay_hierarchy_side {side name} {
   foreach iterm $loads {
     $iterm disconnect
   }
-  set delayed [clock_buffer BUFx4_ASAP7_75t_L $name $x $y $core_clock]
+  set delayed [clock_buffer $master $name $x $y $core_clock]
   foreach iterm $loads {
     $iterm connect $delayed
+  }
+}
+
+# Take a clock buffer out again, its loads back on its input net
+proc remove_clock_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
   }
 }
 

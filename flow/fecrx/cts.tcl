@@ -131,7 +131,7 @@ puts "clocks: $strong clock gates of more than 20 registers on ICGx8DC_ASAP7_75t
 detailed_placement
 
 # Take the SRAM and partition clock pins off core_clk, so that the tree
-# builder sees only registers and clock gates.
+# below is built over registers and clock gates alone.
 set core_clock [[$block findBTerm core_clk] getNet]
 set sram_clocks {}
 set lane_clocks {}
@@ -155,12 +155,148 @@ foreach lane {0 1 2 3} {
   lappend fclk_pins $lane $pin
 }
 
-# register trees of core_clk and ring_clk in LVT. Only the clock nets ahead
-# of the gates are named, so the split gates drive their registers directly
-# and the builder adds no delay to meet subtrees below them.
+# Build the top's core_clk tree by hand, one column for each lane slice. A
+# slice's registers lie between its two SRAMs above its partition, so each
+# column has its tap at the middle of its partition, and the four taps hang
+# on a trunk of equal branches: a spine buffer between the middle slices
+# and one buffer between each pair. Below its tap a column has three levels
+# of clusters, each buffer at the centre of its loads: leaves of registers,
+# branches of leaves and clock gates, and column trunks of branches. Every
+# free register is then the same number of stages from the root, and every
+# gated one too with its gate in place of a leaf. Clusters are limited by
+# their loads' input capacitance, because a gate's clock pin takes up to
+# seven times a register's. The tree builder's own H-tree reached the
+# slices at the die's ends over nets of about 80 um from branch points near
+# the middle slices, and clocked their registers about 30 ps after the rest
+# (run top-dev-3).
+
+# Input capacitance of a pin in fF, from the slow corner's Liberty
+set pin_loads {}
+proc pin_load {iterm} {
+  global pin_loads
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![dict exists $pin_loads $key]} {
+    dict set pin_loads $key [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+  }
+  dict get $pin_loads $key
+}
+
+# Halve a list of {x y pin load} along its longer side, at its median load,
+# until each part holds at most a load in fF within a span of width and
+# height added.
+proc split_by_load {sinks load span} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set total [tcl::mathfunc::sum {*}[lmap sink $sinks {lindex $sink 3}]]
+  if {[llength $sinks] == 1 || ($total <= $load && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half 0.0
+  set cut 0
+  while {$cut < [llength $sorted] - 1} {
+    set half [expr {$half + [lindex $sorted $cut 3]}]
+    incr cut
+    if {$half >= $total / 2} break
+  }
+  concat [split_by_load [lrange $sorted 0 [expr {$cut - 1}]] $load $span] \
+    [split_by_load [lrange $sorted $cut end] $load $span]
+}
+
+# Put a clock buffer at the centre of each cluster of sinks, each sink as
+# {x y pin load}, and return the buffers' inputs as sinks of the next level.
+# The cell is the first of the masters whose load limit covers the cluster.
+proc cluster_clock {sinks load span_um masters prefix} {
+  set block [ord::get_db_block]
+  set next {}
+  foreach cluster [split_by_load $sinks $load [ord::microns_to_dbu $span_um]] {
+    set total [tcl::mathfunc::sum {*}[lmap sink $cluster {lindex $sink 3}]]
+    foreach {most master} $masters {
+      if {$total <= $most} break
+    }
+    set buffer_master [[ord::get_db] findMaster $master]
+    set x [expr {round([tcl::mathfunc::sum {*}[lmap sink $cluster {lindex $sink 0}]] / [llength $cluster])}]
+    set y [expr {round([tcl::mathfunc::sum {*}[lmap sink $cluster {lindex $sink 1}]] / [llength $cluster])}]
+    set name ${prefix}_[llength $next]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach sink $cluster {
+      [lindex $sink 2] connect $net
+    }
+    set input [$buffer findITerm A]
+    lappend next [list $x $y $input [pin_load $input]]
+  }
+  return $next
+}
+
+# The ring stage's clock mux is taken off core_clk as well until the tree is
+# balanced. Its input wire from the root slowed every register by about
+# 5 ps, so the leaf balancing that came before its feed delayed 156 leaves
+# more than needed (run top-cts-23).
+set ring_mux [$block findInst u_ring_stage.u_clock_mux.u_mux]
+set ring_mux_clock ""
+set columns [lsort -real [lmap iterm $lane_clocks {lindex [cell_centre [$iterm getInst]] 0}]]
+set registers {}
+set gates {}
+foreach iterm [$core_clock getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {$inst eq $ring_mux} {
+    set ring_mux_clock $iterm
+    $iterm disconnect
+    continue
+  }
+  lassign [cell_centre $inst] x y
+  set nearest 0
+  foreach index {1 2 3} {
+    if {abs([lindex $columns $index] - $x) < abs([lindex $columns $nearest] - $x)} {
+      set nearest $index
+    }
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend gates $nearest [list $x $y $iterm [pin_load $iterm]]
+  } else {
+    dict lappend registers $nearest [list $x $y $iterm [pin_load $iterm]]
+  }
+  $iterm disconnect
+}
+if {$ring_mux_clock eq ""} {
+  error "clocks: [$ring_mux getName] is not fed from core_clk"
+}
+set sink_ys [lmap sink [concat {*}[dict values $registers] {*}[dict values $gates]] {lindex $sink 1}]
+set trunk_y [expr {[tcl::mathfunc::sum {*}$sink_ys] / [llength $sink_ys]}]
+set spine [clock_buffer BUFx24_ASAP7_75t_L core_clk_spine [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}] $trunk_y $core_clock]
+foreach half {0 1} {
+  set left [lindex $columns [expr {2 * $half}]]
+  set right [lindex $columns [expr {2 * $half + 1}]]
+  set half_net [clock_buffer BUFx24_ASAP7_75t_L core_clk_half_$half [expr {($left + $right) / 2}] $trunk_y $spine]
+  foreach index [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+    set leaves [cluster_clock [dict get $registers $index] 7.5 24.0 {4.0 BUFx4_ASAP7_75t_L 7.5 BUFx8_ASAP7_75t_L} core_clk_leaf_$index]
+    set branches [cluster_clock [concat $leaves [dict get $gates $index]] 24.0 40.0 {24.0 BUFx12_ASAP7_75t_L} core_clk_branch_$index]
+    set trunks [cluster_clock $branches 10.0 100.0 {10.0 BUFx16f_ASAP7_75t_L} core_clk_trunk_$index]
+    set trunk_ys [lmap trunk $trunks {lindex $trunk 1}]
+    set tap [clock_buffer BUFx24_ASAP7_75t_L core_clk_column_$index [lindex $columns $index] \
+      [expr {[tcl::mathfunc::sum {*}$trunk_ys] / [llength $trunk_ys]}] $half_net]
+    foreach trunk $trunks {
+      [lindex $trunk 2] connect $tap
+    }
+    puts [format "clocks: column %d at x %.1f um, %d registers in %d leaves, %d clock gates, %d branches, %d trunks" \
+      $index [ord::dbu_to_microns [expr {round([lindex $columns $index])}]] [llength [dict get $registers $index]] \
+      [llength $leaves] [llength [dict get $gates $index]] [llength $branches] [llength $trunks]]
+  }
+}
+detailed_placement
+
+# ring_clk and its stage clock get the tree builder's trees in LVT
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -clk_nets {core_clk ring_clk u_ring_stage.stage_clk}
+  -clk_nets {ring_clk u_ring_stage.stage_clk}
 
 # Give every forwarded clock an LVT port buffer next to its partition pin.
 foreach {lane pin} $fclk_pins {
@@ -208,18 +344,17 @@ estimate_parasitics -placement
 set core_registers [core_register_pins]
 set lane_pins [get_pins u_lane*/core_clk]
 
-# The builder gives the gates a tree of their own, whose leaves end at two
-# depths about 40 ps apart, and each gate adds its own delay. Feed each gate
-# from the net of the gates' tree that brings its registers to within 10 ps
-# before or 5 ps after the free registers' mean, nearest to the gate and
-# within 60 um. A farther net adds a wire as slow as the lateness that it
-# removes. A net takes at most three gates more than the builder gave it,
-# because each adds its wire and pin to every load of that net, and a leaf
-# of the gates' tree that took a dozen came 121 ps late (run top-cts-12).
-# A gate that finds no such net is fed in a second round from a net up to
-# 35 ps earlier, and the leaf balancing below delays it. A gate that still
-# finds none is fed from the register tree in the same way, or else stays
-# where the builder put it.
+# A gate hangs on a branch in place of a leaf, and its delay differs from a
+# leaf's by its number of registers. Feed each gate from the tree net that
+# brings its registers to within 10 ps before or 5 ps after the free
+# registers' mean, nearest to the gate and within 60 um. A farther net adds
+# a wire as slow as the lateness that it removes. A net takes at most three
+# gates more than it had, because each adds its wire and pin to every load
+# of that net, and a net that took a dozen came 121 ps late (run
+# top-cts-12). A gate that finds no such net is fed in a second round from
+# a net up to 35 ps earlier, and the leaf balancing below delays it. A gate
+# that still finds none may take a leaf net in the same way, or else stays
+# on its branch.
 proc gated_registers {} {
   set gated {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -239,8 +374,16 @@ proc gated_registers {} {
 
 proc gate_taps {tree} {
   lmap tap [tree_taps slow 0.0 1e9] {
-    set name [[lindex $tap 2] getName]
-    if {[string match lane_clk_* $name] || [string match *core_clk_regs* $name] != ($tree eq "registers")} continue
+    set net [lindex $tap 2]
+    if {[string match lane_clk_* [$net getName]]} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        set leaf 1
+      }
+    }
+    if {$leaf && $tree ne "registers"} continue
     set tap
   }
 }
@@ -259,7 +402,7 @@ proc feed_gates {gated reference early tree} {
     set target [expr {[mean_arrival [get_pins [$inst getName]/CLK] core_clk slow] - $off}]
     set window [lmap tap $taps {
       if {[lindex $tap 3] < $target - $early || [lindex $tap 3] > $target + 5.0} continue
-      if {[dict exists $joined [lindex $tap 2]] && [dict get $joined [lindex $tap 2]] >= 3} continue
+      if {[dict exists $joined [lindex $tap 2]] && [dict get $joined [lindex $tap 2]] + [pin_load $clock_pin] > 6.0} continue
       set tap
     }]
     if {[llength $window] == 0} {
@@ -274,7 +417,10 @@ proc feed_gates {gated reference early tree} {
       continue
     }
     dict unset gated $inst
-    dict incr joined $net
+    if {![dict exists $joined $net]} {
+      dict set joined $net 0.0
+    }
+    dict set joined $net [expr {[dict get $joined $net] + [pin_load $clock_pin]}]
     dict set left_nets [[$clock_pin getNet] getName] 1
     $clock_pin disconnect
     $clock_pin connect $net
@@ -447,10 +593,13 @@ if {$stale_view} {
 }
 set delay_count [balance_hierarchy $lane_insertion $passes]
 
-# The leaves' target is the partitions' mean register arrival, pin arrival
-# and the partition's own insertion, once the top's root is in line with it.
-lassign [hierarchy_gap [dict get $lane_insertion slow] slow] top leaf_target gap
-puts [format "clocks: leaf target %.1f ps from the partitions' registers" $leaf_target]
+# The leaves' target is the top's own mean register arrival once its root
+# is in line with the partitions, and the trim below brings the partitions
+# in line again after the leaves have moved. A target at the partitions'
+# mean, 4.8 ps later at SS, took 248 delay buffers and 0.85 mW more clock
+# power at the clock stage than the tree builder's tree (run top-cts-25).
+lassign [hierarchy_gap [dict get $lane_insertion slow] slow] leaf_target lane_mean gap
+puts [format "clocks: leaf target %.1f ps, partitions' registers at %.1f ps" $leaf_target $lane_mean]
 balance_leaves $core_registers leaf_delay $leaf_target
 report_insertion top core_clk $core_registers
 
@@ -481,33 +630,26 @@ estimate_parasitics -placement
 check_placement -verbose
 
 # In shift the ring stage's registers take core_clk through their clock mux,
-# after the mux and the ring tree. Feed the mux's core_clk input from the
-# tree net that brings those registers in line with the rest, in place of
-# the chain of delay buffers that the tree builder put there.
-set mux [$block findInst u_ring_stage.u_clock_mux.u_mux]
-set mux_input ""
+# after the mux and the ring tree. Feed the mux's core_clk input, which was
+# taken off core_clk with the columns' sinks, from the tree net that brings
+# those registers in line with the rest.
 set ring_input ""
-foreach iterm [$mux getITerms] {
-  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-  switch [buffered_port [$iterm getNet]] {
-    core_clk { set mux_input $iterm }
-    ring_clk { set ring_input [get_pins [$mux getName]/[[$iterm getMTerm] getName]] }
+foreach iterm [$ring_mux getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [buffered_port [$iterm getNet]] eq "ring_clk"} {
+    set ring_input [get_pins [$ring_mux getName]/[[$iterm getMTerm] getName]]
   }
 }
-if {$mux_input eq "" || $ring_input eq ""} {
-  error "clocks: [$mux getName] is not fed from both core_clk and ring_clk"
+if {$ring_input eq ""} {
+  error "clocks: [$ring_mux getName] is not fed from ring_clk"
 }
 set ring_pins [get_pins u_ring_stage.*/CLK]
 set behind_mux [expr {[mean_arrival $ring_pins ring_clk slow] - [mean_arrival $ring_input ring_clk slow]}]
 set target [expr {[mean_arrival $core_registers core_clk slow] - $behind_mux}]
-lassign [cell_centre $mux] x y
+lassign [cell_centre $ring_mux] x y
 lassign [nearest_tap [tree_taps slow [expr {$target - 15.0}] [expr {$target + 5.0}]] $x $y] net arrival distance
-set old_net [$mux_input getNet]
-$mux_input disconnect
-$mux_input connect $net
-set removed [remove_dead_buffers $old_net]
-puts [format "clocks: ring clock mux fed from %s (%.1f ps slow, target %.1f ps, %.1f ps behind the mux), %d buffers removed" \
-  [$net getName] $arrival $target $behind_mux $removed]
+$ring_mux_clock connect $net
+puts [format "clocks: ring clock mux fed from %s (%.1f ps slow, target %.1f ps, %.1f ps behind the mux)" \
+  [$net getName] $arrival $target $behind_mux]
 
 # Give each scan lockup latch a clock buffer of its own beside it, fed from
 # the nearest tree net that arrives with its present clock. So does any
@@ -559,6 +701,33 @@ estimate_parasitics -placement
 # once more.
 balance_leaves $core_registers leaf_late $leaf_target
 incr delay_count [balance_hierarchy $lane_insertion $passes]
+
+# One BUFx4 moves a side by about 25 ps, so the two sides can end up to
+# 12 ps apart. Trim that with one BUFx2 at the root of the early side, and
+# keep it only if it brings the sides nearer.
+proc side_gap {lane_insertion} {
+  set slow_gap [lindex [hierarchy_gap [dict get $lane_insertion slow] slow] 2]
+  set fast_gap [lindex [hierarchy_gap [dict get $lane_insertion fast] fast] 2]
+  expr {($slow_gap + $fast_gap) / 2}
+}
+set gap [side_gap $lane_insertion]
+if {!$stale_view && abs($gap) > 6.0} {
+  set side [expr {$gap > 0 ? "top" : "lane"}]
+  set name [expr {$side eq "top" ? "core_clk_trim" : "lane_clk_trim"}]
+  delay_hierarchy_side $side $name BUFx2_ASAP7_75t_L
+  detailed_placement
+  estimate_parasitics -placement
+  set trimmed [side_gap $lane_insertion]
+  if {abs($trimmed) < abs($gap)} {
+    incr delay_count
+    puts [format "clocks: hierarchy trimmed on the %s side, gap %.1f ps to %.1f ps" $side $gap $trimmed]
+  } else {
+    remove_clock_buffer $name
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "clocks: a trim on the %s side would leave a gap of %.1f ps against %.1f ps, not kept" $side $trimmed $gap]
+  }
+}
 puts "clocks: $delay_count delay buffers added to balance the hierarchy"
 check_placement -verbose
 
