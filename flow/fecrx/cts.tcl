@@ -645,8 +645,15 @@ if {$ring_input eq ""} {
 set ring_pins [get_pins u_ring_stage.*/CLK]
 set behind_mux [expr {[mean_arrival $ring_pins ring_clk slow] - [mean_arrival $ring_input ring_clk slow]}]
 set target [expr {[mean_arrival $core_registers core_clk slow] - $behind_mux}]
+# Take the nearest net from 15 ps before the target to 5 ps after it, or
+# else from 30 ps before to 15 ps after, since the columns' levels lie
+# about 35 ps apart.
 lassign [cell_centre $ring_mux] x y
-lassign [nearest_tap [tree_taps slow [expr {$target - 15.0}] [expr {$target + 5.0}]] $x $y] net arrival distance
+set taps [tree_taps slow [expr {$target - 15.0}] [expr {$target + 5.0}]]
+if {[llength $taps] == 0} {
+  set taps [tree_taps slow [expr {$target - 30.0}] [expr {$target + 15.0}]]
+}
+lassign [nearest_tap $taps $x $y] net arrival distance
 $ring_mux_clock connect $net
 puts [format "clocks: ring clock mux fed from %s (%.1f ps slow, target %.1f ps, %.1f ps behind the mux)" \
   [$net getName] $arrival $target $behind_mux]
