@@ -124,10 +124,10 @@ $(TOP)/eco.gds: $(TOP)/eco.stamp
 	done
 	rm -f $(TOP)/eco/hold_access_nets.txt
 	for session in 1 2 3; do \
+	  status=0; \
 	  ECO_SESSION=$$session FECRX_ROOT=$(CURDIR) FECRX_BUILD=$(CURDIR)/$(TOP) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
 	    LANE_LIB=$(abspath $(TOP_LANE_LIB)) LANE_CLOCKS=$(abspath $(TOP_LANE_CLOCKS)) \
-	    $(TOP_OPENROAD) $(TOP_FLOW)/eco_hold.tcl > $(TOP)/logs/eco_hold_$$session.log 2>&1; \
-	  status=$$?; \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/eco_hold.tcl > $(TOP)/logs/eco_hold_$$session.log 2>&1 || status=$$?; \
 	  grep "^eco:" $(TOP)/logs/eco_hold_$$session.log; \
 	  test $$status -eq 3 || break; \
 	done; \
