@@ -142,8 +142,8 @@ The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 a
    * - J13
      - The leaf balancing judges arrivals on an M7 estimate of the clock wires, which on the routed top of top-dev-3 was 10 to 20 ps late in the middle of the die and 8 to 13 ps early at its ends, so the routed tail is about 25 ps later than the balance saw and a clock-stage skew cannot stand for the flat skew.
      - high
-     - Open: the flat skew is judged on routed builds only, and a balance on a layer-aware estimate or after routing is the next step.
-     - the top's registers timed on top-dev-3's clock-stage and routed databases, flat timing
+     - The top's tree is built by the flow's own script from one tap a lane slice, so no clock net is longer than its cluster's limit, and the flat skew is still judged on routed builds only.
+     - flat timing of top-dev-4 (47.8 ps in func and 78.0 ps in shift)
    * - J14
      - The partition's shift hold buffers on the lane data pins also delay the functional capture path, so each one removed narrows the capture window's hold side: 737 fewer took it from +170.2 to +122.5 ps at SS.
      - medium

@@ -26,9 +26,10 @@ NAMED_BUFFERS = (
     ("leaf delay buffers", r"leaf_delay_"),
     ("late leaf delay buffers", r"leaf_late_"),
     ("tree delay buffers", r"delaybuf_"),
-    ("hierarchy delay buffers", r"(core|lane)_clk_delay_"),
+    ("hierarchy delay buffers", r"(core|lane)_clk_(delay_|trim$)"),
     ("clock tree buffers",
-     r"clkbuf_|lane_clk_(trunk|branch|leaf)|lane_entry_\d+_(trunk|leaf)_|lane\d+_fclk_buffer$|.*_clock$"),
+     r"clkbuf_|lane_clk_(trunk|branch|leaf|split)|core_clk_(spine|half|column|trunk|branch|leaf)|"
+     r"lane_entry_\d+_(trunk|leaf)_|lane\d+_fclk_buffer$|.*_clock$"),
     ("clock dummy loads", r"clkload\d"),
 )
 NAMED_BUFFERS = tuple((kind, re.compile(pattern)) for kind, pattern in NAMED_BUFFERS)

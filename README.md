@@ -8,7 +8,7 @@ The lane partition `fecrx_lane` is hardened once and placed four times under the
 
 Release 1.0 is **signed off** at both levels. Run signoff-5 built them with `make signoff SIGNOFF_FLAGS=--record` in a clean clone. It was restarted once, at commit af01db4, from the partition's global route, and paused once so that the partition's views, just built, could be committed (commit 7cce9d3) before its sign-off (see runs/runs.rst, signoff-5). It gives `SIGNOFF PASS fecrx_lane: 27 passed` and `SIGNOFF PASS fecrx: 28 passed`, and the project's own checks pass on the same results, flat timing of both levels included. The release runs in the project give SIGNOFF PASS at both levels, and release 1.0 is now cut from this run. Its notes in doc/release_notes.rst replace those of the first 1.0 cut from run signoff-4 (commit c34a52f), whose top was not signed off.
 
-Release 1.1, which redesigns the `core_clk` trees and recovers power at 1.0's targets and margins, is in progress on main and is **not signed off**. Release 1.0 stays buildable from its commit cc300e4. The table below gives release 1.0's figures, from run signoff-5 at commit af01db4. The figures of the 1.1 work so far are under Release 1.1 below, each with its run in runs/runs.rst and its commit; the newest full build of both levels is lane-dev-1 (commit 9746786) and top-dev-3 (commit eb1cddd).
+Release 1.1, which redesigns the `core_clk` trees and recovers power at 1.0's targets and margins, is in progress on main and is **not signed off**. Release 1.0 stays buildable from its commit cc300e4. The table below gives release 1.0's figures, from run signoff-5 at commit af01db4. The figures of the 1.1 work so far are under Release 1.1 below, each with its run in runs/runs.rst and its commit; the newest build of both levels is lane-dev-1 (commit 9746786) and top-dev-4 (commit 7ce2478).
 
 RTL freeze is declared at commit b2563db: the RTL of both levels is unchanged since then, coverage and mutants pass at both levels, and every later RTL change needs a reason from a report, a review or a failing test, written in its commit. The one change since then puts the decoder link's output and skid registers behind clock gates (commit 233c8ec), for the setup miss from `decN_ready` in sign-off of run signoff-1.
 
@@ -43,9 +43,9 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 
 ## Release 1.1
 
-The top's tree was balanced by padding in 1.0: the tree builder hung a deep subtree below each of the 40 clock gates, delayed the free registers by 82 delay buffers to meet them, and the leaf balancing then brought every leaf to the 95th percentile with 2,036 more. The flow now splits every wide gate into copies of at most 32 registers next to their registers, builds the tree ahead of the gates only, feeds each gate from the net that brings its registers to the free registers' mean, balances the two levels with buffers at the root, and balances the leaves to the partitions' register arrival. The partition's lane clock mux is fed from the net that centres the lane registers on the core registers in scan shift, its core tree has no dummy loads, and its lane data budget in shift is 5 ps instead of 25, derived from flat timing at FF. The top repairs hold behind the partitions with a 52 ps allowance at global route, set from the flat failure with 40 ps, repairs its scan inputs a second time with 18 ps of margin, and its ECO puts delay buffers on the last hold paths under 8 ps, or leaves the database as the swaps left it if that routing does not come out clean.
+The top's tree was balanced by padding in 1.0: the tree builder hung a deep subtree below each of the 40 clock gates, delayed the free registers by 82 delay buffers to meet them, and the leaf balancing then brought every leaf to the 95th percentile with 2,036 more. The flow now splits every wide gate into copies of at most 32 registers next to their registers and builds the top's tree with its own script: a trunk of equal branches to one tap above each partition, and below each tap leaves, branches and column trunks clustered by their loads' input capacitance, with each gate fed from the net that brings its registers to the free registers' mean. It balances the two levels with buffers at the root and a BUFx2 trim, and the leaves to the top's own mean. The tree builder's own tree, which the first 1.1 builds used, clocked the registers at the die's ends about 30 ps late. The partition's lane clock mux is fed from the net that centres the lane registers on the core registers in scan shift, its core tree has no dummy loads, and its lane data budget in shift is 5 ps instead of 25, derived from flat timing at FF. The top repairs hold behind the partitions with a 52 ps allowance at global route, set from the flat failure with 40 ps, repairs its scan inputs a second time with 18 ps of margin, and its ECO puts delay buffers on the last hold paths under 8 ps and routes their nets again, in a new session with the nets of any pin that the router finds without an access point, or leaves the database as the swaps left it if that routing does not come out clean.
 
-Power of release 1.0 (run signoff-5, commit af01db4) and of run top-dev-3 (commit eb1cddd, on lane-dev-1's partition of commit 9746786), at TT on the locked workload bench, by sign-off's groups (`make power-table`):
+Power of release 1.0 (run signoff-5, commit af01db4) and of runs top-dev-3 (commit eb1cddd) and top-dev-4 (commit 7ce2478), both on lane-dev-1's partition of commit 9746786,, at TT on the locked workload bench, by sign-off's groups (`make power-table`):
 
 | | clock | sequential | combinational | total |
 |---|---|---|---|---|
@@ -53,24 +53,26 @@ Power of release 1.0 (run signoff-5, commit af01db4) and of run top-dev-3 (commi
 | partition, lane-dev-1 | 2.59 | 4.44 | 3.51 | 10.54 mW |
 | top's own cells (`fecrx`, `power_mw` less `macro_power_mw`), 1.0 | 6.19 | 7.43 | 9.58 | 23.20 mW |
 | top's own cells, top-dev-3 | 5.96 | 7.39 | 10.88 | 24.23 mW |
+| top's own cells, top-dev-4 | 6.50 | 7.41 | 10.36 | 24.26 mW |
 | logic of the block (top's own cells and four partitions), 1.0 | 18.75 | 25.19 | 24.07 | 68.02 mW |
 | logic of the block, top-dev-3 | 16.32 | 25.14 | 24.92 | 66.38 mW |
+| logic of the block, top-dev-4 | 16.86 | 25.16 | 24.40 | 66.42 mW |
 
 Release 1.1 is not built or signed off. The best figure of each target so far, with its run in runs/runs.rst and its commit:
 
 | target of 1.1 | limit | best figure so far | run, commit |
 |---|---|---|---|
-| flat `core_clk` insertion at SS | at most 420 ps in both modes | 390.4 ps in func and in shift (1.0: 501.4 and 509.5 ps); 398.6 ps on top-dev-3 | top-dev-1, c7aeb22 with 6942fad |
-| flat `core_clk` skew at SS | at most 73.9 ps in func and 82.0 ps in shift | 74.3 and 92.0 ps; **missed**, and 79.9 and 110.0 ps on top-dev-3, over the requirements' 100 ps in shift | top-dev-1, c7aeb22 with 6942fad; top-dev-3, eb1cddd |
-| delay buffers in the top's tree | at most 300 | 87 (1.0: 2,081) | top-dev-3, eb1cddd |
-| flat setup at SS, hold at FF | at least +1.7 and +6.1 ps | +5.8 and +1.9 ps; hold **missed**; top-dev-3 +2.9 and -0.76 ps | top-dev-1, c7aeb22 with 6942fad; top-dev-3, eb1cddd |
-| top's sign-off | SIGNOFF PASS | FAIL; on top-dev-3 on setup (-7.4 ps at SS) and hold (-0.7 ps at FF), with no drc marker and no slew pin | top-dev-3, eb1cddd |
-| block clock power | at most 17.0 mW | 16.32 mW (1.0: 18.75 mW); **met** | top-dev-3 on lane-dev-1, eb1cddd |
-| block logic power | at most 64.5 mW | 66.38 mW (1.0: 68.02 mW); **missed** | top-dev-3 on lane-dev-1, eb1cddd |
-| top's hold buffers | no numeric target | 9,769 on top-dev-3 (clock stage 4,268, shift 545, global route 4,956), 8,764 on top-dev-1 (1.0: 5,429) | top-dev-3, eb1cddd |
+| flat `core_clk` insertion at SS | at most 420 ps in both modes | 363.9 ps in func and in shift (1.0: 501.4 and 509.5 ps); **met** | top-dev-4, 7ce2478 |
+| flat `core_clk` skew at SS | at most 73.9 ps in func and 82.0 ps in shift | 47.8 and 78.0 ps; **met** (top-dev-3: 79.9 and 110.0 ps) | top-dev-4, 7ce2478 |
+| delay buffers in the top's tree | at most 300 | 123 (1.0: 2,081) | top-dev-4, 7ce2478 |
+| flat setup at SS, hold at FF | at least +1.7 and +6.1 ps | +15.7 and -5.1 ps; hold **missed**; best hold so far +1.9 ps on top-dev-1 | top-dev-4, 7ce2478; top-dev-1, c7aeb22 with 6942fad |
+| top's sign-off | SIGNOFF PASS | FAIL only on the partition's level report, the record of 1.0's endpoint count and a pending row with nothing under it; setup +15.1 ps at SS, hold +8.1 ps at FF, drc and slew clean | top-dev-4, 7ce2478 |
+| block clock power | at most 17.0 mW | 16.86 mW (1.0: 18.75 mW; top-dev-3: 16.32 mW); **met** | top-dev-4 on lane-dev-1, 7ce2478 |
+| block logic power | at most 64.5 mW | 66.42 mW (1.0: 68.02 mW; top-dev-3: 66.38 mW); **missed** | top-dev-4 on lane-dev-1, 7ce2478 |
+| top's hold buffers | no numeric target | 6,620 on top-dev-4 (clock stage 2,891, shift 358, global route 3,369, ECO 2), 9,769 on top-dev-3 (1.0: 5,429) | top-dev-4, 7ce2478 |
 | partition's shift hold repair | at most 984 hold buffers | 1,102 (1.0: 1,839); **missed** | lane-dev-1, 9746786 |
 | partition's hold buffers and power | no target of its own | 2,469 hold buffers and 10.54 mW (1.0: 3,227 and 11.21 mW) | lane-dev-1, 9746786 |
-| capture window at SS | no worse than 1.0 (+598.9 and +170.2 ps) | +678.8 and +122.5 ps; hold side **narrower** | top-dev-3, eb1cddd |
+| capture window at SS | no worse than 1.0 (+598.9 and +170.2 ps) | +678.8 and +122.5 ps; hold side **narrower** | top-dev-4, 7ce2478 |
 | scan shift of all 20 chains from the block's ports | every chain shifts, a chain broken at the top fails | passes on signoff-5's netlists, the broken copy fails on chain 0 | own-scan on signoff-5, 2cafb7b |
 
 The partition's views in `views/fecrx_lane` are lane-dev-1's since commit 62e0859; release 1.0's are in its commit.
@@ -122,11 +124,10 @@ Build results go to `build/`, which you can make a link to a cache folder.
 
 Release 1.0 is signed off and leaves no open item. Release 1.1 is not signed off, and `signoff/pending` lists what it still misses. These limits remain:
 
-- No `make signoff` of the 1.1 flow has run. Its figures come from trials of single stages, from top-dev-1, which built the new top on 1.0's partition, and from lane-dev-1 and top-dev-3, which built both levels with the flow of this job but not from a clean clone nor at the Makefile's partition threads.
-- Flat skew at SS is over 1.0's in both modes, and on top-dev-3 over the requirements' 100 ps in shift (110.0 ps). The top's latest registers, behind gate copies at the die's ends, come 30 to 40 ps after the top's mean and move by about 10 ps between builds, since the tree builder puts those leaves late and the leaf balancing delays only early leaves. Three changes at the clock stage to those leaves gained nothing (top-cts-18 to 20). On top-dev-3 the M7 estimate that the leaf balancing uses put the clock 10 to 20 ps late in the middle of the die and 8 to 13 ps early at its ends against the routed top, so the balance cannot see the routed tail; a balance on a layer-aware estimate, or after routing, is the next step. In shift the partitions' capture flops come earliest, about 68 ps ahead of their latest FIFO entry, which the capture window needs in func.
-- Flat hold at FF is -0.76 ps on top-dev-3, on a path out of a partition (`u_lane2` into `u_buffer2`), so the 52 ps allowance, set from top-dev-2's failure with 40 ps, did not leave the expected 8 ps on a new placement with the new partition views, and -0.70 ps on a path inside `u_buffer1`, which the hold ECO could not route: its router stopped on untouched scan-enable pins (DRT-1231), and a full route left 18 violations.
-- The top's sign-off misses setup by 7.4 ps at SS on `dec1_ready` to `u_buffer1.sram_addr[5]` on top-dev-3.
-- Logic power is 66.38 mW against 64.5 mW: the 451 split gates take 1.51 mW of the 1.65 mW that the delay buffers gave back (2.00 mW in 1.0, 0.35 mW on top-dev-3), and the top's hold buffers rose to 9,769, 1,242 of them from the second repair of the scan inputs.
+- No `make signoff` of the 1.1 flow has run. Its figures come from trials of single stages, from top-dev-1, which built the new top on 1.0's partition, and from lane-dev-1, top-dev-3 and top-dev-4, which built both levels with the flow of this job but not from a clean clone nor at the Makefile's partition threads.
+- Flat skew now meets 1.0's figures in both modes on top-dev-4 (47.8 and 78.0 ps), since the top's tree is built by the flow's own script with one column a lane slice. It was judged on one routed build only, and the shift figure has 4.0 ps in hand.
+- Flat hold at FF is -5.1 ps on top-dev-4, on a path out of a partition (`u_lane2/word_data[198]` into `u_buffer2.even_word[198]`), as on top-dev-2 and top-dev-3. The partition's output register takes its clock near the partition's earliest, while its view gives every output the latest internal clock path, and at FF the top's registers come about 11 ps after the partitions' on the mean. The top's own sign-off and its hold ECO read the view and do not see the path. Clocking the partition's output registers from leaves close in arrival, or a hold ECO driven by flat timing, is the next step.
+- Logic power is 66.42 mW on top-dev-4 against 64.5 mW (66.38 mW on top-dev-3). The top's own tree took 0.54 mW more clock power (407 tree buffers at 4.57 mW against 332 at 4.07 mW, and 123 delay buffers at 0.47 mW), and its 3,149 fewer hold buffers gave back 0.56 mW (6,620 at 1.79 mW). The 451 split gates take 1.46 mW.
 - The partition's shift repair adds 1,102 hold buffers against 984. Those buffers also sit on the functional capture path, and the capture window's hold side at SS fell from +170.2 to +122.5 ps with the 737 that were removed, so this target and 1.0's capture window pull against each other.
 - Hold at FF in scan shift had 0.9 ps in hand at 1.0's top sign-off, on the path from `scan_in[8]` into a partition's scan input, which the top reads through the partition's view.
 - The transmit bus leaves M7 north of the partitions and jogs on M2, M4 and M6 under them. The specification shows from the routed top and its timing that this costs nothing, since the global router can hold only all signal nets or all clock nets to a layer range.
