@@ -56,7 +56,53 @@ link_design fecrx
 foreach lane $lanes {
   read_spef -path u_lane$lane $lane_spef
 }
-read_spef $top_spef
+
+# Join the partition's wires to the top's across its pins
+# OpenSTA times a net that crosses the partition boundary with its top
+# segment's parasitics alone, which lack the partition's side of the net.
+set stitched $reports/stitched_$tag.spef
+set instances [join [lmap lane $lanes {string cat u_lane $lane}] ,]
+if {[catch {exec [setting OWN_PYTHON python3] scripts/stitch_spef.py --top $top_spef --lane $lane_spef \
+              --instances $instances --out $stitched} output]} {
+  fail "cannot join the parasitics: $output"
+}
+puts $output
+read_spef $stitched
+file delete $stitched
+
+# Check that every driver with a load has all of its net's parasitics
+set annotation $reports/annotation_$tag.txt
+report_parasitic_annotation -report_unannotated > $annotation
+set channel [open $annotation]
+set lines [split [string trim [read $channel]] \n]
+close $channel
+set counts {}
+set unannotated {}
+set listing ""
+foreach line $lines {
+  set line [string trim $line]
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    dict set counts $kind $count
+    set listing $kind
+  } elseif {$listing eq "unannotated" && $line ne ""} {
+    lappend unannotated $line
+  } elseif {$line ne ""} {
+    fail "cannot parse '$line' in $annotation"
+  }
+}
+if {[dict size $counts] != 2 || [llength $unannotated] != [dict get $counts unannotated]} {
+  fail "cannot read the parasitic annotation in $annotation"
+}
+if {[dict get $counts "partially unannotated"] > 0} {
+  fail "[dict get $counts {partially unannotated}] drivers with part of their net's parasitics"
+}
+foreach name $unannotated {
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]] > 0} {
+    fail "driver $name has loads and no parasitics"
+  }
+}
+puts "flat: parasitics on every loaded driver, [llength $unannotated] drivers without a load left out"
 puts "flat: linked, [llength [get_cells -hierarchical *]] instances"
 
 # Read the top's constraints
