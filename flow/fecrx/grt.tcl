@@ -65,17 +65,14 @@ if {[get_property $ring_mux ref_name] ne $ring_mux_master} {
 # estimate, so setup is repaired with that margin.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10000
 # Hold from the partitions' outputs reads better here than it is, and the
-# registers that those paths reach get 52 ps more hold uncertainty for the
-# repair. This estimate puts the partition pins' clock later than
-# extraction does, by 24.5 ps at FF (150.9 against 126.4 ps on run
-# top-dev-1), and the partition's timing view gives each output the
-# clock-to-output of the latest internal clock path, while the output
-# registers are clocked up to 12.8 ps before the latest register at FF.
-# Those two parts add up to 37.3 ps, and routing takes the rest: with 40 ps
-# flat timing failed these paths by 4.0 ps at FF (u_lane2/word_data[26] to
-# u_buffer2.odd_word[26], run top-dev-2), so the whole gap behind this
-# estimate is about 44 ps beyond the repair's 10 ps margin. 52 ps leaves
-# about 8 ps of flat hold there, above release 1.0's +6.1 ps at FF.
+# registers that those paths reach get 20 ps more hold uncertainty for the
+# repair. On the routed top of run top-dev-4 the hold of these 2,660
+# endpoints at FF came out up to 18.7 ps worse than this estimate had it
+# (median 2.2 ps), measured against flat timing with the partition's wires
+# joined to the top's, while the routed top with the partition's view stayed
+# within 3.1 ps of flat timing. The view therefore needs no allowance of its
+# own, and 20 ps leaves at least 11 ps of flat hold after the repair's 10 ps
+# margin, above release 1.0's +6.1 ps at FF.
 set lane_outputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"]
 set lane_captures {}
 foreach path [find_timing_paths -through $lane_outputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
@@ -85,14 +82,14 @@ foreach path [find_timing_paths -through $lane_outputs -path_delay min -group_pa
   }
 }
 set capture_clocks [get_pins -of_objects [dict values $lane_captures] -filter "name == CLK"]
-puts "timing: [llength $capture_clocks] registers behind the partitions get 52 ps more hold uncertainty"
+puts "timing: [llength $capture_clocks] registers behind the partitions get 20 ps more hold uncertainty"
 
 # The extra uncertainty is meant for the data inputs alone, so the scan
 # inputs of those registers are left out of that repair and repaired with
 # the others after it. Clock gates among them have no scan input.
 set scan_captures [get_cells -filter "ref_name =~ SDFH*" [dict values $lane_captures]]
 set_disable_timing -from CLK -to SI $scan_captures
-set_clock_uncertainty -hold 62 $capture_clocks
+set_clock_uncertainty -hold 30 $capture_clocks
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_clock_uncertainty -hold 10 $capture_clocks
 unset_disable_timing -from CLK -to SI $scan_captures
