@@ -31,19 +31,20 @@ set_input_delay {*}$core_reference -min 0 $tester_inputs
 set_output_delay {*}$core_reference -max 3000 [all_outputs]
 set_output_delay {*}$core_reference -min 0 [all_outputs]
 
-# Budget lane data 5 ps ahead of the mean for hold. In shift these pins reach
-# only the capture flops, which take core_clk through the clock mux, and the
-# top's tester reference is its own registers' mean. The budget comes from
-# flat timing in shift at FF (run top-dev-2, the top of commit c7aeb22 on
-# release 1.0's partition, whose budget was 25 ps): the capture paths kept
-# +29.7 ps at the worst (u_lane0/u_capture.capture_word[382]), and most
-# between 40 and 50 ps, because the top's port buffers and wires ahead of
-# these pins come on top of the path that this partition sees. With 5 ps the
-# worst keeps about 9.7 ps, above the +6.1 ps of flat hold that release 1.0
-# has at FF. The partition's timing views carry no shift arc for these pins,
-# so the top cannot repair them.
+# Budget lane data 12 ps ahead of the mean for hold. In shift these pins
+# reach only the capture flops, which take core_clk through the clock mux,
+# and in flat timing the tester reference is the register at the mean of
+# both levels. The budget comes from flat timing in shift at FF with the
+# partition's wires joined to the top's (run top-dev-4, on the partition of
+# run lane-dev-1, whose budget was 5 ps): the capture paths of u_lane0 kept
+# +1.8 ps at the worst (u_lane0/u_capture.capture_word[105]), and those of
+# u_lane2 and u_lane3 about 12.5 ps, since the top's clock reaches the two
+# western partitions about 10 ps later at FF. With 12 ps the worst keeps
+# about 8.8 ps, above the +6.1 ps of flat hold that release 1.0 states at
+# FF. The partition's timing views carry no shift arc for these pins, so
+# the top cannot repair them.
 set lane_data [get_ports {lane_sym[*] lane_flag[*] lane_start[*]}]
-set_input_delay {*}$core_reference -min -5 $lane_data
+set_input_delay {*}$core_reference -min -12 $lane_data
 
 # lane_rst_n stays asynchronous and enters its two-stage synchronizers, which
 # run on core_clk here. Its wire is bounded to the 3.0 ns of the tester ports.
