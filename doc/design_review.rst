@@ -82,12 +82,12 @@ The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 a
    * - J1
      - Moving the partition's capture flops the full 37 ps earlier at FF, by which they trailed the top's mean in shift in 1.0, moves them about 61 ps at SS and takes the shift skew over 100 ps.
      - high
-     - The lane clock mux's feed is chosen by the shift skew at SS (the lane registers are centred on the core registers) and the input budget is derived again from flat timing at FF: with release 1.0's 25 ps the capture paths kept +29.7 ps in ``shift`` at FF on top-dev-2, so the budget is 5 ps, for about 9.7 ps of flat hold.
+     - The lane clock mux's feed is chosen by the shift skew at SS (the lane registers are centred on the core registers) and the input budget is derived again from flat timing at FF: with release 1.0's 25 ps the capture paths kept +29.7 ps in ``shift`` at FF on top-dev-2, so the budget was 5 ps, for about 9.7 ps of flat hold. Flat timing with the partition's wires joined (run flat-join-2) gave +1.8 ps with 5 ps on top-dev-4, so the budget is 12 ps.
      - flat timing in ``shift`` at SS and FF on the next full build; the partition's shift repair log (1,321 hold buffers with a 10 ps budget on lane-cts-2, 1,102 with 5 ps on lane-dev-1, against the target of 984, which stays open)
    * - J2
      - The 60 ps hold allowance behind the partitions covers the global route's late clock estimate at the partition pins and the view's single clock-to-output arc. With 40 ps, flat timing failed those paths by 12.6 ps at SS (signoff-3).
      - medium
-     - Both parts were measured on top-dev-1 (24.5 and 12.8 ps at FF), and 40 ps failed flat hold at FF by 4.0 ps on top-dev-2, so the gap is about 44 ps beyond the repair's 10 ps margin and the allowance is 52 ps. The top's hold buffers are given by stage and cause.
+     - Both parts were measured on top-dev-1 (24.5 and 12.8 ps at FF), and 40 ps failed flat hold at FF by 4.0 ps on top-dev-2, so the gap was taken as about 44 ps and the allowance set to 52 ps. Those flat figures lacked the partition's side of every boundary net. Joined (run flat-join-2), the routed top's view reads these paths within 3.1 ps of flat timing at FF and the global route's estimate up to 18.7 ps better, so the allowance is 20 ps. The top's hold buffers are given by stage and cause.
      - flat hold at SS and FF in both modes
    * - J3
      - Removing the delay buffers alone leaves the clock power at about 17.0 mW, and the savings of the named fixes reach about 3.3 mW of logic power.

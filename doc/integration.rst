@@ -349,7 +349,7 @@ Known limits
 
 Both levels are signed off (signoff-5, af01db4), and the pending list of the sign-off configuration is empty. These limits remain.
 
-- The partition's timing model gives each output the clock-to-output of the latest internal clock path (206.2 ps of the 167.5 to 206.2 ps at SS), so hold on a path from a partition output reads up to about 40 ps better with the model than it is. The top's flow repairs those paths with extra hold uncertainty at global route, set from two measured parts: the global route's estimate of the partition pins' clock, 24.5 ps late at FF, and the output registers' lead on the latest register, 12.8 ps at FF. They add up to 37.3 ps, and with 40 ps flat timing failed those paths by 4.0 ps at FF (run top-dev-2), so the whole gap is about 44 ps beyond the repair's 10 ps margin, and the allowance is 52 ps, which leaves about 8 ps of flat hold against release 1.0's +6.1 ps. Only flat timing of both levels' netlists shows their true hold slack.
-- The partition's timing model has no ``shift`` arc for the lane data pins, so the top's own timing leaves them untimed in ``shift``. The partition meets their hold against a -5 ps budget, and flat timing of both levels times them.
+- The partition's timing model gives each output the clock-to-output of the latest internal clock path (206.2 ps of the 167.5 to 206.2 ps at SS in release 1.0). On the routed top of run top-dev-4 the top's own timing with the model read the hold of the 2,660 endpoints behind the partitions within 3.1 ps of flat timing at FF, while the global route's estimate read them up to 18.7 ps better. The top's flow therefore repairs those paths with 20 ps of extra hold uncertainty at global route. Release 1.0 used 52 ps, set from flat timing that lacked the partition's side of the boundary nets.
+- The partition's timing model has no ``shift`` arc for the lane data pins, so the top's own timing leaves them untimed in ``shift``. The partition meets their hold against a -12 ps budget, and flat timing of both levels times them.
 - The transmit bus leaves M7 north of the partitions and jogs on M2, M4 and M6 under them, which the design specification shows to cost nothing.
 - The SRAM has only a typical timing view. Its arcs are derated by 10% at all corners, and slack on SRAM paths and the SRAMs' 7.2 mW each are estimates until a characterised model is available.

@@ -450,7 +450,7 @@ The port budgets leave this much of the cycle inside the block.
 
 In ``shift`` the reset ports are tester inputs like the others, timed against ``core_clk``, while each partition's own constraints treat ``lane_rst_n`` as asynchronous and give its view no hold arc. The top's flow therefore cannot see the hold of a lane reset at the partition's synchronizer, which flat timing found 4.6 ps short at FF (run signoff-2). Each ``laneN_rst_n`` port buffer is therefore followed by two more BUFx2 cells in the rows under the partition, which add about 20 ps at FF.
 
-The partition's own ``shift`` constraints give its lane data pins (``lane_sym``, ``lane_flag`` and ``lane_start``) a minimum input delay of -5 ps against its mean ``core_clk`` arrival. In ``shift`` those pins reach only the capture flops, which take ``core_clk`` through the lane clock mux, and the partition's view carries no ``shift`` arc for them, so the top's flow cannot see their hold either. The top's tester reference is the mean arrival at the top's own registers, which the top balances against the partitions' registers at both corners, and the budget is derived from flat timing in ``shift`` at FF: with release 1.0's 25 ps the capture paths kept +29.7 ps at the worst on the top of run top-dev-2, since the top's port buffers and wires ahead of the pins add to the partition's own path, so 5 ps leaves about 9.7 ps. The lane clock mux's ``core_clk`` input is fed from the partition's tree net that centres the lane registers, from the earliest capture flop to the latest FIFO entry, on the core registers at SS.
+The partition's own ``shift`` constraints give its lane data pins (``lane_sym``, ``lane_flag`` and ``lane_start``) a minimum input delay of -12 ps against its mean ``core_clk`` arrival. In ``shift`` those pins reach only the capture flops, which take ``core_clk`` through the lane clock mux, and the partition's view carries no ``shift`` arc for them, so the top's flow cannot see their hold either. In flat timing the tester reference is the register at the mean arrival of both levels, and the budget is derived from flat timing in ``shift`` at FF. With a 5 ps budget the capture paths of ``u_lane0`` kept +1.8 ps at the worst on the top of run top-dev-4 and those of the eastern partitions about 12.5 ps, since the top's clock reaches the western partitions about 10 ps later at FF, so 12 ps leaves about 8.8 ps. The lane clock mux's ``core_clk`` input is fed from the partition's tree net that centres the lane registers, from the earliest capture flop to the latest FIFO entry, on the core registers at SS.
 
 The SRAM has a single typical timing view, so its arcs are derated by 10% at all corners in place of the 5% of the characterised cells. Slack on SRAM paths is an estimate until a characterised model is available.
 
@@ -531,7 +531,7 @@ The last timing and slew misses of the routed top are fixed by a scripted ECO on
 
 Both levels repair slew once more at global route with a fifth of the limit in hand, because the extracted wires run up to a fifth slower than the global route's estimate. At the top the case analysis on ``scan_en`` and ``test_mode`` is lifted for that repair, since repair skips a net under case analysis. The partition's own ECO, on its routed database, splits any buffered net that still ends over the limit into runs of about 30 loads, each driven by a BUFx10, puts a BUFx2 ahead of each pin with less than 9 ps of hold, and routes the partition again.
 
-Sign-off is the installed ``signoff`` command, run on ``fecrx_lane`` and then on ``fecrx``, each with a configuration that includes its locked limits. The project's scripts cover what the command does not measure: a scan-shift simulation of every chain from the block's ports, a four-state simulation in which no control output is unknown after reset, and flat timing of the final netlists across the hierarchy. That flat timing gives the capture report per lane and per placement at SS and FF, the forwarded-clock insertion and skew, the ``core_clk`` insertion and skew across the hierarchy, and the SLVT share (at most 35% of cells). A floorplan check in CI holds the placed design and the flow's settings to the utilization, channel widths, staging column, pin sides, macro orientation, scan chains and routing layers given here.
+Sign-off is the installed ``signoff`` command, run on ``fecrx_lane`` and then on ``fecrx``, each with a configuration that includes its locked limits. The project's scripts cover what the command does not measure: a scan-shift simulation of every chain from the block's ports, a four-state simulation in which no control output is unknown after reset, and flat timing of the final netlists across the hierarchy. Flat timing reads each partition's extraction under its instance and the top's extraction with every net that crosses a partition pin joined to the partition's segment of it (``scripts/stitch_spef.py``), since OpenSTA times such a net with the parasitics of its highest segment alone, and it fails when a driver with loads has no parasitics. That flat timing gives the capture report per lane and per placement at SS and FF, the forwarded-clock insertion and skew, the ``core_clk`` insertion and skew across the hierarchy, and the SLVT share (at most 35% of cells). A floorplan check in CI holds the placed design and the flow's settings to the utilization, channel widths, staging column, pin sides, macro orientation, scan chains and routing layers given here.
 
 The scan-shift simulation (``make own-scan``) runs on the sign-off netlists in three ways. The partition's four chains are shifted on its own netlist, and the top's chains 16 to 19 on the top netlist with empty partitions. All 20 chains are then shifted from ``scan_in`` to ``scan_out`` on the top netlist with the partition netlist in each of the four partitions, so that the top's wiring of chains 0 to 15 is covered too. Every chain is first traced back through the netlists. Chain 4N+k must pass through chain k of ``u_laneN``, and its flop and lockup latch counts must equal those of the partition's scan report, or of the top's report for chains 16 to 19. The traced length and inversion parity of each chain are passed to the testbench. It drives four chains a run, so the full block takes five simulations, and you should allow about 25 minutes with two at a time. A copy with one partition's scan input wired to its neighbour's net at the top must fail with mismatches on that chain.
 

@@ -8,6 +8,8 @@ The lane partition `fecrx_lane` is hardened once and placed four times under the
 
 Release 1.0 is **signed off** at both levels. Run signoff-5 built them with `make signoff SIGNOFF_FLAGS=--record` in a clean clone. It was restarted once, at commit af01db4, from the partition's global route, and paused once so that the partition's views, just built, could be committed (commit 7cce9d3) before its sign-off (see runs/runs.rst, signoff-5). It gives `SIGNOFF PASS fecrx_lane: 27 passed` and `SIGNOFF PASS fecrx: 28 passed`, and the project's own checks pass on the same results, flat timing of both levels included. The release runs in the project give SIGNOFF PASS at both levels, and release 1.0 is now cut from this run. Its notes in doc/release_notes.rst replace those of the first 1.0 cut from run signoff-4 (commit c34a52f), whose top was not signed off.
 
+Flat timing of release 1.0 read the top's extraction without the partition's side of the 2,737 nets that cross a partition pin, since OpenSTA times such a net with its top segment's parasitics alone. Joined across the pins (commit 34c11b1), 1.0's results of signoff-5 give setup -19.6 ps at SS (`dec0_ready` into `u_buffer0.slot_ready[2]`), hold -5.0 ps at FF in shift (`u_link1.out_fields[112]` to `dec1_data[112]`) and `core_clk` skew of 104.2 ps in func and 112.4 ps in shift at SS, over the specification's 100 ps (run flat-join-1). The flat rows of the table below are the figures as released, which this finding replaces. Release 1.0 itself is not changed.
+
 Release 1.1, which redesigns the `core_clk` trees and recovers power at 1.0's targets and margins, is in progress on main and is **not signed off**. Release 1.0 stays buildable from its commit cc300e4. The table below gives release 1.0's figures, from run signoff-5 at commit af01db4. The figures of the 1.1 work so far are under Release 1.1 below, each with its run in runs/runs.rst and its commit; the newest build of both levels is lane-dev-1 (commit 9746786) and top-dev-4 (commit 7ce2478).
 
 RTL freeze is declared at commit b2563db: the RTL of both levels is unchanged since then, coverage and mutants pass at both levels, and every later RTL change needs a reason from a report, a review or a failing test, written in its commit. The one change since then puts the decoder link's output and skid registers behind clock gates (commit 233c8ec), for the setup miss from `decN_ready` in sign-off of run signoff-1.
@@ -32,10 +34,10 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 | top routing | no violations, signals to M7 | 0 violations after 22 passes (75 min beside other runs, 26.6 GB), 506,615 um; sign-off's routing, drc and lvs checks pass | signoff-5, af01db4 |
 | core_clk setup, top | no negative slack at SS | +10.2 ps at SS after the ECO's twelve threshold swaps (-28.0 ps before, in the ECO's own timing) | signoff-5, af01db4 |
 | core_clk hold, top | no negative slack at SS and FF | +24.3 ps at SS, +6.1 ps at FF in func, +0.9 ps at FF in shift | signoff-5, af01db4 |
-| flat timing across both levels | no negative slack at SS and FF in both modes | setup +1.7 ps at SS; hold +24.3 ps at SS in both modes and +6.1 ps at FF in both modes | flat timing on signoff-5, af01db4 |
+| flat timing across both levels | no negative slack at SS and FF in both modes | setup +1.7 ps at SS; hold +24.3 ps at SS in both modes and +6.1 ps at FF in both modes; joined across the partition pins: setup -19.6 ps, hold +3.4 ps at FF in func and -5.0 ps in shift | flat timing on signoff-5, af01db4; joined: flat-join-1, 34c11b1 |
 | static IR drop, top | 2.5%, and 3% with the partition's own drop | VDD 1.41% and VSS 1.52% at the partition pins, at 125.7 mW; with the partition's 0.27%, 1.79% at most | signoff-5, af01db4 |
 | slew and clock-pin slew, top | 320 ps, and 60 ps on clock pins at TT | no pin over at any corner; clock pins at most 25.0 ps at TT | signoff-5, af01db4 |
-| core_clk insertion and skew across the hierarchy | 600 ps and 100 ps, over every register and latch of both levels (the SRAMs, clocked about 60 ps early on purpose, reported apart) | func: 501.4 and 73.9 ps at SS, 315.6 and 68.3 ps at FF; shift: 509.5 and 82.0 ps at SS, 334.5 and 87.2 ps at FF; the SRAMs' latest 426.3 ps at SS | flat timing on signoff-5, af01db4 |
+| core_clk insertion and skew across the hierarchy | 600 ps and 100 ps, over every register and latch of both levels (the SRAMs, clocked about 60 ps early on purpose, reported apart) | func: 501.4 and 73.9 ps at SS, 315.6 and 68.3 ps at FF; shift: 509.5 and 82.0 ps at SS, 334.5 and 87.2 ps at FF; the SRAMs' latest 426.3 ps at SS; joined across the partition pins: 531.7 and 104.2 ps in func, 539.9 and 112.4 ps in shift at SS | flat timing on signoff-5, af01db4; joined: flat-join-1, 34c11b1 |
 | forwarded-clock insertion and skew | 140 ps and 35 ps in every placement, at nominal delay | 124.7 ps and 15.1 ps at SS, 82.6 and 13.8 ps at FF, the same in every lane and placement | flat timing on signoff-5, af01db4 |
 | capture window per lane and placement | inside 170 to 430 ps at SS and FF | setup +598.9 ps and hold +170.2 ps at SS, +696.6 and +137.8 ps at FF, in every lane and placement | flat timing on signoff-5, af01db4 |
 | SLVT share | at most 35% of cells | 5.5% of 158,887 cells over both routed levels (8,799 SLVT) | own-slvt on signoff-5, af01db4 |
@@ -43,7 +45,7 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 
 ## Release 1.1
 
-The top's tree was balanced by padding in 1.0: the tree builder hung a deep subtree below each of the 40 clock gates, delayed the free registers by 82 delay buffers to meet them, and the leaf balancing then brought every leaf to the 95th percentile with 2,036 more. The flow now splits every wide gate into copies of at most 32 registers next to their registers and builds the top's tree with its own script: a trunk of equal branches to one tap above each partition, and below each tap leaves, branches and column trunks clustered by their loads' input capacitance, with each gate fed from the net that brings its registers to the free registers' mean. It balances the two levels with buffers at the root and a BUFx2 trim, and the leaves to the top's own mean. The tree builder's own tree, which the first 1.1 builds used, clocked the registers at the die's ends about 30 ps late. The partition's lane clock mux is fed from the net that centres the lane registers on the core registers in scan shift, its core tree has no dummy loads, and its lane data budget in shift is 5 ps instead of 25, derived from flat timing at FF. The top repairs hold behind the partitions with a 52 ps allowance at global route, set from the flat failure with 40 ps, repairs its scan inputs a second time with 18 ps of margin, and its ECO puts delay buffers on the last hold paths under 8 ps and routes their nets again, in a new session with the nets of any pin that the router finds without an access point, or leaves the database as the swaps left it if that routing does not come out clean.
+The top's tree was balanced by padding in 1.0: the tree builder hung a deep subtree below each of the 40 clock gates, delayed the free registers by 82 delay buffers to meet them, and the leaf balancing then brought every leaf to the 95th percentile with 2,036 more. The flow now splits every wide gate into copies of at most 32 registers next to their registers and builds the top's tree with its own script: a trunk of equal branches to one tap above each partition, and below each tap leaves, branches and column trunks clustered by their loads' input capacitance, with each gate fed from the net that brings its registers to the free registers' mean. It balances the two levels with buffers at the root and a BUFx2 trim, and the leaves to the top's own mean. The tree builder's own tree, which the first 1.1 builds used, clocked the registers at the die's ends about 30 ps late. The partition's lane clock mux is fed from the net that centres the lane registers on the core registers in scan shift, its core tree has no dummy loads, and its lane data budget in shift is 12 ps instead of 25, derived from flat timing at FF. Flat timing joins the partition's wires to the top's across every partition pin. The top repairs hold behind the partitions with a 20 ps allowance at global route, the largest gap between the global route's estimate and joined flat timing on top-dev-4, repairs its scan inputs a second time with 18 ps of margin, and its ECO puts delay buffers on the last hold paths under 8 ps and routes their nets again, in a new session with the nets of any pin that the router finds without an access point, or leaves the database as the swaps left it if that routing does not come out clean.
 
 Power of release 1.0 (run signoff-5, commit af01db4) and of runs top-dev-3 (commit eb1cddd) and top-dev-4 (commit 7ce2478), both on lane-dev-1's partition of commit 9746786,, at TT on the locked workload bench, by sign-off's groups (`make power-table`):
 
@@ -62,17 +64,17 @@ Release 1.1 is not built or signed off. The best figure of each target so far, w
 
 | target of 1.1 | limit | best figure so far | run, commit |
 |---|---|---|---|
-| flat `core_clk` insertion at SS | at most 420 ps in both modes | 363.9 ps in func and in shift (1.0: 501.4 and 509.5 ps); **met** | top-dev-4, 7ce2478 |
-| flat `core_clk` skew at SS | at most 73.9 ps in func and 82.0 ps in shift | 47.8 and 78.0 ps; **met** (top-dev-3: 79.9 and 110.0 ps) | top-dev-4, 7ce2478 |
+| flat `core_clk` insertion at SS | at most 420 ps in both modes | 381.2 ps in func and 386.1 ps in shift, joined (1.0: 501.4 and 509.5 ps as released, 531.7 and 539.9 ps joined); **met** | flat-join-2 on top-dev-4, 7ce2478 with 34c11b1 |
+| flat `core_clk` skew at SS | at most 73.9 ps in func and 82.0 ps in shift | 60.6 and 73.1 ps joined; **met** (47.8 and 78.0 ps unjoined; 1.0 joined: 104.2 and 112.4 ps) | flat-join-2 on top-dev-4, 7ce2478 with 34c11b1 |
 | delay buffers in the top's tree | at most 300 | 123 (1.0: 2,081) | top-dev-4, 7ce2478 |
-| flat setup at SS, hold at FF | at least +1.7 and +6.1 ps | +15.7 and -5.1 ps; hold **missed**; best hold so far +1.9 ps on top-dev-1 | top-dev-4, 7ce2478; top-dev-1, c7aeb22 with 6942fad |
+| flat setup at SS, hold at FF | at least +1.7 and +6.1 ps | joined: setup +4.1 ps, hold +6.4 ps in func and +1.8 ps in shift; shift hold **missed** (unjoined: +15.7 and -5.1 ps) | flat-join-2 on top-dev-4, 7ce2478 with 34c11b1 |
 | top's sign-off | SIGNOFF PASS | FAIL only on the partition's level report, the record of 1.0's endpoint count and a pending row with nothing under it; setup +15.1 ps at SS, hold +8.1 ps at FF, drc and slew clean | top-dev-4, 7ce2478 |
 | block clock power | at most 17.0 mW | 16.86 mW (1.0: 18.75 mW; top-dev-3: 16.32 mW); **met** | top-dev-4 on lane-dev-1, 7ce2478 |
 | block logic power | at most 64.5 mW | 66.42 mW (1.0: 68.02 mW; top-dev-3: 66.38 mW); **missed** | top-dev-4 on lane-dev-1, 7ce2478 |
 | top's hold buffers | no numeric target | 6,620 on top-dev-4 (clock stage 2,891, shift 358, global route 3,369, ECO 2), 9,769 on top-dev-3 (1.0: 5,429) | top-dev-4, 7ce2478 |
 | partition's shift hold repair | at most 984 hold buffers | 1,102 (1.0: 1,839); **missed** | lane-dev-1, 9746786 |
 | partition's hold buffers and power | no target of its own | 2,469 hold buffers and 10.54 mW (1.0: 3,227 and 11.21 mW) | lane-dev-1, 9746786 |
-| capture window at SS | no worse than 1.0 (+598.9 and +170.2 ps) | +678.8 and +122.5 ps; hold side **narrower** | top-dev-4, 7ce2478 |
+| capture window at SS | no worse than 1.0 (+598.9 and +170.2 ps; joined +585.9 and +171.9 ps) | +669.1 and +124.3 ps joined; hold side **narrower** | flat-join-2 on top-dev-4, 7ce2478 with 34c11b1 |
 | scan shift of all 20 chains from the block's ports | every chain shifts, a chain broken at the top fails | passes on signoff-5's netlists, the broken copy fails on chain 0 | own-scan on signoff-5, 2cafb7b |
 
 The partition's views in `views/fecrx_lane` are lane-dev-1's since commit 62e0859; release 1.0's are in its commit.
@@ -122,11 +124,11 @@ Build results go to `build/`, which you can make a link to a cache folder.
 
 ## Open items
 
-Release 1.0 is signed off and leaves no open item. Release 1.1 is not signed off, and `signoff/pending` lists what it still misses. These limits remain:
+Release 1.0 is signed off, and joined flat timing of its results (run flat-join-1) misses setup, skew and shift hold as given above. Release 1.1 is not signed off, and `signoff/pending` lists what it still misses. These limits remain:
 
 - No `make signoff` of the 1.1 flow has run. Its figures come from trials of single stages, from top-dev-1, which built the new top on 1.0's partition, and from lane-dev-1, top-dev-3 and top-dev-4, which built both levels with the flow of this job but not from a clean clone nor at the Makefile's partition threads.
-- Flat skew now meets 1.0's figures in both modes on top-dev-4 (47.8 and 78.0 ps), since the top's tree is built by the flow's own script with one column a lane slice. It was judged on one routed build only, and the shift figure has 4.0 ps in hand.
-- Flat hold at FF is -5.1 ps on top-dev-4, on a path out of a partition (`u_lane2/word_data[198]` into `u_buffer2.even_word[198]`), as on top-dev-2 and top-dev-3. The partition's output register takes its clock near the partition's earliest, while its view gives every output the latest internal clock path, and at FF the top's registers come about 11 ps after the partitions' on the mean. The top's own sign-off and its hold ECO read the view and do not see the path. Clocking the partition's output registers from leaves close in arrival, or a hold ECO driven by flat timing, is the next step.
+- Flat skew meets 1.0's figures in both modes on top-dev-4 with the partition's wires joined (60.6 and 73.1 ps). It was judged on one routed build only, and the shift figure has 8.9 ps in hand.
+- Flat hold at FF in shift is +1.8 ps on top-dev-4, joined, from the lane data pins into `u_lane0`'s capture flops, against 1.0's stated +6.1 ps. The top's `core_clk` reaches the two western partitions about 10 ps later at FF, since the input slew of `lane_clk_branch_0` is 78.8 ps against 54.4 ps at `lane_clk_branch_1` on two wires of the same resistance, and the cause of that slew is not found. The partition's lane data budget in shift is now 12 ps (commit 2e6421a), not yet built into a top. Func hold at FF keeps +6.4 ps, on a forwarded-clock path inside `u_lane3`. The path out of a partition that flat timing had failed by 5.1 ps keeps +49.1 ps joined, and the hold allowance at global route is 20 ps instead of 52 ps since commit 04efac8.
 - Logic power is 66.42 mW on top-dev-4 against 64.5 mW (66.38 mW on top-dev-3). The top's own tree took 0.54 mW more clock power (407 tree buffers at 4.57 mW against 332 at 4.07 mW, and 123 delay buffers at 0.47 mW), and its 3,149 fewer hold buffers gave back 0.56 mW (6,620 at 1.79 mW). The 451 split gates take 1.46 mW.
 - The partition's shift repair adds 1,102 hold buffers against 984. Those buffers also sit on the functional capture path, and the capture window's hold side at SS fell from +170.2 to +122.5 ps with the 737 that were removed, so this target and 1.0's capture window pull against each other.
 - Hold at FF in scan shift had 0.9 ps in hand at 1.0's top sign-off, on the path from `scan_in[8]` into a partition's scan input, which the top reads through the partition's view.
