@@ -701,6 +701,20 @@ foreach {pin kind} $own_clock {
   puts [format "clocks: %s clocked from %s (%.1f ps slow against %.1f ps), %.1f um away" [$inst getName] \
     [$net getName] $arrival $present [ord::dbu_to_microns [expr {round($distance)}]]]
 }
+
+# Remove a gate copy that drove a lockup latch alone, since the latch now has
+# its own buffer. Run top-dev-4 kept u_buffer0.g_row[1].u_row_gate.u_icg_25
+# with no load.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL" && [llength [$gated getITerms]] > 1} continue
+  puts "clocks: [$inst getName] drives nothing and is removed"
+  odb::dbInst_destroy $inst
+  if {$gated ne "NULL"} {
+    odb::dbNet_destroy $gated
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
