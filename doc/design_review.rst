@@ -137,7 +137,7 @@ The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 a
    * - J12
      - The specification and integration notes gave the -25 ps budget and 1,839 shift hold buffers after the budget had changed.
      - low
-     - Both documents give the -5 ps budget.
+     - Both documents give the current budget, -12 ps since commit 2e6421a.
      - reading of both documents
    * - J13
      - The leaf balancing judges arrivals on an M7 estimate of the clock wires, which on the routed top of top-dev-3 was 10 to 20 ps late in the middle of the die and 8 to 13 ps early at its ends, so the routed tail is about 25 ps later than the balance saw and a clock-stage skew cannot stand for the flat skew.

@@ -128,7 +128,7 @@ Release 1.0 is signed off, and joined flat timing of its results (run flat-join-
 
 - No `make signoff` of the 1.1 flow has run. Its figures come from trials of single stages, from top-dev-1, which built the new top on 1.0's partition, and from lane-dev-1, top-dev-3 and top-dev-4, which built both levels with the flow of this job but not from a clean clone nor at the Makefile's partition threads.
 - Flat skew meets 1.0's figures in both modes on top-dev-4 with the partition's wires joined (60.6 and 73.1 ps). It was judged on one routed build only, and the shift figure has 8.9 ps in hand.
-- Flat hold at FF in shift is +1.8 ps on top-dev-4, joined, from the lane data pins into `u_lane0`'s capture flops, against 1.0's stated +6.1 ps. The top's `core_clk` reaches the two western partitions about 10 ps later at FF, since the input slew of `lane_clk_branch_0` is 78.8 ps against 54.4 ps at `lane_clk_branch_1` on two wires of the same resistance, and the cause of that slew is not found. The partition's lane data budget in shift is now 12 ps (commit 2e6421a), not yet built into a top. Func hold at FF keeps +6.4 ps, on a forwarded-clock path inside `u_lane3`. The path out of a partition that flat timing had failed by 5.1 ps keeps +49.1 ps joined, and the hold allowance at global route is 20 ps instead of 52 ps since commit 04efac8.
+- Flat hold at FF in shift is +1.8 ps on top-dev-4, joined, from the lane data pins into `u_lane0`'s capture flops, against 1.0's stated +6.1 ps. The top's `core_clk` reaches the two western partitions about 10 ps later at FF, since the input slew of `lane_clk_branch_0` is 78.8 ps against 54.4 ps at `lane_clk_branch_1`: the split buffer's two wires are routed on M4 with the same 2.1 kOhm, but the western one carries 8.45 fF of coupling to neighbouring wires against 2.39 fF on the eastern one. The partition's lane data budget in shift is now 12 ps (commit 2e6421a), not yet built into a top. Func hold at FF keeps +6.4 ps, on a forwarded-clock path inside `u_lane3`. The path out of a partition that flat timing had failed by 5.1 ps keeps +49.1 ps joined, and the hold allowance at global route is 20 ps instead of 52 ps since commit 04efac8.
 - Logic power is 66.42 mW on top-dev-4 against 64.5 mW (66.38 mW on top-dev-3). The top's own tree took 0.54 mW more clock power (407 tree buffers at 4.57 mW against 332 at 4.07 mW, and 123 delay buffers at 0.47 mW), and its 3,149 fewer hold buffers gave back 0.56 mW (6,620 at 1.79 mW). The 451 split gates take 1.46 mW.
 - The partition's shift repair adds 1,102 hold buffers against 984. Those buffers also sit on the functional capture path, and the capture window's hold side at SS fell from +170.2 to +122.5 ps with the 737 that were removed, so this target and 1.0's capture window pull against each other.
 - Hold at FF in scan shift had 0.9 ps in hand at 1.0's top sign-off, on the path from `scan_in[8]` into a partition's scan input, which the top reads through the partition's view.
