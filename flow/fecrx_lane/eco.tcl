@@ -19,12 +19,16 @@ read_spef -corner fast build/fecrx_lane/final.spef
 
 # Count slew violations at both corners
 proc report_electrical {stage} {
+  set total 0
   foreach corner {slow fast} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators -corner $corner
     set text [sta::redirect_string_end]
-    puts "eco: $stage $corner [regexp -all {VIOLATED} $text] pins over the slew limit"
+    set count [regexp -all {VIOLATED} $text]
+    puts "eco: $stage $corner $count pins over the slew limit"
+    incr total $count
   }
+  return $total
 }
 
 # Print the worst hold endpoint at the fast corner
@@ -113,9 +117,12 @@ proc split_net {name count master_name} {
   puts "eco: $name ([llength $loads] loads) split over $count $master_name buffers"
 }
 
-# Split every buffered net that ends over the slew limit once routed, at
-# either corner, into runs of about 30 loads
+# Split every buffered net that ends within 10% of the slew limit once
+# routed, at either corner, into runs of about 30 loads. Every net is routed
+# again below, and on run lane-dev-2 that took net570 (67 loads on a BUFx10)
+# from under the limit to 325.6 ps at FF.
 set slew_nets {}
+set_max_transition 288 [current_design]
 foreach corner {slow fast} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -corner $corner
@@ -129,6 +136,7 @@ foreach corner {slow fast} {
     }
   }
 }
+set_max_transition 320 [current_design]
 foreach name $slew_nets {
   set net [$block findNet $name]
   set driver [[$net getFirstOutput] getInst]
@@ -207,3 +215,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/fecrx_lane/eco.spef
 puts "eco: eco.odb, eco.def, eco.v and eco.spef written"
+
+# Check slew on the extracted wires of the new route
+read_spef -corner slow build/fecrx_lane/eco.spef
+read_spef -corner fast build/fecrx_lane/eco.spef
+if {[report_electrical after] > 0} {
+  error "eco: pins over the slew limit after routing"
+}
