@@ -47,37 +47,41 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 
 The top's tree was balanced by padding in 1.0: the tree builder hung a deep subtree below each of the 40 clock gates, delayed the free registers by 82 delay buffers to meet them, and the leaf balancing then brought every leaf to the 95th percentile with 2,036 more. The flow now splits every wide gate into copies of at most 32 registers next to their registers and builds the top's tree with its own script: a trunk of equal branches to one tap above each partition, and below each tap leaves, branches and column trunks clustered by their loads' input capacitance, with each gate fed from the net that brings its registers to the free registers' mean. It balances the two levels with buffers at the root and a BUFx2 trim, and the leaves to the top's own mean. The tree builder's own tree, which the first 1.1 builds used, clocked the registers at the die's ends about 30 ps late. The partition's lane clock mux is fed from the net that centres the lane registers on the core registers in scan shift, its core tree has no dummy loads, and its lane data budget in shift is 12 ps instead of 25, derived from flat timing at FF. Flat timing joins the partition's wires to the top's across every partition pin. The top repairs hold behind the partitions with a 20 ps allowance at global route, the largest gap between the global route's estimate and joined flat timing on top-dev-4, repairs its scan inputs a second time with 18 ps of margin, and its ECO puts delay buffers on the last hold paths under 8 ps and routes their nets again, in a new session with the nets of any pin that the router finds without an access point, or leaves the database as the swaps left it if that routing does not come out clean.
 
-Power of release 1.0 (run signoff-5, commit af01db4) and of runs top-dev-3 (commit eb1cddd) and top-dev-4 (commit 7ce2478), both on lane-dev-1's partition of commit 9746786,, at TT on the locked workload bench, by sign-off's groups (`make power-table`):
+Power of release 1.0 (run signoff-5, commit af01db4), of runs top-dev-3 (commit eb1cddd) and top-dev-4 (commit 7ce2478), both on lane-dev-1's partition of commit 9746786, and of run top-dev-5 (commit 04efac8) on lane-dev-3's partition (commit eccc398), at TT on the locked workload bench, by sign-off's groups (`make power-table`):
 
 | | clock | sequential | combinational | total |
 |---|---|---|---|---|
 | partition (`fecrx_lane`, each of four), 1.0 | 3.14 | 4.44 | 3.62 | 11.21 mW |
 | partition, lane-dev-1 | 2.59 | 4.44 | 3.51 | 10.54 mW |
+| partition, lane-dev-3 | 2.59 | 4.44 | 3.55 | 10.57 mW |
 | top's own cells (`fecrx`, `power_mw` less `macro_power_mw`), 1.0 | 6.19 | 7.43 | 9.58 | 23.20 mW |
 | top's own cells, top-dev-3 | 5.96 | 7.39 | 10.88 | 24.23 mW |
 | top's own cells, top-dev-4 | 6.50 | 7.41 | 10.36 | 24.26 mW |
+| top's own cells, top-dev-5 | 6.48 | 7.40 | 9.50 | 23.38 mW |
 | logic of the block (top's own cells and four partitions), 1.0 | 18.75 | 25.19 | 24.07 | 68.02 mW |
 | logic of the block, top-dev-3 | 16.32 | 25.14 | 24.92 | 66.38 mW |
 | logic of the block, top-dev-4 | 16.86 | 25.16 | 24.40 | 66.42 mW |
+| logic of the block, top-dev-5 on lane-dev-3 | 16.83 | 25.15 | 23.70 | 65.68 mW |
 
 Release 1.1 is not built or signed off. The best figure of each target so far, with its run in runs/runs.rst and its commit:
 
 | target of 1.1 | limit | best figure so far | run, commit |
 |---|---|---|---|
-| flat `core_clk` insertion at SS | at most 420 ps in both modes | 381.2 ps in func and 386.1 ps in shift, joined (1.0: 501.4 and 509.5 ps as released, 531.7 and 539.9 ps joined); **met** | flat-join-2 on top-dev-4, 7ce2478 with 34c11b1 |
-| flat `core_clk` skew at SS | at most 73.9 ps in func and 82.0 ps in shift | 60.6 and 73.1 ps joined; **met** (47.8 and 78.0 ps unjoined; 1.0 joined: 104.2 and 112.4 ps) | flat-join-2 on top-dev-4, 7ce2478 with 34c11b1 |
+| flat `core_clk` insertion at SS | at most 420 ps in both modes | 373.3 ps in func and 378.9 ps in shift (1.0: 501.4 and 509.5 ps as released, 531.7 and 539.9 ps joined); **met** | flat timing of top-dev-5 on lane-dev-3, 04efac8 with eccc398 |
+| flat `core_clk` skew at SS | at most 73.9 ps in func and 82.0 ps in shift | 54.1 and 63.8 ps; **met** (1.0 joined: 104.2 and 112.4 ps) | flat timing of top-dev-5 on lane-dev-3, 04efac8 with eccc398 |
 | delay buffers in the top's tree | at most 300 | 123 (1.0: 2,081) | top-dev-4, 7ce2478 |
-| flat setup at SS, hold at FF | at least +1.7 and +6.1 ps | joined: setup +4.1 ps, hold +6.4 ps in func and +1.8 ps in shift; shift hold **missed** (unjoined: +15.7 and -5.1 ps) | flat-join-2 on top-dev-4, 7ce2478 with 34c11b1 |
-| top's sign-off | SIGNOFF PASS | FAIL only on the partition's level report, the record of 1.0's endpoint count and a pending row with nothing under it; setup +15.1 ps at SS, hold +8.1 ps at FF, drc and slew clean | top-dev-4, 7ce2478 |
-| block clock power | at most 17.0 mW | 16.86 mW (1.0: 18.75 mW; top-dev-3: 16.32 mW); **met** | top-dev-4 on lane-dev-1, 7ce2478 |
-| block logic power | at most 64.5 mW | 66.42 mW (1.0: 68.02 mW; top-dev-3: 66.38 mW); **missed** | top-dev-4 on lane-dev-1, 7ce2478 |
-| top's hold buffers | no numeric target | 6,620 on top-dev-4 (clock stage 2,891, shift 358, global route 3,369, ECO 2), 9,769 on top-dev-3 (1.0: 5,429) | top-dev-4, 7ce2478 |
-| partition's shift hold repair | at most 984 hold buffers | 1,102 (1.0: 1,839); **missed** | lane-dev-1, 9746786 |
-| partition's hold buffers and power | no target of its own | 2,469 hold buffers and 10.54 mW (1.0: 3,227 and 11.21 mW) | lane-dev-1, 9746786 |
-| capture window at SS | no worse than 1.0 (+598.9 and +170.2 ps; joined +585.9 and +171.9 ps) | +669.1 and +124.3 ps joined; hold side **narrower** | flat-join-2 on top-dev-4, 7ce2478 with 34c11b1 |
+| flat setup at SS, hold at FF | at least +1.7 and +6.1 ps | setup +10.5 ps, hold +6.4 ps in func and +6.4 ps in shift; **met**, by 0.3 ps on hold (1.0 joined: -19.6, +3.4 and -5.0 ps) | flat timing of top-dev-5 on lane-dev-3, 04efac8 with eccc398 |
+| top's sign-off | SIGNOFF PASS | FAIL on one V1.S.2 corner-spacing marker of the DRC deck, the copied partition report and the record of 1.0's cell area and endpoint count; setup +10.5 ps at SS, hold +8.4 ps at FF, slew, ir and lvs clean | top-dev-5, 04efac8 |
+| partition's sign-off | SIGNOFF PASS | FAIL only on the record of 1.0's power, setup and wire length; setup +31.3 ps, hold +7.6 ps | lane-dev-3, eccc398 |
+| block clock power | at most 17.0 mW | 16.83 mW (1.0: 18.75 mW; top-dev-3: 16.32 mW); **met** | top-dev-5 on lane-dev-3, 04efac8 with eccc398 |
+| block logic power | at most 64.5 mW | 65.68 mW (1.0: 68.02 mW; top-dev-3: 66.38 mW; top-dev-4: 66.42 mW); **missed** in three builds | top-dev-5 on lane-dev-3, 04efac8 with eccc398 |
+| top's hold buffers | no numeric target | 4,557 on top-dev-5 (clock stage 2,891, shift 358, global route 1,306, ECO 2), 6,620 on top-dev-4, 9,769 on top-dev-3 (1.0: 5,429) | top-dev-5, 04efac8 |
+| partition's shift hold repair | at most 984 hold buffers | 1,366 with the 12 ps budget that flat hold in shift needs (1,102 with 5 ps on lane-dev-1; 1.0: 1,839); **missed** in three attempts | lane-dev-2, 2e6421a |
+| partition's hold buffers and power | no target of its own | 2,732 hold buffers and 10.57 mW (1.0: 3,227 and 11.21 mW) | lane-dev-3, eccc398 |
+| capture window at SS | no worse than 1.0 (+598.9 and +170.2 ps; joined +585.9 and +171.9 ps) | +635.3 and +146.3 ps; hold side **narrower** | flat timing of top-dev-5 on lane-dev-3, 04efac8 with eccc398 |
 | scan shift of all 20 chains from the block's ports | every chain shifts, a chain broken at the top fails | passes on signoff-5's netlists, the broken copy fails on chain 0 | own-scan on signoff-5, 2cafb7b |
 
-The partition's views in `views/fecrx_lane` are lane-dev-1's since commit 62e0859; release 1.0's are in its commit.
+The partition's views in `views/fecrx_lane` are lane-dev-3's since commit 4bf4d6a; release 1.0's are in its commit.
 
 ## Layout of the repository
 
@@ -126,11 +130,11 @@ Build results go to `build/`, which you can make a link to a cache folder.
 
 Release 1.0 is signed off, and joined flat timing of its results (run flat-join-1) misses setup, skew and shift hold as given above. Release 1.1 is not signed off, and `signoff/pending` lists what it still misses. These limits remain:
 
-- No `make signoff` of the 1.1 flow has run. Its figures come from trials of single stages, from top-dev-1, which built the new top on 1.0's partition, and from lane-dev-1, top-dev-3 and top-dev-4, which built both levels with the flow of this job but not from a clean clone nor at the Makefile's partition threads.
-- Flat skew meets 1.0's figures in both modes on top-dev-4 with the partition's wires joined (60.6 and 73.1 ps). It was judged on one routed build only, and the shift figure has 8.9 ps in hand.
-- Flat hold at FF in shift is +1.8 ps on top-dev-4, joined, from the lane data pins into `u_lane0`'s capture flops, against 1.0's stated +6.1 ps. The top's `core_clk` reaches the two western partitions about 10 ps later at FF, since the input slew of `lane_clk_branch_0` is 78.8 ps against 54.4 ps at `lane_clk_branch_1`: the split buffer's two wires are routed on M4 with the same 2.1 kOhm, but the western one carries 8.45 fF of coupling to neighbouring wires against 2.39 fF on the eastern one. The partition's lane data budget in shift is now 12 ps (commit 2e6421a), not yet built into a top. Func hold at FF keeps +6.4 ps, on a forwarded-clock path inside `u_lane3`. The path out of a partition that flat timing had failed by 5.1 ps keeps +49.1 ps joined, and the hold allowance at global route is 20 ps instead of 52 ps since commit 04efac8.
-- Logic power is 66.42 mW on top-dev-4 against 64.5 mW (66.38 mW on top-dev-3). The top's own tree took 0.54 mW more clock power (407 tree buffers at 4.57 mW against 332 at 4.07 mW, and 123 delay buffers at 0.47 mW), and its 3,149 fewer hold buffers gave back 0.56 mW (6,620 at 1.79 mW). The 451 split gates take 1.46 mW.
-- The partition's shift repair adds 1,102 hold buffers against 984. Those buffers also sit on the functional capture path, and the capture window's hold side at SS fell from +170.2 to +122.5 ps with the 737 that were removed, so this target and 1.0's capture window pull against each other.
+- No `make signoff` of the 1.1 flow has run. Its figures come from trials of single stages and from builds of both levels with the flow of this job: lane-dev-3 and top-dev-5 are the newest, built from the databases of earlier builds whose inputs had not changed, and top-dev-5 closed on lane-dev-1's views, not lane-dev-3's. The top's clock stage has removed a clock gate copy left without a load since commit f8b5bba, which no full build has run yet.
+- Flat skew, insertion, setup and hold meet 1.0's stated figures on top-dev-5 with lane-dev-3, with the partition's wires joined, on one routed build only. Hold has 0.3 ps in hand at FF in both modes (+6.4 ps against +6.1 ps): in func on a forwarded-clock path inside `u_lane3`, in shift on the lane data pins of `u_lane0`. The top's `core_clk` reaches the two western partitions about 10 ps later at FF, since the input slew of `lane_clk_branch_0` is 78.8 ps against 54.4 ps at `lane_clk_branch_1`: the split buffer's two wires are routed on M4 with the same 2.1 kOhm, but the western one carries 8.45 fF of coupling to neighbouring wires against 2.39 fF on the eastern one. The partition's 12 ps shift budget covers that lateness.
+- The top's sign-off on top-dev-5 failed drc on one V1.S.2 corner-spacing marker in `u_buffer1`'s staging column, a rule that the router does not model, where top-dev-4 had none in the same windows of the deck. The flow has no stage that mends such a marker.
+- Logic power is 65.68 mW on top-dev-5 with lane-dev-3 against 64.5 mW, after 66.38 mW on top-dev-3 and 66.42 mW on top-dev-4. Three builds have missed it. What is left is mostly clock: each partition's core tree takes 2.56 mW, 1.63 mW of it in 409 BUFx8 leaves, which BUFx4 leaves did not reduce (trial lane-cts-4), the top's 407 tree buffers 4.55 mW and its 451 split gates 1.46 mW.
+- The partition's shift repair adds 1,366 hold buffers against 984, with the 12 ps budget that flat hold in shift needs. Three attempts have missed this target. Those buffers also sit on the functional capture path, and the capture window's hold side at SS is +146.3 ps against 1.0's +170.2 ps, so this target and 1.0's capture window pull against each other.
 - Hold at FF in scan shift had 0.9 ps in hand at 1.0's top sign-off, on the path from `scan_in[8]` into a partition's scan input, which the top reads through the partition's view.
 - The transmit bus leaves M7 north of the partitions and jogs on M2, M4 and M6 under them. The specification shows from the routed top and its timing that this costs nothing, since the global router can hold only all signal nets or all clock nets to a layer range.
 
