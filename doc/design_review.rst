@@ -143,12 +143,12 @@ The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 a
      - The leaf balancing judges arrivals on an M7 estimate of the clock wires, which on the routed top of top-dev-3 was 10 to 20 ps late in the middle of the die and 8 to 13 ps early at its ends, so the routed tail is about 25 ps later than the balance saw and a clock-stage skew cannot stand for the flat skew.
      - high
      - The top's tree is built by the flow's own script from one tap a lane slice, so no clock net is longer than its cluster's limit, and the flat skew is still judged on routed builds only.
-     - flat timing of top-dev-4 (47.8 ps in func and 78.0 ps in shift)
+     - flat timing of top-dev-4 (47.8 ps in func and 78.0 ps in shift, 60.6 and 73.1 ps with the partition's wires joined) and of top-dev-5 on lane-dev-3 (54.1 and 63.8 ps joined)
    * - J14
      - The partition's shift hold buffers on the lane data pins also delay the functional capture path, so each one removed narrows the capture window's hold side: 737 fewer took it from +170.2 to +122.5 ps at SS.
      - medium
-     - Open: the target of 984 shift hold buffers and 1.0's capture window pull apart, and both are listed with their figures.
-     - flat timing and the capture report on top-dev-3
+     - Open: the target of 984 shift hold buffers and 1.0's capture window pull apart, and both are listed with their figures. With the 12 ps budget that joined flat hold in shift needs, 1,366 buffers give +146.3 ps (top-dev-5 on lane-dev-3).
+     - flat timing and the capture report on top-dev-3 and top-dev-5
    * - J15
      - A lead of the top's registers 10 ps ahead of the partitions' mean, meant to centre them in the partitions' ``shift`` spread, costs the top's port paths about 8.6 ps in flat timing, which takes its port reference from every ``core_clk`` register of both levels (86% in the partitions) while the top's sign-off and repair take it from the top's own. ``dec1_ready`` to ``u_buffer1.sram_addr[5]`` would go from +2.9 to about -16 ps at SS.
      - high
