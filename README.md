@@ -130,7 +130,7 @@ Build results go to `build/`, which you can make a link to a cache folder.
 
 Release 1.0 is signed off, and joined flat timing of its results (run flat-join-1) misses setup, skew and shift hold as given above. Release 1.1 is not signed off, and `signoff/pending` lists what it still misses. These limits remain:
 
-- No `make signoff` of the 1.1 flow has run. Its figures come from trials of single stages and from builds of both levels with the flow of this job: lane-dev-3 and top-dev-5 are the newest, built from the databases of earlier builds whose inputs had not changed, and top-dev-5 closed on lane-dev-1's views, not lane-dev-3's. The top's clock stage has removed a clock gate copy left without a load since commit f8b5bba, which no full build has run yet.
+- No `make signoff` of the 1.1 flow has run. Its figures come from trials of single stages and from builds of both levels with the flow of this job: lane-dev-3 and top-dev-5 are the newest, built from the databases of earlier builds whose inputs had not changed, and top-dev-5 closed on lane-dev-1's views, not lane-dev-3's. `make own-checks` passes on top-dev-5 with lane-dev-3. The top's clock stage has removed a clock gate copy left without a load since commit f8b5bba, which no full build has run yet.
 - Flat skew, insertion, setup and hold meet 1.0's stated figures on top-dev-5 with lane-dev-3, with the partition's wires joined, on one routed build only. Hold has 0.3 ps in hand at FF in both modes (+6.4 ps against +6.1 ps): in func on a forwarded-clock path inside `u_lane3`, in shift on the lane data pins of `u_lane0`. The top's `core_clk` reaches the two western partitions about 10 ps later at FF, since the input slew of `lane_clk_branch_0` is 78.8 ps against 54.4 ps at `lane_clk_branch_1`: the split buffer's two wires are routed on M4 with the same 2.1 kOhm, but the western one carries 8.45 fF of coupling to neighbouring wires against 2.39 fF on the eastern one. The partition's 12 ps shift budget covers that lateness.
 - The top's sign-off on top-dev-5 failed drc on one V1.S.2 corner-spacing marker in `u_buffer1`'s staging column, a rule that the router does not model, where top-dev-4 had none in the same windows of the deck. The flow has no stage that mends such a marker.
 - Logic power is 65.68 mW on top-dev-5 with lane-dev-3 against 64.5 mW, after 66.38 mW on top-dev-3 and 66.42 mW on top-dev-4. Three builds have missed it. What is left is mostly clock: each partition's core tree takes 2.56 mW, 1.63 mW of it in 409 BUFx8 leaves, which BUFx4 leaves did not reduce (trial lane-cts-4), the top's 407 tree buffers 4.55 mW and its 451 split gates 1.46 mW.
