@@ -111,8 +111,9 @@ $(TOP)/final.gds: $(TOP)/final.stamp
 
 # Timing ECO on the extracted routed top, by threshold swaps that leave every
 # cell and wire in place, then delay buffers on the hold paths that no swap
-# mends, with their nets routed again, then its GDS
-$(eval $(call stage_rule,$(TOP)/eco.stamp,$(TOP)/final.gds $(TOP_CORNERS) $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_hold.tcl flow/legalise.tcl $(TOP_FLOW)/merge.sh flow/gds_paths.py,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
+# mends, with their nets routed again, then V1 cuts that the router left
+# too near a cell's own cut routed again, then its GDS
+$(eval $(call stage_rule,$(TOP)/eco.stamp,$(TOP)/final.gds $(TOP_CORNERS) $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_cut.py flow/legalise.tcl $(TOP_FLOW)/merge.sh flow/gds_paths.py,$(TOP_LANE_VIEWS) $(shell cat $(TOP_LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)))
 $(TOP)/eco.gds: $(TOP)/eco.stamp
 	@mkdir -p $(TOP)/logs
 	for mode in extract func shift; do \
@@ -132,6 +133,9 @@ $(TOP)/eco.gds: $(TOP)/eco.stamp
 	  test $$status -eq 3 || break; \
 	done; \
 	test $$status -eq 0 || { tail -20 $(TOP)/logs/eco_hold_$$session.log; exit 1; }
+	$(TOP_OPENROAD) -python $(TOP_FLOW)/eco_cut.py $(CURDIR)/$(TOP) > $(TOP)/logs/eco_cut.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/eco_cut.log; exit 1; }
+	grep "^eco:" $(TOP)/logs/eco_cut.log
 	$(TOP_FLOW)/merge.sh $(TOP) eco $(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_LANE_GDS)) > $(TOP)/logs/merge_eco.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/merge_eco.log; exit 1; }
 	grep "^merge:\|ERROR" $(TOP)/logs/merge_eco.log
