@@ -781,6 +781,7 @@ if {$stale_view} {
 # Global routing costs the top's worst paths over 100 ps against the
 # placement estimate, so setup is repaired here with 40 ps in hand.
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 10000
+allow_hold_delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose

@@ -90,6 +90,7 @@ puts "timing: [llength $capture_clocks] registers behind the partitions get 20 p
 set scan_captures [get_cells -filter "ref_name =~ SDFH*" [dict values $lane_captures]]
 set_disable_timing -from CLK -to SI $scan_captures
 set_clock_uncertainty -hold 30 $capture_clocks
+allow_hold_delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_clock_uncertainty -hold 10 $capture_clocks
 unset_disable_timing -from CLK -to SI $scan_captures

@@ -101,6 +101,14 @@ proc read_stage {name} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
 
+# Hold repair may use the kit's delay cells, which the platform's *xp* bar
+# keeps out of every other repair. One HB4xp67 gives the delay of two or
+# three BUFx2 and takes less power than one (trials lane-hb-1 and
+# top-hb-1). Call it just ahead of repair_timing -hold.
+proc allow_hold_delay_cells {} {
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+}
+
 proc save_stage {name} {
   global build
   write_db $build/$name.odb

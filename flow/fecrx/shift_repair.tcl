@@ -20,6 +20,7 @@ set_dont_touch [get_cells u_ring_stage.u_clock_mux.u_mux]
 # where this estimate had passed. Give the partitions' clock pins 30 ps
 # more hold uncertainty for this repair.
 set_clock_uncertainty -hold 40 [get_pins u_lane*/core_clk]
+allow_hold_delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose

@@ -329,6 +329,7 @@ report_group_slack cts_tree
 # Repair setup, then hold at both corners. The hold margin covers the 4 to 6 ps
 # that the top loses in flat timing.
 repair_timing -setup -setup_margin 5 -repair_tns 100
+allow_hold_delay_cells
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_legal_placement

@@ -26,6 +26,16 @@ proc read_lane_database {stage} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
 
+# Hold repair may use the kit's delay cells, which the platform's *xp* bar
+# keeps out of every other repair. One HB4xp67 gives the delay of two or
+# three BUFx2, and at the lane rate it takes less power than one: on trial
+# lane-hb-1 the partition's hold repair put 1,041 of them where it had put
+# 2,681 BUFx2, and their power fell from 0.336 to 0.082 mW. Call it just
+# ahead of repair_timing -hold.
+proc allow_hold_delay_cells {} {
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+}
+
 proc set_lane_parasitics {} {
   global platform
   source $platform/setRC.tcl

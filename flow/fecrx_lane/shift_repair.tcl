@@ -11,6 +11,7 @@ estimate_parasitics -placement
 # Repair hold with the margin of the functional mode. In shift the lane
 # registers hang on core_clk behind the mux, and the tester inputs (scan_en,
 # lane data) reach the late FIFO entries and capture flops too early.
+allow_hold_delay_cells
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_legal_placement
