@@ -527,7 +527,9 @@ The self-checking top-level testbench is written from the Interface specificatio
 
 Each run must also pass on the synthesized and on the final netlists. Mutants are run from the first landing whose testbench passes, and coverage from RTL freeze. A mutant that survives is answered with a better test.
 
-The last timing and slew misses of the routed top are fixed by a scripted ECO on its database (``make top-eco``, part of ``make signoff``). It extracts the routed wires with the kit's rules, as sign-off does, in a session of its own that writes no database, because extraction encodes the wires again as joined paths that sign-off's routing check then rejects. It changes only threshold flavours. In ASAP7 a cell's RVT, LVT and SLVT layouts differ only in their threshold implant, so a swap moves no cell and no wire, and only the GDS changes. In ``func`` the ECO moves the driver of each net with a pin over the slew limit at SS one flavour faster, at most twice, and then repairs setup at SS path by path, trying each cell of the worst path and keeping the swap that gains most, until 5 ps are in hand. A swap that takes hold at FF through the cell below 3 ps, or below what it was, is taken back. Hold at FF is then repaired the same way with swaps to slower flavours, in ``func`` and again in ``shift``. Each swap is listed in ``build/fecrx/eco/swaps_MODE.txt``. Most misses that need a new cell, such as a hold buffer, are repaired before routing instead, and the global route stage repairs the top's scan inputs with 18 ps of hold margin, since scan links lose more hold on the way to the routed top than data paths do. A hold path that still has under 8 ps at FF after the swaps, such as a scan link with no cell to swap, gets RVT BUFx2 delay buffers ahead of its endpoint, one for every 8 ps short of 8 ps, where its functional setup at SS has 60 ps to spare (``flow/fecrx/eco_hold.tcl``). The new cells are legalised with every other cell locked, and only the nets whose pins changed are routed again. A routing ECO of that kind once left 12 to 38 violations after each 40 to 60 minute round, and a trial of this one on run top-dev-2 stopped on a pin without an access point (DRT-1231). On such a stop every signal net is routed again, and if the routing still stops or leaves a violation, the stage writes nothing and lists every pin that keeps its hold, so that the database stays that of the swaps.
+The last timing and slew misses of the routed top are fixed by a scripted ECO on its database (``make top-eco``, part of ``make signoff``). It extracts the routed wires with the kit's rules, as sign-off does, in a session of its own that writes no database, because extraction encodes the wires again as joined paths that sign-off's routing check then rejects. It changes only threshold flavours. In ASAP7 a cell's RVT, LVT and SLVT layouts differ only in their threshold implant, so a swap moves no cell and no wire, and only the GDS changes. In ``func`` the ECO moves the driver of each net with a pin over the slew limit at SS one flavour faster, at most twice, and then repairs setup at SS path by path, trying each cell of the worst path and keeping the swap that gains most, until 5 ps are in hand. A swap that takes hold at FF through the cell below 3 ps, or below what it was, is taken back. Hold at FF is then repaired the same way with swaps to slower flavours, in ``func`` and again in ``shift``. Each swap is listed in ``build/fecrx/eco/swaps_MODE.txt``. Most misses that need a new cell, such as a hold buffer, are repaired before routing instead, and the global route stage repairs the top's scan inputs with 18 ps of hold margin, since scan links lose more hold on the way to the routed top than data paths do. A hold path that still has under 8 ps at FF after the swaps, such as a scan link with no cell to swap, gets RVT BUFx2 delay buffers ahead of its endpoint, one for every 8 ps short of 8 ps, where its functional setup at SS has 60 ps to spare (``flow/fecrx/eco_hold.tcl``). The new cells are legalised with every other cell locked, and only the nets whose pins changed are routed again. A routing ECO of that kind once left 12 to 38 violations after each 40 to 60 minute round, and a trial of this one on run top-dev-2 stopped on a pin without an access point (DRT-1231). On such a stop every signal net is routed again, and if the routing still stops or leaves a violation, the stage writes nothing and lists every pin that keeps its hold, so that the database stays that of the swaps. The stage's last session routes again every net whose V1 cut the router left under 25 nm, corner to corner, from a standard cell's own V1 cut (``flow/fecrx/eco_cut.py``). The kit's technology LEF gives V1 an 18 nm spacing only, while the design rules want 23 nm between two end-capped cuts at a corner (V1.S.2); cuts on the grid stand 25.5 nm apart diagonally. The session blocks V1 5 nm around each such own cut for the reroute, and fails if a pair or a routing violation is left.
+
+The hold repairs of both levels, at the clock stage, in the shift repair and at the top's global route, may use the kit's delay cells HB1xp67 to HB4xp67 (RVT), which the platform keeps out of every other repair. The repair takes HB4xp67, which gives the delay of two or three BUFx2 and takes less power than one at the lane rate (trials lane-hb-1 and top-hb-1). The ECOs' delay buffers stay BUFx2.
 
 Both levels repair slew once more at global route with a fifth of the limit in hand, because the extracted wires run up to a fifth slower than the global route's estimate. At the top the case analysis on ``scan_en`` and ``test_mode`` is lifted for that repair, since repair skips a net under case analysis. The partition's own ECO, on its routed database, splits any buffered net that still ends over the limit into runs of about 30 loads, each driven by a BUFx10, puts a BUFx2 ahead of each pin with less than 9 ps of hold, and routes the partition again.
 
