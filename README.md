@@ -86,7 +86,7 @@ Release 1.1 is not released. Each target of the job with its best figure, its ru
 | capture window at SS and FF | no worse than 1.0 (+598.9 and +170.2 ps at SS, +696.6 and +137.8 ps at FF) | +635.3 and +146.3 ps at SS, +712.9 and +125.8 ps at FF; the window is wider at both corners, its hold side **narrower** by 23.9 and 12.0 ps (design review J14; delay cells on the lane pins could not hold both sides, lane-capture-1) | signoff-6, 06f519d |
 | scan shift of all 20 chains from the block's ports | every chain shifts, a chain broken at the top fails | passes on signoff-6's netlists, the broken copy fails on chain 0 | own checks of signoff-6, 06f519d |
 
-The partition's views in `views/fecrx_lane` are lane-dev-3's since commit 4bf4d6a, which signoff-6 rebuilt unchanged; release 1.0's are in its commit.
+The partition's views in `views/fecrx_lane` are those of run lane-hb-2, the partition of commit c9b743c built in a clean clone. Signoff-6 rebuilt lane-dev-3's views of commit 4bf4d6a unchanged, and release 1.0's are in its commit.
 
 ## Layout of the repository
 
