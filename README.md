@@ -81,7 +81,8 @@ Release 1.1 is not released. Each target of the job with its best figure, its ru
 | block logic power | at most 64.5 mW | 65.40 mW (1.0: 68.02 mW; top-dev-3: 66.38 mW; top-dev-4: 66.42 mW; top-dev-5: 65.68 mW); **missed**. The delay cells of commit c9b743c took 0.23 mW off each partition (lane-hb-1) and 2,010 of 4,751 hold buffers off the top up to its global route (top-hb-1); not yet built in full | signoff-6, 06f519d; lane-hb-1 and top-hb-1, c9b743c |
 | top's hold buffers | no numeric target | 4,765 (clock stage 2,872, shift 487, global route 1,392, ECO 14; 1.0: 5,429); 2,741 up to the global route with delay cells (top-hb-1) | signoff-6, 06f519d; top-hb-1, c9b743c |
 | partition's shift hold repair | at most 984 hold buffers | 1,366 BUFx2 with the 12 ps budget that flat hold in shift needs (1.0: 1,839), **missed** in three attempts; 398 HB4xp67 with delay cells, **met** in trial lane-hb-1, not yet in a full build | signoff-6, 06f519d; lane-hb-1, c9b743c |
-| partition's hold buffers and power | no target of its own | 2,732 hold buffers and 10.57 mW (1.0: 3,227 and 11.21 mW); 1,041 delay cells and 41 buffers and 10.35 mW with delay cells | signoff-6, 06f519d; lane-hb-1, c9b743c |
+| partition's hold buffers and power | no target of its own | 2,732 hold buffers and 10.57 mW (1.0: 3,227 and 11.21 mW); 1,041 delay cells, 41 buffers and 10.35 mW with delay cells | signoff-6, 06f519d; lane-hb-2, c9b743c |
+| partition's sign-off with delay cells | SIGNOFF PASS | FAIL on record alone, on 1.0's recorded cell area, power and wire length; setup +32.3 ps, hold +8.2 ps, rebuilt views equal to the committed ones | lane-hb-2, 35dd990 |
 | forwarded clock at SS | no worse than 1.0 (124.7 and 15.1 ps) | 124.1 and 14.5 ps; **met** | signoff-6, 06f519d |
 | capture window at SS and FF | no worse than 1.0 (+598.9 and +170.2 ps at SS, +696.6 and +137.8 ps at FF) | +635.3 and +146.3 ps at SS, +712.9 and +125.8 ps at FF; the window is wider at both corners, its hold side **narrower** by 23.9 and 12.0 ps (design review J14; delay cells on the lane pins could not hold both sides, lane-capture-1) | signoff-6, 06f519d |
 | scan shift of all 20 chains from the block's ports | every chain shifts, a chain broken at the top fails | passes on signoff-6's netlists, the broken copy fails on chain 0 | own checks of signoff-6, 06f519d |
