@@ -100,8 +100,14 @@ $(LANE)/shift_repair.odb: $(LANE)/shift_repair.stamp
 	$(OPENROAD) $(LANE_FLOW)/shift_repair.tcl > $(LANE)/logs/shift_repair.log 2>&1 || { tail -20 $(LANE)/logs/shift_repair.log; exit 1; }
 	grep "^check:\|^timing:" $(LANE)/logs/shift_repair.log
 
+# Capture window: delay cells sized pin by pin on the lane data pins
+$(eval $(call stage_rule,$(LANE)/capture_repair.stamp,$(LANE)/shift_repair.odb $(LANE_SESSION) $(LANE_FLOW)/capture_repair.tcl))
+$(LANE)/capture_repair.odb: $(LANE)/capture_repair.stamp
+	$(OPENROAD) $(LANE_FLOW)/capture_repair.tcl > $(LANE)/logs/capture_repair.log 2>&1 || { tail -20 $(LANE)/logs/capture_repair.log; exit 1; }
+	grep "^capture:\|^check:\|^timing:" $(LANE)/logs/capture_repair.log
+
 # Global routing, judged before the detailed router starts
-$(eval $(call stage_rule,$(LANE)/route_global.stamp,$(LANE)/shift_repair.odb $(LANE_SESSION) $(LANE_FLOW)/route_global.tcl))
+$(eval $(call stage_rule,$(LANE)/route_global.stamp,$(LANE)/capture_repair.odb $(LANE_SESSION) $(LANE_FLOW)/route_global.tcl))
 $(LANE)/route_global.odb: $(LANE)/route_global.stamp
 	$(OPENROAD) $(LANE_FLOW)/route_global.tcl > $(LANE)/logs/route_global.log 2>&1 || { tail -20 $(LANE)/logs/route_global.log; exit 1; }
 	grep "^route:\|^check:\|^timing:" $(LANE)/logs/route_global.log
@@ -192,7 +198,7 @@ lane-scan-sim: $(LANE)/final.odb
 
 # Abstract and timing views for the top, from the newest database. Each corner
 # is written in a session of its own, the abstract in the slow one.
-LANE_STAGES := place_detail scan_stitch cts shift_repair route final eco
+LANE_STAGES := place_detail scan_stitch cts shift_repair capture_repair route final eco
 LANE_VIEW_STAGE := $(lastword place_detail $(foreach stage,$(LANE_STAGES),$(if $(wildcard $(LANE)/$(stage).odb),$(stage))))
 LANE_VIEW_INPUTS := $(LANE)/$(LANE_VIEW_STAGE).odb $(if $(filter final eco,$(LANE_VIEW_STAGE)),$(LANE)/$(LANE_VIEW_STAGE).spef)
 $(eval $(call stage_rule,$(LANE)/views.stamp,$(LANE_VIEW_INPUTS) $(LANE_FLOW)/views.tcl $(LANE_FLOW)/checks.tcl $(LANE_FLOW)/func.sdc $(LANE_FLOW)/shift.sdc $(LANE_FLOW)/merge_views.py $(LANE_FLOW)/abstract_band.py,$(LANE_VIEW_STAGE)))
@@ -208,7 +214,7 @@ $(LANE)/fecrx_lane.lef: $(LANE)/views.stamp
 	done
 	$(PYTHON) $(LANE_FLOW)/abstract_band.py $(LANE)/views/fecrx_lane_blocked.lef $(LANE)/views/fecrx_lane_drawn.lef $@
 
-.PHONY: lane-synth lane-scan lane-floorplan lane-place-global lane-place-repair lane-place lane-image lane-scan-stitch lane-cts lane-shift-repair lane-route-global lane-route lane-final lane-eco lane-views lane-early ci-lane
+.PHONY: lane-synth lane-scan lane-floorplan lane-place-global lane-place-repair lane-place lane-image lane-scan-stitch lane-cts lane-shift-repair lane-capture-repair lane-route-global lane-route lane-final lane-eco lane-views lane-early ci-lane
 lane-synth: $(LANE)/synth.v
 lane-scan: $(LANE)/scan.odb
 lane-floorplan: $(LANE)/floorplan.odb
@@ -219,6 +225,7 @@ lane-image: runs/fecrx_lane_place.png
 lane-scan-stitch: $(LANE)/scan_stitch.odb
 lane-cts: $(LANE)/cts.odb
 lane-shift-repair: $(LANE)/shift_repair.odb
+lane-capture-repair: $(LANE)/capture_repair.odb
 lane-route-global: $(LANE)/route_global.odb
 lane-route: $(LANE)/route.odb
 lane-final: $(LANE)/final.odb $(LANE)/final.gds $(LANE)/reports/final.txt runs/fecrx_lane_route.png

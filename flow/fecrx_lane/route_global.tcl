@@ -2,7 +2,7 @@
 
 source flow/fecrx_lane/setup.tcl
 source flow/fecrx_lane/checks.tcl
-read_lane_database shift_repair
+read_lane_database capture_repair
 set ::clock_tree_built 1
 read_checked_sdc flow/fecrx_lane/func.sdc
 set_lane_parasitics
