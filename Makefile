@@ -197,12 +197,18 @@ lane-scan-sim: $(LANE)/final.odb
 	echo "scan shift: the broken chain failed as it must"
 
 # Abstract and timing views for the top, from the newest database. Each corner
-# is written in a session of its own, the abstract in the slow one.
+# is written in a session of its own, the abstract in the slow one. make
+# names the newest stage when it starts, so a make that builds a stage and
+# then the views would write them from the older stage: the recipe fails if
+# a newer stage is there by then.
 LANE_STAGES := place_detail scan_stitch cts shift_repair capture_repair route final eco
 LANE_VIEW_STAGE := $(lastword place_detail $(foreach stage,$(LANE_STAGES),$(if $(wildcard $(LANE)/$(stage).odb),$(stage))))
 LANE_VIEW_INPUTS := $(LANE)/$(LANE_VIEW_STAGE).odb $(if $(filter final eco,$(LANE_VIEW_STAGE)),$(LANE)/$(LANE_VIEW_STAGE).spef)
 $(eval $(call stage_rule,$(LANE)/views.stamp,$(LANE_VIEW_INPUTS) $(LANE_FLOW)/views.tcl $(LANE_FLOW)/checks.tcl $(LANE_FLOW)/func.sdc $(LANE_FLOW)/shift.sdc $(LANE_FLOW)/merge_views.py $(LANE_FLOW)/abstract_band.py,$(LANE_VIEW_STAGE)))
 $(LANE)/fecrx_lane.lef: $(LANE)/views.stamp
+	newest=place_detail; for stage in $(LANE_STAGES); do [ ! -f $(LANE)/$$stage.odb ] || newest=$$stage; done; \
+	[ "$$newest" = "$(LANE_VIEW_STAGE)" ] || { echo "views: make started with $(LANE_VIEW_STAGE) as the newest stage," \
+	  "and $$newest is newest now; run make lane-views in a make of its own"; exit 1; }
 	for corner in fast typ slow; do \
 	  for mode in func shift; do \
 	    LANE_CORNER=$$corner LANE_MODE=$$mode LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) $(LANE_FLOW)/views.tcl \
