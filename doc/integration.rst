@@ -29,7 +29,7 @@ The die is 464.624 by 166.860 um. It follows from the partition's measured outli
      - lane 3
      - 350.544, 2.304
 
-The capture window is defined at the block's pins, so the route from each DSP must keep its forwarded clock and data matched up to those pins.
+The capture window is defined at the block's pins, so the route from each DSP must keep its forwarded clock and data matched up to those pins. Inside each partition, every lane data pin but one has a delay cell of its own, sized so that the pin holds release 1.0's window on both sides at SS and FF; the partition's timing views include them.
 
 Pin plan
 --------

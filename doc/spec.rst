@@ -531,6 +531,8 @@ The last timing and slew misses of the routed top are fixed by a scripted ECO on
 
 The hold repairs of both levels, at the clock stage, in the shift repair and at the top's global route, may use the kit's delay cells HB1xp67 to HB4xp67 (RVT), which the platform keeps out of every other repair. The repair takes HB4xp67, which gives the delay of two or three BUFx2 and takes less power than one at the lane rate (trials lane-hb-1 and top-hb-1). The ECOs' delay buffers stay BUFx2.
 
+The partition's capture stage (``flow/fecrx_lane/capture_repair.tcl``), between the shift repair and the global route, sizes the delay of each lane data pin for its own capture paths. Each pin has a hold and a setup side at SS and at FF, and the stage holds all four above floors that carry release 1.0's flat capture window into the partition's own timing: hold +161.4 and setup +599.2 ps at SS, +131.3 and +688.2 ps at FF (1.0's +170.2, +598.9, +137.8 and +696.6 ps, less what flat timing reads above the partition's own). A pin that clears every floor by 7 ps, the largest change from placement estimate to extraction on lane-hb-2, keeps no cell. Every other pin gets one cell between the pin and its loads, chosen among BUFx2, HB1xp67 and HB2xp67 in SLVT, LVT and RVT and HB3xp67 and HB4xp67 in RVT as the one whose least margin over the four floors is largest, tried again after legalisation if still under 10 ps. The stage fails if a pin is under a floor. On lane-capture-2 it put 391 cells on the 392 pins. A repair by ``repair_timing -hold`` to one margin at one corner cannot hold both sides at both corners, since it puts the same cell on pins that lack very different amounts (lane-capture-1).
+
 Both levels repair slew once more at global route with a fifth of the limit in hand, because the extracted wires run up to a fifth slower than the global route's estimate. At the top the case analysis on ``scan_en`` and ``test_mode`` is lifted for that repair, since repair skips a net under case analysis. The partition's own ECO, on its routed database, splits any buffered net that still ends over the limit into runs of about 30 loads, each driven by a BUFx10, puts a BUFx2 ahead of each pin with less than 9 ps of hold, and routes the partition again.
 
 Sign-off is the installed ``signoff`` command, run on ``fecrx_lane`` and then on ``fecrx``, each with a configuration that includes its locked limits. The project's scripts cover what the command does not measure: a scan-shift simulation of every chain from the block's ports, a four-state simulation in which no control output is unknown after reset, and flat timing of the final netlists across the hierarchy. Flat timing reads each partition's extraction under its instance and the top's extraction with every net that crosses a partition pin joined to the partition's segment of it (``scripts/stitch_spef.py``), since OpenSTA times such a net with the parasitics of its highest segment alone, and it fails when a driver with loads has no parasitics. That flat timing gives the capture report per lane and per placement at SS and FF, the forwarded-clock insertion and skew, the ``core_clk`` insertion and skew across the hierarchy, and the SLVT share (at most 35% of cells). A floorplan check in CI holds the placed design and the flow's settings to the utilization, channel widths, staging column, pin sides, macro orientation, scan chains and routing layers given here.
