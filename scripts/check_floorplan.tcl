@@ -274,8 +274,36 @@ if {$level eq "top"} {
   }
   verdict [expr {$misaligned == 0}] "$misaligned transmit bits with different x on the two edges"
 
-  # Check the supply mesh on M8 and M9 and the signal limit of M7
+  # Check the supply mesh on M8 and M9
   verdict [expr {[supply_top_layer] == 9}] "supply mesh ends on M[supply_top_layer] against M9"
+
+  # Check the signal and clock layers of every routing step against M7
+  # The database keeps no layer range for the top, so the flow's own
+  # set_routing_layers lines are read, and any other form of them fails.
+  set flow_dir flow/fecrx
+  if {[info exists ::env(FLOORPLAN_FLOW)]} {
+    set flow_dir $::env(FLOORPLAN_FLOW)
+  }
+  set settings 0
+  foreach script [lsort [glob -nocomplain $flow_dir/*.tcl $flow_dir/*.mk]] {
+    set channel [open $script]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line $lines {
+      if {![regexp {set_routing_layers|(top|bottom)_routing_layer|(MIN|MAX)_ROUTING_LAYER} $line]
+          || [regexp {^\s*#} $line]} continue
+      incr settings
+      set name [file tail $script]
+      if {![regexp {^\s*set_routing_layers\s+-signal\s+M(\d)-M(\d)\s+-clock\s+M(\d)-M(\d)\s*$} $line \
+              -> signal_low signal_high clock_low clock_high]} {
+        verdict 0 "$name sets routing layers in a form this check does not read: [string trim $line]"
+        continue
+      }
+      verdict [expr {$signal_high <= 7 && $clock_high <= 7 && $signal_low <= $signal_high && $clock_low <= $clock_high}] \
+        "$name routes signals on M$signal_low to M$signal_high and clocks on M$clock_low to M$clock_high, against M7"
+    }
+  }
+  verdict [expr {$settings > 0}] "$settings routing layer settings in $flow_dir"
 }
 
 puts "floorplan check: $checks checks, $failures failed"

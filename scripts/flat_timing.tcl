@@ -21,6 +21,8 @@ set top_spef [setting OWN_TOP_SPEF $top_out/parasitics/$process.spef]
 set sdc [setting OWN_SDC flow/fecrx/$mode.sdc]
 set tag ${mode}_$corner
 set core_period 888.9
+set pointer_bound [setting OWN_POINTER_BOUND 400]
+set round_trip_limit [setting OWN_ROUND_TRIP_LIMIT 947]
 set lanes {0 1 2 3}
 
 proc fail {message} {
@@ -124,6 +126,13 @@ foreach lane $lanes {
     set_false_path -hold -from [get_clocks lane${lane}_fclk] -to [get_clocks core_clk]
     set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane${lane}_fclk] $core_period
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane${lane}_fclk]
+
+    # The Gray pointers' round trip must stay under 947 ps, or the FIFO
+    # refuses a word at +100 ppm, so each pointer path is bounded to 400 ps.
+    set_max_delay -ignore_clock_latency -from [get_cells u_lane$lane/u_fifo.write_gray*] \
+      -to [get_cells u_lane$lane/u_fifo.u_write_gray_sync.stage1*] $pointer_bound
+    set_max_delay -ignore_clock_latency -from [get_cells u_lane$lane/u_fifo.read_gray*] \
+      -to [get_cells u_lane$lane/u_fifo.u_read_gray_sync.stage1*] $pointer_bound
 
     # The lane reset is bounded from the top port to the synchronizers inside
     # the partition, since the top's bound names a partition pin that a flat
@@ -254,6 +263,31 @@ if {$mode eq "func"} {
       $lane $lane [llength $data_pins] $setup $hold $setup_ends $hold_ends]
     puts [format "flat: %s lane %d capture setup %.1f hold %.1f over %d flops" $tag $lane $setup $hold [llength $data_pins]]
     if {$setup < 0 || $hold < 0} {
+      incr misses
+    }
+  }
+}
+
+# Judge the FIFO pointer round trip of each placement
+# A bound's slack leaves the path's delay with its setup, with derates on.
+if {$mode eq "func"} {
+  foreach lane $lanes {
+    set used {}
+    foreach {source sink} {write_gray u_write_gray_sync.stage1 read_gray u_read_gray_sync.stage1} {
+      set path_end [lindex [find_timing_paths -path_delay max -from [get_cells u_lane$lane/u_fifo.$source*] \
+                              -to [get_cells u_lane$lane/u_fifo.$sink*] -group_path_count 1] 0]
+      if {$path_end eq "" || ![$path_end is_path_delay]} {
+        fail "no bounded path from u_lane$lane/u_fifo.$source to $sink"
+      }
+      lappend used [expr {$pointer_bound - [$path_end slack] * 1e12}]
+    }
+    lassign $used write_path read_path
+    set round_trip [expr {$write_path + $read_path}]
+    puts $summary [format "fifo lane %d placement u_lane%d write %.1f read %.1f round_trip %.1f limit %.1f" \
+      $lane $lane $write_path $read_path $round_trip $round_trip_limit]
+    puts [format "flat: %s lane %d FIFO pointer round trip %.1f ps (write %.1f, read %.1f, limit %.1f)" \
+      $tag $lane $round_trip $write_path $read_path $round_trip_limit]
+    if {$round_trip > $round_trip_limit} {
       incr misses
     }
   }

@@ -65,7 +65,7 @@ reason = "the lane reset is asynchronous and enters a two-stage synchronizer in 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.write_gray*", "u_fifo.read_gray*"]
-reason = "Gray-coded FIFO pointers, one bit changes at a time"
+reason = "Gray-coded FIFO pointers, one bit changes at a time, and each pointer path is bounded to 400 ps so that the round trip stays under the 947 ps that the FIFO allows at +100 ppm"
 
 [[crossing]]
 scheme = "synchroniser"

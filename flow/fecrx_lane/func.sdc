@@ -78,3 +78,16 @@ set_max_delay -ignore_clock_latency -from [get_clocks lane_fclk] -to [get_clocks
 set_false_path -hold -from [get_clocks lane_fclk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_fclk] 888.9
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_fclk]
+
+# The FIFO writes only while its write side counts four entries used or
+# fewer. At +100 ppm the read pointer must therefore reach the lane-side
+# synchronizer within three lane cycles of a write, and the core side takes
+# up to three core cycles of that, so the pointer round trip must stay under
+# 3 x (1204.5 - 888.9) = 947 ps or a word is refused. The round trip is
+# write_gray into the core-side synchronizer plus read_gray back into the
+# lane-side one, with both clock-to-output delays and setups. Bound each
+# pointer path to 400 ps, which leaves 147 ps for clock skew in each domain.
+set_max_delay -ignore_clock_latency -from [get_cells u_fifo.write_gray*] \
+  -to [get_cells u_fifo.u_write_gray_sync.stage1*] 400
+set_max_delay -ignore_clock_latency -from [get_cells u_fifo.read_gray*] \
+  -to [get_cells u_fifo.u_read_gray_sync.stage1*] 400
