@@ -62,7 +62,7 @@ reason = "each reset port is asynchronous and enters every domain that it clears
 scheme = "other"
 from = ["lane*_rst_n"]
 modes = ["func"]
-reason = "each lane reset reaches its partition pin through one port buffer, and its synchronizers inside the partition pass the partition's own crossing check"
+reason = "each lane reset reaches its partition pin through its port buffer and two more BUFx2 that delay it for hold in shift, and its synchronizers inside the partition pass the partition's own crossing check"
 
 [[crossing]]
 scheme = "static"

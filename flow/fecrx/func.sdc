@@ -124,9 +124,10 @@ set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # A hold check has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# A lane reset goes straight to its partition pin, 2 um away, and the
-# partition synchronizes it into lane_fclk and core_clk. The bound names the
-# partition pin, as its synchronizers are inside the partition.
+# A lane reset reaches its partition pin through its port buffer and two
+# more BUFx2, all in the rows under the partition, which delay it for hold in
+# shift. The partition synchronizes it into lane_fclk and core_clk. The bound
+# names the partition pin, as its synchronizers are inside the partition.
 foreach lane {0 1 2 3} {
   set_input_delay -clock lane${lane}_fclk 0 [get_ports lane${lane}_rst_n]
   # Bound the wire to the partition to one core period.
