@@ -14,11 +14,12 @@ FCLK_INSERTION_LIMIT = 140.0
 FCLK_SKEW_LIMIT = 35.0
 CORE_INSERTION_LIMIT = 600.0
 CORE_SKEW_LIMIT = 100.0
+ROUND_TRIP_LIMIT = 947.0
 
 
 def read_summary(path):
     """Return the rows of one session's summary, keyed by their first word."""
-    rows = {"clock": [], "capture": [], "fclk": [], "core_clk": [], "sram": [], "constraints": ""}
+    rows = {"clock": [], "capture": [], "fclk": [], "fifo": [], "core_clk": [], "sram": [], "constraints": ""}
     for line in path.read_text().splitlines():
         words = line.split()
         if not words:
@@ -31,6 +32,8 @@ def read_summary(path):
         if words[0] == "clock":
             fields = dict(zip(words[2::2], words[3::2]))
             fields["clock"] = words[1]
+        if words[0] not in rows:
+            raise SystemExit(f"capture: unknown line in {path}: {line}")
         rows[words[0]].append(fields)
     return rows
 
@@ -92,6 +95,30 @@ def capture_rows(sessions, misses):
     return rows
 
 
+def fifo_rows(sessions, misses):
+    """Take each lane's FIFO pointer round trip, and judge it."""
+    rows = []
+    for corner in CORNERS:
+        summary = sessions.get(("func", corner))
+        if summary is None:
+            continue
+        trips = {row.get("lane"): row for row in summary["fifo"]}
+        for lane in LANES:
+            trip = trips.get(lane)
+            where = f"lane {lane} at {PROCESS[corner]}"
+            try:
+                row = dict(lane=lane, placement=trip["placement"], corner=corner, write=float(trip["write"]),
+                           read=float(trip["read"]), round_trip=float(trip["round_trip"]))
+            except (TypeError, KeyError, ValueError):
+                misses.append(f"{where}: no FIFO pointer round trip")
+                continue
+            row["fault"] = row["round_trip"] > ROUND_TRIP_LIMIT or row["placement"] != f"u_lane{lane}"
+            if row["fault"]:
+                misses.append(f"{where}: FIFO pointer round trip {row['round_trip']:.1f} ps over {ROUND_TRIP_LIMIT:.0f} ps")
+            rows.append(row)
+    return rows
+
+
 def summary_report(reports):
     """Write the text summary of every flat session, and return the misses."""
     misses = []
@@ -115,6 +142,13 @@ def summary_report(reports):
     for row in capture_rows(sessions, misses):
         lines.append(f"{row['lane']:5} {row['placement']:10} {row['corner']:6} {row['flops']:>6} {row['setup']:>8.1f} "
                      f"{row['hold']:>8.1f} {row['insertion']:>10.1f} {row['skew']:>6.1f}")
+
+    # FIFO pointer round trip of each lane and placement
+    lines += ["", f"FIFO pointer round trip of each lane, at most {ROUND_TRIP_LIMIT:.0f} ps", ""]
+    lines.append(f"{'lane':5} {'placement':10} {'corner':6} {'write':>8} {'read':>8} {'round trip':>11}")
+    for row in fifo_rows(sessions, misses):
+        lines.append(f"{row['lane']:5} {row['placement']:10} {row['corner']:6} {row['write']:>8.1f} "
+                     f"{row['read']:>8.1f} {row['round_trip']:>11.1f}")
 
     # core_clk over every register and latch of both levels, with the SRAMs,
     # which are clocked early on purpose, apart
@@ -189,12 +223,31 @@ def document(reports, path, run):
                             f"{row['skew']:.1f}", f"{check}, ``{start}`` to ``{end}``",
                             "fail" if row["faults"] else "pass"])
 
+    trips = fifo_rows(sessions, misses)
+    lines += [
+        "",
+        "The FIFO of each lane writes only while its write side counts at most four entries used. "
+        "The write pointer's path into the core-side synchronizer and the read pointer's path back, "
+        "each with its clock-to-output delay and setup, must therefore take at most "
+        f"{ROUND_TRIP_LIMIT:.0f} ps together, or a word is refused at +100 ppm.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+    ]
+    lines += table_row(["lane", "placement", "corner", "write pointer (ps)", "read pointer (ps)",
+                        "round trip (ps)", "result"])
+    for row in trips:
+        lines += table_row([row["lane"], f"``{row['placement']}``", PROCESS[row["corner"]], f"{row['write']:.1f}",
+                            f"{row['read']:.1f}", f"{row['round_trip']:.1f}", "fail" if row["fault"] else "pass"])
+
     lines += ["", "Verdict", "-------", ""]
     if misses:
         lines += [f"FAIL, with {len(misses)} misses:", ""] + [f"- {miss}" for miss in misses]
     else:
         lines.append("PASS. Every lane and placement is inside its window at SS and FF, "
-                     "and each forwarded clock is within its insertion and skew limits.")
+                     "each forwarded clock is within its insertion and skew limits, "
+                     f"and each FIFO pointer round trip is within {ROUND_TRIP_LIMIT:.0f} ps.")
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text("\n".join(lines) + "\n")
     for row in rows:
@@ -225,7 +278,8 @@ def main():
     if misses:
         print(f"capture: FAIL, {len(misses)} misses")
         return 1
-    print("capture: PASS, every lane inside its window and every clock tree within its limits")
+    print("capture: PASS, every lane inside its window, every clock tree within its limits "
+          "and every FIFO pointer round trip within its limit")
     return 0
 
 
