@@ -3,7 +3,7 @@ Milkwort-FECRX integration notes
 
 Milkwort-FECRX is one port's receive-side PAM4 FEC front end, and the switch places one ``fecrx`` for each of its 64 ports. Each instance sits between the port's four lane DSPs to the south and its four RS decoders to the north. The crossbar's transmit bus for the port passes through it from north to south, and the configuration ring passes through it from west to east. You place it as a hard macro with its own power mesh on M8 and M9. Its ports and their behaviour are defined in the Interface specification, and this guide covers what you need in order to place, power, clock, reset, test and time it.
 
-The design is not signed off yet. The partition ``fecrx_lane`` passes sign-off, and the top ``fecrx`` fails it on the items listed under Known limits.
+Release 1.0 is signed off at both levels (run signoff-5, commit af01db4). Flat timing of its results with the wires joined across the partition pins (run flat-join-1, commit 34c11b1) gives setup -19.6 ps at SS and the ``core_clk`` insertion and skew in the clock table below, where the skew exceeds its 100 ps limit. Release 1.1 is in progress and has not been cut.
 
 Placement
 ---------
@@ -145,7 +145,7 @@ Clocks
      - 200 MHz
      - no limit of its own
 
-The lane clocks are asynchronous to ``core_clk``, to ``ring_clk`` and to each other. The constraints add 25 ps of setup and 10 ps of hold uncertainty on ``core_clk`` and ``ring_clk``, and 30 and 10 ps on each lane clock. Each forwarded clock must run whenever its lane carries data, and also while any reset that clears its lane is asserted. A stopped lane clock stops its lane alone.
+The lane clocks are asynchronous to ``core_clk``, to ``ring_clk`` and to each other. The constraints add 25 ps of setup and 10 ps of hold uncertainty on ``core_clk`` and ``ring_clk``, and 30 and 10 ps on each lane clock. Each forwarded clock must run whenever its lane carries data, and also while any reset that clears its lane is asserted. A stopped lane clock stops its lane alone. When it runs again, the lane carries on with its stream as if it had not stopped.
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +156,8 @@ The lane clocks are asynchronous to ``core_clk``, to ``ring_clk`` and to each ot
      - run, commit
    * - ``core_clk`` insertion and skew across the hierarchy, over every register and latch
      - 600 and 100 ps
-     - 501.4 and 73.9 ps at SS, 315.6 and 68.3 ps at FF in ``func``; 509.5 and 82.0 ps at SS, 334.5 and 87.2 ps at FF in ``shift``
-     - signoff-5, af01db4
+     - 531.7 and 104.2 ps in ``func`` and 539.9 and 112.4 ps in ``shift`` at SS, joined across the partition pins. At FF, 315.6 and 68.3 ps in ``func`` and 334.5 and 87.2 ps in ``shift``
+     - flat-join-1, 34c11b1 (FF: signoff-5, af01db4)
    * - forwarded-clock insertion and skew, every lane and placement
      - 140 and 35 ps
      - 124.7 and 15.1 ps at SS, 82.6 and 13.8 ps at FF
@@ -346,8 +346,6 @@ The capture report gives the setup and hold slack against the lane window, and t
 
 Known limits
 ------------
-
-Both levels are signed off (signoff-5, af01db4), and the pending list of the sign-off configuration is empty. These limits remain.
 
 - The partition's timing model gives each output the clock-to-output of the latest internal clock path (206.2 ps of the 167.5 to 206.2 ps at SS in release 1.0). On the routed top of run top-dev-4 the top's own timing with the model read the hold of the 2,660 endpoints behind the partitions within 3.1 ps of flat timing at FF, while the global route's estimate read them up to 18.7 ps better. The top's flow therefore repairs those paths with 20 ps of extra hold uncertainty at global route. Release 1.0 used 52 ps, set from flat timing that lacked the partition's side of the boundary nets.
 - The partition's timing model has no ``shift`` arc for the lane data pins, so the top's own timing leaves them untimed in ``shift``. The partition meets their hold against a -12 ps budget, and flat timing of both levels times them.

@@ -231,7 +231,7 @@ The lane is unlocked after reset. It discards symbols until a word arrives with 
 
 - A start that agrees with the count (the count expects a codeword to begin in that word, at that offset) changes nothing.
 - A word with no valid start changes nothing, even where the count expects a codeword to begin.
-- A valid start that disagrees is an alignment error. The codeword under construction is abandoned, ``decN_realign`` pulses once, and the lane relocks on the new start. The symbols of the previous codeword that end before the expected boundary are not affected: if that codeword was complete, it leaves normally.
+- A valid start that disagrees is an alignment error. The codeword under construction is abandoned, ``decN_realign`` pulses once, and the lane relocks on the new start. The symbols of the previous codeword that end before the expected boundary are not affected: if that codeword was complete, it leaves normally. A disagreeing start before the expected boundary in the same word abandons the codeword that would end at that boundary.
 
 Erasures
 ~~~~~~~~
@@ -241,7 +241,7 @@ At the end of each codeword the lane counts the RS symbols of class at least 1, 
 Chase list
 ~~~~~~~~~~
 
-The chase list of a codeword holds the positions ``s`` of its ``CHASE_DEPTH`` (4) least reliable RS symbols. The key is the suspect count, higher being less reliable. Symbols with a count of 0 never enter the list. Among equal counts the earlier position comes first. Entry 0 is the least reliable symbol, and the list is sorted by decreasing count and then by increasing position. An entry without a symbol reads 1023.
+The chase list of a codeword holds the positions ``s`` of its ``CHASE_DEPTH`` least reliable RS symbols. ``CHASE_DEPTH`` is 3 in this design, and the requirements allow 3 to 5. The key is the suspect count, higher being less reliable. Symbols with a count of 0 never enter the list. Among equal counts the earlier position comes first. Entry 0 is the least reliable symbol, and the list is sorted by decreasing count and then by increasing position. An entry without a symbol reads 1023.
 
 Decoder link
 ------------
@@ -270,7 +270,7 @@ Each codeword leaves lane N's link as 28 beats. Beat ``b`` carries RS symbols ``
      - 
      - 1 on beat 0 only
 
-At ``CHASE_DEPTH`` 4, beat 0 carries the whole list and every later beat carries 1023 in all four entries.
+Beat 0 carries list entries 0 to 2 and 1023 in entry 3, and every later beat carries 1023 in all four entries.
 
 The link is a valid/ready handshake. A beat is transferred in a cycle in which ``decN_valid`` and ``decN_ready`` are both 1. Once ``decN_valid`` is 1 it stays 1, and all output fields stay unchanged, until the beat is transferred. ``decN_ready`` may change in any cycle and may be 1 while ``decN_valid`` is 0. While ``decN_ready`` stays 1 and the lane has a complete codeword buffered, the 28 beats of a codeword follow each other without a gap, and the next buffered codeword follows its predecessor without a gap, so a backlogged link moves one codeword every 28 cycles.
 
@@ -279,14 +279,14 @@ Codewords leave each lane's link in the order in which they arrived. A codeword 
 Buffering and drops
 ~~~~~~~~~~~~~~~~~~~
 
-Each lane buffers up to four codewords in four slots. A slot is taken when the first word of a codeword arrives at the top, and is free again in the cycle after the last of its rows has been read out of the SRAMs for the link. When the first word of a codeword arrives and no slot is free, the whole codeword is dropped, and ``decN_drop`` pulses once. A slot freed in the same cycle does not count as free for that word. The link shows nothing of a dropped codeword.
+Each lane buffers up to four codewords in four slots. A slot is taken when the first word of a codeword arrives at the top. It is free again from a cycle after the transfer of beat 21 of its codeword, and at the latest in the cycle in which its beat 24 is transferred. The exact cycle within that range is not specified. When the first word of a codeword arrives and no slot is free, the whole codeword is dropped, and ``decN_drop`` pulses once. A slot freed in the same cycle does not count as free for that word. The link shows nothing of a dropped codeword.
 
 A codeword abandoned by relock or by a lane reset frees its slot and never leaves.
 
 Event outputs
 ~~~~~~~~~~~~~
 
-``decN_drop`` and ``decN_realign`` are registered one-cycle pulses, one for each event, and are 0 during a core reset. They are not part of the link handshake, so they do not wait for ``decN_ready``. A drop is signalled within 4 cycles of the codeword's first word reaching the top. A realign is signalled within 8 cycles of the disagreeing word reaching the core side of the lane.
+``decN_drop`` and ``decN_realign`` are registered one-cycle pulses, one for each event, and are 0 during a core reset. They are not part of the link handshake, so they do not wait for ``decN_ready``. ``decN_drop`` pulses within 13 ``core_clk`` cycles after the ``laneN_fclk`` edge that captures PAM4 symbol 99 of the dropped codeword. ``decN_realign`` pulses within 11 ``core_clk`` cycles after the ``laneN_fclk`` edge that captures the disagreeing word.
 
 Transmit bus
 ------------
@@ -296,7 +296,7 @@ Transmit bus
 Configuration ring
 ------------------
 
-``ring_out`` equals ``ring_in`` delayed by one ``ring_clk`` cycle. While the ring reset is asserted, ``ring_out`` is 0 and ``ring_in`` is ignored. The stage is cleared by ``ring_rst_n`` alone.
+``ring_out`` equals ``ring_in`` delayed by one ``ring_clk`` cycle. The ring reset takes effect at the third rising edge of ``ring_clk`` after ``ring_rst_n`` falls, and from that edge ``ring_out`` is 0. It ends at the third rising edge after ``ring_rst_n`` rises, which loads ``ring_in`` again. The stage is cleared by ``ring_rst_n`` alone.
 
 Resets
 ------
@@ -317,17 +317,17 @@ Each reset port is asynchronous and active low, and enters each domain that it c
    * - ``laneN_rst_n``
      - lane N's capture, FIFO and core side
      - 40 ns (32 cycles of ``laneN_fclk``)
-     - lane N's input is ignored, and codewords of lane N already buffered with their metadata still leave
+     - lane input captured from the second rising edge of ``laneN_fclk`` after ``laneN_rst_n`` falls is ignored, and the codewords of lane N that the rule below keeps still leave
    * - ``ring_rst_n``
      - the ring stage
      - 160 ns (32 cycles of ``ring_clk``)
-     - ``ring_out`` is 0 and ``ring_in`` is ignored
+     - ``ring_out`` is 0 from the third rising edge of ``ring_clk`` after ``ring_rst_n`` falls to the third after it rises
 
 The 32-cycle length covers the longest chain that a reset must clear: two synchronizer stages into the lane clock, the FIFO write side, two bridge stages back into ``core_clk``, the FIFO read side and the core pipeline, which is cleared in one cycle by a synchronous reset.
 
 A lane's FIFO is held in reset on both sides until both ``laneN_rst_n`` and ``core_rst_n`` have been released and synchronized, so its pointers never disagree. Lane input is accepted again within 16 cycles of ``laneN_fclk`` after the later of the two releases. The lane is then unlocked, and the first symbol accepted has no predecessor (see Symbol processing).
 
-When a lane reset reaches the core side of lane N, the codeword being written to the buffer is abandoned, and so is every codeword whose last word has arrived but whose erasure threshold and chase list have not. Their slots are freed. Codewords that are complete with their metadata still leave the link normally, also during the lane reset.
+A lane reset abandons the codeword in progress on lane N. A codeword whose PAM4 symbol 2719 is captured at least 11 ns before ``laneN_rst_n`` falls still leaves the link normally, also during the lane reset. One captured later may be abandoned.
 
 A core reset empties every slot. It takes effect at the fourth rising edge of ``core_clk`` after ``core_rst_n`` falls (two synchronizer stages, one distribution register and the synchronous clear), and from that edge on ``decN_valid``, ``decN_drop`` and ``decN_realign`` are 0. It ends at the fourth rising edge after ``core_rst_n`` rises. The link accepts ``decN_ready`` again, and offers nothing, from the first cycle after the reset ends.
 
@@ -375,11 +375,11 @@ The lane partition is hardened once and placed four times. Its ports are the lan
    * - ``word_data``
      - out
      - 200
-     - 20 RS symbols, packed as ``decN_data``
+     - 20 RS symbols, packed as ``decN_data``, and slots 4 to 19 of word 27 are 0
    * - ``word_class``
      - out
      - 40
-     - their classes, packed as ``decN_class``
+     - their classes, packed as ``decN_class``, and slots 4 to 19 of word 27 are 0
    * - ``meta_valid``
      - out
      - 1
@@ -419,6 +419,6 @@ There is no ready signal: the partition's output words are always taken. Words a
 
 ``abort_current`` pulses when a relock abandons a codeword whose first word has left and whose last word has not. ``word_valid`` is 0 in that cycle. ``meta_valid`` can be 1 in the same cycle, and then belongs to the earlier, complete codeword.
 
-``abort_all`` pulses in the first cycle in which the core side of the lane is held in reset while ``core_rst`` is 0. It abandons the codeword in progress and a completed codeword whose metadata has not left. ``word_valid``, ``meta_valid`` and ``abort_current`` are 0 in that cycle and stay 0 until the core side leaves reset. The output registers and the abort logic are cleared by ``core_rst`` alone, so that a lane reset cannot swallow its own ``abort_all``.
+``abort_all`` pulses once when a lane reset brings the core side of the lane into reset while ``core_rst`` is 0. The pulse abandons the codeword in progress and a completed codeword whose metadata has not left. ``word_valid``, ``meta_valid`` and ``abort_current`` are 0 in that cycle and stay 0 until the core side leaves reset. A lane reset that already holds the core side when ``core_rst`` falls gives no pulse. The output registers and the abort logic are cleared by ``core_rst`` alone, so that a lane reset cannot swallow its own ``abort_all``.
 
 ``realign`` pulses once for each alignment error. An abandoned codeword whose first word has not yet left causes no ``abort_current``.

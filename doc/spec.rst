@@ -158,7 +158,7 @@ The write side holds each even word and writes the 480-bit pair with the odd wor
 
 A slot becomes readable once its last row and its metadata are in. Writes win the SRAM port, and reads take the other cycles into a two-row read queue. Since a row holds two words, writes come at most in alternate cycles, and a backlogged link needs one row in two cycles. At the fastest input the writes take 14 cycles in 28.8 and the reads 14 in 28, so the SRAMs are busy in 98.6% of cycles. The queue covers the cycles in which a write displaces a read.
 
-The link output computes ``decN_erase`` from the class and the stored threshold, and it sends chase entries 4b to 4b+3 on beat b with 1023 where the list has none. At depth 4 the whole list goes out on beat 0.
+The link output computes ``decN_erase`` from the class and the stored threshold, and it sends chase entries 4b to 4b+3 on beat b with 1023 where the list has none. At depth 3 the whole list goes out on beat 0, which carries 1023 in entry 3.
 
 Each link clocks its 300-bit output register and its 300-bit skid register through separate ``clock_gate`` instances. The output register loads when a beat waits in the skid register or is taken from the buffer, and the register is free or ``decN_ready`` is 1. The skid register loads when a beat is taken while the output register holds. Because ``decN_ready`` arrives 400 ps into the cycle, it drives these two gate enables, the link's control registers and, through the link's room signal, the buffer's read decision, not the load enables of 600 flops through a buffer tree.
 
