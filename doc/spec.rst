@@ -103,7 +103,7 @@ Data flows from south to north through the partition.
      - 2
      - 0.2
 
-The FIFO needs no full flag, because the core side does not hold back a word. A word is read at most 4 core cycles (3.6 ns) after it was written, counting the cycle in which its pointer is sampled, two synchronizer stages and the read. Its entry is written again 4 lane cycles (4.8 ns) later, which leaves more than one core cycle of margin.
+The FIFO has four entries and needs no full flag, because the core side does not hold back a word. The write side writes while it counts at most four entries used, and it counts an entry free once the read pointer has passed the lane-side synchronizer. A write is therefore refused only while the read side is in reset, in test mode, where both sides run on ``core_clk``, or when the read pointer comes back late. At the fastest input (+100 ppm, 1204.5 ps) the read of word k must reach the lane-side synchronizer's first stage three lane cycles after word k is written, so that word k + 5 finds four entries used. The write pointer waits up to one core cycle for the first synchronizer edge and two more for the second stage and the read, so the two pointer paths, each with its clock-to-output delay and setup, must take less than 3 x (1204.5 - 888.9) = 947 ps together. The constraints bound each pointer path to 400 ps, which leaves 147 ps for clock skew inside each domain, and flat timing reports the round trip of every placement. A refused word is discarded.
 
 De-precoding runs ahead of the gearbox on the continuous lane stream. The symbol before the first symbol of a codeword is therefore always the one received before it, also at lock and relock. Placing it after the gearbox would carry a padding slot of word 27 into the next codeword.
 
@@ -213,7 +213,7 @@ The lane clocks are asynchronous to ``core_clk``, to ``ring_clk`` and to each ot
 
 A ``clock_mux`` wrapper in each partition and one at the ring stage put all registers on ``core_clk`` when ``test_mode`` is 1. That is why the shift SDC defines ``core_clk`` alone.
 
-The clock crossings are the lane FIFO pointers and data, the reset synchronizers and the reset bridge. Each is constrained by ``set_max_delay -ignore_clock_latency`` at one core period (0.8889 ns) together with ``set_false_path -hold``. A FIFO entry is read at least two core cycles after it was written, so the bound on its data is loose.
+The clock crossings are the lane FIFO pointers and data, the reset synchronizers and the reset bridge. Each is constrained by ``set_max_delay -ignore_clock_latency`` at one core period (0.8889 ns) together with ``set_false_path -hold``. A FIFO entry is read at least two core cycles after it was written, so the bound on its data is loose. The two Gray pointer paths are bounded to 400 ps each instead, so that their round trip stays under the 947 ps derived for the FIFO.
 
 Resets
 ------
@@ -546,7 +546,7 @@ The mutant check of the sign-off command caught 27 of 30 mutants over all module
 
 - ``lane_reset`` with the lane reset reaching the FIFO write side only through the bridge, and the lane reset synchronizer's first stage, or the bridge's second stage, stuck at "run". Each moves the release of the write side by a few cycles, but the read side is held until the write side is clean, and input is still accepted within the 16 ``laneN_fclk`` cycles that the Interface specification allows.
 - ``lane_classify`` with the class tally saturating at 21 rather than 17. Both are above the cap of 16, so the threshold is the same.
-- ``lane_fifo`` with the write pointer advancing on a refused write. A write is refused only while the read side is in reset, and those words are discarded.
+- ``lane_fifo`` with the write pointer advancing on a refused write. A write is refused only while the read side is in reset or in test mode, since the pointer bounds keep the round trip short, and those words are discarded.
 - ``fecrx_lane`` with ``abort_all`` held as a level for two cycles rather than a one-cycle pulse. The top frees the same slots in both cases, so only the partition's own port shows the difference, and the bench reaches the partition only through the top.
 
 Other limits of the bench:
