@@ -299,7 +299,7 @@ The partition is timed alone against these budgets, and the top is built to meet
      - asynchronous
      - wire to the synchronizers bounded to 888.9 ps, no hold check
 
-In ``shift`` the partition's ports have 3.0 ns each way, with a minimum of 0, except the lane data pins (``lane_sym``, ``lane_flag``, ``lane_start``), whose minimum is -12 ps. The partition's timing model has no ``shift`` arc for those pins, so that budget, met inside the partition, stands in for the hold check that the top cannot make. The FIFO pointers, FIFO words and reset bridge cross between ``lane_fclk`` and ``core_clk`` with one core period (888.9 ps) of data path in each direction and no hold check.
+In ``shift`` the partition's ports have 3.0 ns each way, with a minimum of 0, except the lane data pins (``lane_sym``, ``lane_flag``, ``lane_start``), whose minimum is -12 ps. The partition's timing model has no ``shift`` arc for those pins, so that budget, met inside the partition, stands in for the hold check that the top cannot make. The FIFO words and reset bridge cross between ``lane_fclk`` and ``core_clk`` with one core period (888.9 ps) of data path in each direction and no hold check. Each FIFO Gray pointer path is bounded to 400 ps, because the FIFO refuses a word at +100 ppm if the two pointers' round trip reaches 947 ps. If you time the block again, keep both bounds.
 
 Hand-off views
 --------------
