@@ -147,7 +147,7 @@ The test names are runs of the top-level testbench (``+test=NAME``). R6 and R8 a
    * - J14
      - The partition's shift hold buffers on the lane data pins also delay the functional capture path, so each one removed narrows the capture window's hold side: 737 fewer took it from +170.2 to +122.5 ps at SS.
      - medium
-     - Closed in top-capture-1, to be confirmed by the clean build of release 1.1. The hold side came from 1.0's shift hold buffers on every lane pin, 1,839 with the -25 ps budget. Delay cells on the lane pins to 163 ps of hold by ``repair_timing -hold`` gave 19.5 ps of hold for 41.5 ps of setup at SS and could not hold both sides at both corners (lane-capture-1), since each pin lacked a different amount. The partition's capture stage sizes one cell for each pin from eleven candidates against floors that carry 1.0's flat window into the partition (lane-capture-2, 391 cells). With the shift repair at 398 delay cells, the flat window is +613.9 and +170.4 ps at SS and +704.4 and +145.1 ps at FF, against 1.0's +598.9 and +170.2, +696.6 and +137.8 ps. The hold side at SS has only 0.2 ps over 1.0's (top-capture-1).
+     - Closed in release 1.1 (run signoff-8), at +613.9 and +170.4 ps at SS and +704.4 and +145.1 ps at FF. The hold side came from 1.0's shift hold buffers on every lane pin, 1,839 with the -25 ps budget. Delay cells on the lane pins to 163 ps of hold by ``repair_timing -hold`` gave 19.5 ps of hold for 41.5 ps of setup at SS and could not hold both sides at both corners (lane-capture-1), since each pin lacked a different amount. The partition's capture stage sizes one cell for each pin from eleven candidates against floors that carry 1.0's flat window into the partition (lane-capture-2, 391 cells). With the shift repair at 398 delay cells, the flat window is +613.9 and +170.4 ps at SS and +704.4 and +145.1 ps at FF, against 1.0's +598.9 and +170.2, +696.6 and +137.8 ps. The hold side at SS has only 0.2 ps over 1.0's (top-capture-1).
      - flat timing and the capture report on top-dev-3 and top-dev-5; flat timing on top-capture-1
    * - J15
      - A lead of the top's registers 10 ps ahead of the partitions' mean, meant to centre them in the partitions' ``shift`` spread, costs the top's port paths about 8.6 ps in flat timing, which takes its port reference from every ``core_clk`` register of both levels (86% in the partitions) while the top's sign-off and repair take it from the top's own. ``dec1_ready`` to ``u_buffer1.sram_addr[5]`` would go from +2.9 to about -16 ps at SS.

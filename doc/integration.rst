@@ -3,7 +3,7 @@ Milkwort-FECRX integration notes
 
 Milkwort-FECRX is one port's receive-side PAM4 FEC front end, and the switch places one ``fecrx`` for each of its 64 ports. Each instance sits between the port's four lane DSPs to the south and its four RS decoders to the north. The crossbar's transmit bus for the port passes through it from north to south, and the configuration ring passes through it from west to east. You place it as a hard macro with its own power mesh on M8 and M9. Its ports and their behaviour are defined in the Interface specification, and this guide covers what you need in order to place, power, clock, reset, test and time it.
 
-Release 1.0 is signed off at both levels (run signoff-5, commit af01db4). Flat timing of its results with the wires joined across the partition pins (run flat-join-1, commit 34c11b1) gives setup -19.6 ps at SS and the ``core_clk`` insertion and skew in the clock table below, where the skew exceeds its 100 ps limit. Release 1.1 is in progress and has not been cut.
+Release 1.1 is signed off at both levels (run signoff-8, commit 55789fe), and the figures in this guide are those of release 1.1 unless a table names another run. Release 1.0 (run signoff-5, commit af01db4) is signed off too, but flat timing of its results with the wires joined across the partition pins (run flat-join-1, commit 34c11b1) gives setup -19.6 ps at SS and ``core_clk`` skew of 104.2 ps in ``func`` and 112.4 ps in ``shift``, over the 100 ps limit.
 
 Placement
 ---------
@@ -115,12 +115,12 @@ The static drop limit is 3% of the supply on each rail for the whole block. It i
      - run, commit
    * - ``fecrx_lane``
      - 0.5%
-     - 0.27% at 11.2 mW
-     - signoff-5, af01db4
+     - 0.29% at 10.4 mW
+     - signoff-8, 55789fe
    * - ``fecrx``
      - 2.5%
-     - ``VDD`` 1.41%, ``VSS`` 1.52% at the partition pins, at 125.7 mW
-     - signoff-5, af01db4
+     - ``VDD`` 1.31%, ``VSS`` 1.41% at the partition pins, at 121.7 mW
+     - signoff-8, 55789fe
 
 Clocks
 ------
@@ -156,12 +156,12 @@ The lane clocks are asynchronous to ``core_clk``, to ``ring_clk`` and to each ot
      - run, commit
    * - ``core_clk`` insertion and skew across the hierarchy, over every register and latch
      - 600 and 100 ps
-     - 531.7 and 104.2 ps in ``func`` and 539.9 and 112.4 ps in ``shift`` at SS, joined across the partition pins. At FF, 315.6 and 68.3 ps in ``func`` and 334.5 and 87.2 ps in ``shift``
-     - flat-join-1, 34c11b1 (FF: signoff-5, af01db4)
+     - 382.8 and 64.4 ps in ``func`` and 388.8 and 70.4 ps in ``shift`` at SS, 242.2 and 48.7 ps in ``func`` and 260.6 and 67.1 ps in ``shift`` at FF, with the wires joined across the partition pins
+     - signoff-8, 55789fe
    * - forwarded-clock insertion and skew, every lane and placement
      - 140 and 35 ps
-     - 124.7 and 15.1 ps at SS, 82.6 and 13.8 ps at FF
-     - signoff-5, af01db4
+     - 123.4 and 13.9 ps at SS, 81.4 and 12.7 ps at FF
+     - signoff-8, 55789fe
 
 Resets
 ------
@@ -201,15 +201,15 @@ The block has 20 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. To enter t
    * - 4N
      - lane N's ``laneN_fclk`` registers
      - 1,976
-     - signoff-5
+     - signoff-8
    * - 4N+1 to 4N+3
      - lane N's core registers
      - 1,119, 1,120 and 1,120
-     - signoff-5
+     - signoff-8
    * - 16 to 19
      - the top's registers
      - 2,514, 2,477, 2,477 and 2,477, with one lockup latch in chain 16 ahead of the ring stage
-     - signoff-5
+     - signoff-8
 
 Timing constraints
 ------------------
