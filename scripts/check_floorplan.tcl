@@ -118,6 +118,48 @@ proc supply_top_layer {} {
   return $top
 }
 
+# Check every routing layer setting in a level's flow against a layer
+# A routing step can set its own layer range after placement, so every file
+# of the level's flow folder and of the shared flow folder above it is read,
+# Python sessions included. A line that names a layer range in any other form
+# than set_routing_layers with -signal and -clock ranges fails.
+proc check_flow_layers {default_dir top_layer} {
+  set flow_dir $default_dir
+  if {[info exists ::env(FLOORPLAN_FLOW)]} {
+    set flow_dir $::env(FLOORPLAN_FLOW)
+  }
+  set files [concat [glob -nocomplain -types f [file dirname $flow_dir]/*] [glob -nocomplain -types f $flow_dir/*]]
+  set settings 0
+  foreach script [lsort $files] {
+    if {[file extension $script] in {.png .gds .odb}} continue
+    set channel [open $script]
+    set lines [split [read $channel] \n]
+    close $channel
+    set name [file tail [file dirname $script]]/[file tail $script]
+    foreach line $lines {
+      if {![regexp {set_routing_layers|(top|bottom)_routing_layer|(MIN|MAX)_ROUTING_LAYER|set(Min|Max)RoutingLayer} $line]
+          || [regexp {^\s*#} $line]} continue
+      incr settings
+
+      # Take the Tcl command out of a Python session's call
+      set command $line
+      if {[file extension $script] eq ".py"} {
+        if {![regexp {^\s*[\w.]+\(\s*f?"([^"]*)"\s*\)\s*$} $line -> command]} {
+          set command ""
+        }
+      }
+      if {![regexp {^\s*set_routing_layers\s+-signal\s+M(\d)-M(\d)\s+-clock\s+M(\d)-M(\d)\s*$} $command \
+              -> signal_low signal_high clock_low clock_high]} {
+        verdict 0 "$name sets routing layers in a form this check does not read: [string trim $line]"
+        continue
+      }
+      verdict [expr {$signal_high <= $top_layer && $clock_high <= $top_layer && $signal_low <= $signal_high && $clock_low <= $clock_high}] \
+        "$name routes signals on M$signal_low to M$signal_high and clocks on M$clock_low to M$clock_high, against M$top_layer"
+    }
+  }
+  verdict [expr {$settings > 0}] "$settings routing layer settings in $flow_dir and [file dirname $flow_dir]"
+}
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
@@ -163,6 +205,7 @@ if {$level eq "lane"} {
   set signal_layer [[[ord::get_db_tech] findLayer M5] getRoutingLevel]
   verdict [expr {[$block getMaxRoutingLayer] <= $signal_layer || [$block getMaxRoutingLayer] == 0}] \
     "routing layer limit M[$block getMaxRoutingLayer] against M5"
+  check_flow_layers flow/fecrx_lane 5
 
   # Check the capture band along the south edge
   set region [$block findRegion capture_band]
@@ -278,32 +321,7 @@ if {$level eq "top"} {
   verdict [expr {[supply_top_layer] == 9}] "supply mesh ends on M[supply_top_layer] against M9"
 
   # Check the signal and clock layers of every routing step against M7
-  # The database keeps no layer range for the top, so the flow's own
-  # set_routing_layers lines are read, and any other form of them fails.
-  set flow_dir flow/fecrx
-  if {[info exists ::env(FLOORPLAN_FLOW)]} {
-    set flow_dir $::env(FLOORPLAN_FLOW)
-  }
-  set settings 0
-  foreach script [lsort [glob -nocomplain $flow_dir/*.tcl $flow_dir/*.mk]] {
-    set channel [open $script]
-    set lines [split [read $channel] \n]
-    close $channel
-    foreach line $lines {
-      if {![regexp {set_routing_layers|(top|bottom)_routing_layer|(MIN|MAX)_ROUTING_LAYER} $line]
-          || [regexp {^\s*#} $line]} continue
-      incr settings
-      set name [file tail $script]
-      if {![regexp {^\s*set_routing_layers\s+-signal\s+M(\d)-M(\d)\s+-clock\s+M(\d)-M(\d)\s*$} $line \
-              -> signal_low signal_high clock_low clock_high]} {
-        verdict 0 "$name sets routing layers in a form this check does not read: [string trim $line]"
-        continue
-      }
-      verdict [expr {$signal_high <= 7 && $clock_high <= 7 && $signal_low <= $signal_high && $clock_low <= $clock_high}] \
-        "$name routes signals on M$signal_low to M$signal_high and clocks on M$clock_low to M$clock_high, against M7"
-    }
-  }
-  verdict [expr {$settings > 0}] "$settings routing layer settings in $flow_dir"
+  check_flow_layers flow/fecrx 7
 }
 
 puts "floorplan check: $checks checks, $failures failed"
