@@ -279,14 +279,14 @@ Codewords leave each lane's link in the order in which they arrived. A codeword 
 Buffering and drops
 ~~~~~~~~~~~~~~~~~~~
 
-Each lane buffers up to four codewords in four slots. A slot is taken when the first word of a codeword arrives at the top. It is free again from a cycle after the transfer of beat 21 of its codeword, and at the latest in the cycle in which its beat 24 is transferred. The exact cycle within that range is not specified. When the first word of a codeword arrives and no slot is free, the whole codeword is dropped, and ``decN_drop`` pulses once. A slot freed in the same cycle does not count as free for that word. The link shows nothing of a dropped codeword.
+Each lane buffers up to four codewords in four slots. A codeword takes its slot, or is dropped, within 13 ``core_clk`` cycles after the ``laneN_fclk`` edge that captures its PAM4 symbol 99. A slot is free again from a cycle after the transfer of beat 21 of its codeword, and at the latest in the cycle in which its beat 24 is transferred. The exact cycle within that range is not specified. When no slot is free at that point, the whole codeword is dropped, and ``decN_drop`` pulses once. A slot freed in the same cycle does not count as free for that codeword. The link shows nothing of a dropped codeword.
 
 A codeword abandoned by relock or by a lane reset frees its slot and never leaves.
 
 Event outputs
 ~~~~~~~~~~~~~
 
-``decN_drop`` and ``decN_realign`` are registered one-cycle pulses, one for each event, and are 0 during a core reset. They are not part of the link handshake, so they do not wait for ``decN_ready``. ``decN_drop`` pulses within 13 ``core_clk`` cycles after the ``laneN_fclk`` edge that captures PAM4 symbol 99 of the dropped codeword. ``decN_realign`` pulses within 11 ``core_clk`` cycles after the ``laneN_fclk`` edge that captures the disagreeing word.
+``decN_drop`` and ``decN_realign`` are registered one-cycle pulses, one for each event, and are 0 during a core reset. They are not part of the link handshake, so they do not wait for ``decN_ready``. ``decN_drop`` pulses within 13 ``core_clk`` cycles after the ``laneN_fclk`` edge that captures PAM4 symbol 99 of the dropped codeword. ``decN_realign`` pulses within 11 ``core_clk`` cycles after the ``laneN_fclk`` edge that captures the disagreeing word. A lane reset may swallow the ``decN_realign`` pulse of a disagreeing word captured less than 11 ns before ``laneN_rst_n`` falls.
 
 Transmit bus
 ------------
@@ -421,4 +421,4 @@ There is no ready signal: the partition's output words are always taken. Words a
 
 ``abort_all`` pulses once when a lane reset brings the core side of the lane into reset while ``core_rst`` is 0. The pulse abandons the codeword in progress and a completed codeword whose metadata has not left. ``word_valid``, ``meta_valid`` and ``abort_current`` are 0 in that cycle and stay 0 until the core side leaves reset. A lane reset that already holds the core side when ``core_rst`` falls gives no pulse. The output registers and the abort logic are cleared by ``core_rst`` alone, so that a lane reset cannot swallow its own ``abort_all``.
 
-``realign`` pulses once for each alignment error. An abandoned codeword whose first word has not yet left causes no ``abort_current``.
+``realign`` pulses once for each alignment error. A lane reset may swallow it for a word captured less than 11 ns before ``lane_rst_n`` falls. An abandoned codeword whose first word has not yet left causes no ``abort_current``.
