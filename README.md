@@ -45,7 +45,7 @@ Each figure names the run in `runs/runs.rst` that made it and the commit that th
 
 ## Release 1.1
 
-The top's tree was balanced by padding in 1.0: the tree builder hung a deep subtree below each of the 40 clock gates, delayed the free registers by 82 delay buffers to meet them, and the leaf balancing then brought every leaf to the 95th percentile with 2,036 more. The flow now splits every wide gate into copies of at most 32 registers next to their registers and builds the top's tree with its own script: a trunk of equal branches to one tap above each partition, and below each tap leaves, branches and column trunks clustered by their loads' input capacitance, with each gate fed from the net that brings its registers to the free registers' mean. It balances the two levels with buffers at the root and a BUFx2 trim, and the leaves to the top's own mean. The tree builder's own tree, which the first 1.1 builds used, clocked the registers at the die's ends about 30 ps late. The partition's lane clock mux is fed from the net that centres the lane registers on the core registers in scan shift, its core tree has no dummy loads, and its lane data budget in shift is 12 ps instead of 25, derived from flat timing at FF. Flat timing joins the partition's wires to the top's across every partition pin. The top repairs hold behind the partitions with a 20 ps allowance at global route, the largest gap between the global route's estimate and joined flat timing on top-dev-4, repairs its scan inputs a second time with 18 ps of margin, and its ECO puts delay buffers on the last hold paths under 8 ps and routes their nets again, in a new session with the nets of any pin that the router finds without an access point, or leaves the database as the swaps left it if that routing does not come out clean. The ECO's last session routes again any net whose V1 cut the router left under 25 nm from a cell's own V1 cut (commit 06f519d), since the kit's tech LEF gives V1 only 18 nm of spacing and the rules want 23 nm at a corner. Since commit c9b743c every hold repair of both levels may use the kit's delay cells HB1xp67 to HB4xp67, which the platform bars from every other repair. Since commit f720323 the partition's capture stage, after its shift repair, sizes one delay cell for each lane data pin so that each pin holds both sides of 1.0's capture window at SS and FF (lane-capture-2: 391 cells). Since commit 3e459f2 each lane FIFO pointer path is bounded to 400 ps in the partition's constraints and in flat timing, which also reports each placement's pointer round trip against the 947 ps that the FIFO allows at +100 ppm, and the floorplan check in CI holds every routing layer setting of the top's flow to M7.
+The top's tree was balanced by padding in 1.0: the tree builder hung a deep subtree below each of the 40 clock gates, delayed the free registers by 82 delay buffers to meet them, and the leaf balancing then brought every leaf to the 95th percentile with 2,036 more. The flow now splits every wide gate into copies of at most 32 registers next to their registers and builds the top's tree with its own script: a trunk of equal branches to one tap above each partition, and below each tap leaves, branches and column trunks clustered by their loads' input capacitance, with each gate fed from the net that brings its registers to the free registers' mean. It balances the two levels with buffers at the root and a BUFx2 trim, and the leaves to the top's own mean. The tree builder's own tree, which the first 1.1 builds used, clocked the registers at the die's ends about 30 ps late. The partition's lane clock mux is fed from the net that centres the lane registers on the core registers in scan shift, its core tree has no dummy loads, and its lane data budget in shift is 12 ps instead of 25, derived from flat timing at FF. Flat timing joins the partition's wires to the top's across every partition pin. The top repairs hold behind the partitions with a 20 ps allowance at global route, the largest gap between the global route's estimate and joined flat timing on top-dev-4, repairs its scan inputs a second time with 18 ps of margin, and its ECO puts delay buffers on the last hold paths under 8 ps and routes their nets again, in a new session with the nets of any pin that the router finds without an access point, or leaves the database as the swaps left it if that routing does not come out clean. The ECO's last session routes again any net whose V1 cut the router left under 25 nm from a cell's own V1 cut (commit 06f519d), since the kit's tech LEF gives V1 only 18 nm of spacing and the rules want 23 nm at a corner. Since commit c9b743c every hold repair of both levels may use the kit's delay cells HB1xp67 to HB4xp67, which the platform bars from every other repair. Since commit f720323 the partition's capture stage, after its shift repair, sizes one delay cell for each lane data pin so that each pin holds both sides of 1.0's capture window at SS and FF (lane-capture-2: 391 cells). Since commit 3e459f2 each lane FIFO pointer path is bounded to 400 ps in the partition's constraints and in flat timing, which also reports each placement's pointer round trip against the 947 ps that the FIFO allows at +100 ppm. Since commit b3b5162 the floorplan check in CI reads every file of each level's flow folder and of the shared flow folder, the ECO's Python session included, and holds every routing layer setting there to M5 in the partition and M7 at the top.
 
 Power of release 1.0 (run signoff-5, commit af01db4), of runs top-dev-3 (commit eb1cddd) and top-dev-4 (commit 7ce2478), both on lane-dev-1's partition of commit 9746786, of run top-dev-5 (commit 04efac8) on lane-dev-3's partition (commit eccc398), of run signoff-6 (commit 06f519d), of trial lane-hb-1 (the partition of commit c9b743c) of run top-capture-1 (commit df02c55, on lane-capture-2's partition of commit f720323) and of release 1.1 (run signoff-8, commit 55789fe), at TT on the locked workload bench, by sign-off's groups (`make power-table`):
 
